@@ -1,11 +1,13 @@
 REVISION ?= a
 FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/$(REVISION)
+A_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/a
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/margam_aemb/$(REVISION)
 VIEWS = build/views/$(REVISION)
 SIGNOFF_CONFIG = signoff/margam_$(REVISION).toml
+# Revision B keeps the chains of revision A's scan netlist, so only A stitches them.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_WORK) REVISION=$(REVISION)
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK) REVISION=$(REVISION) $(if $(filter b,$(REVISION)),POST_GLOBAL_PLACE_TCL=)
 OPENROAD = openroad -no_init -exit -threads 4
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -30,10 +32,22 @@ define stage
 	fi
 endef
 
+ifeq ($(REVISION),b)
+# Revision B starts from the scan netlist of revision A, taken from A's global placement after
+# the chains were stitched. Neither synthesis nor scan insertion runs again.
+synth:
+	$(MAKE) --no-print-directory REVISION=a place
+	@mkdir -p $(RESULTS)
+	MARGAM_ODB=$(A_RESULTS)/3_3_place_gp.odb MARGAM_NETLIST=$(RESULTS)/1_2_yosys.v \
+	  $(OPENROAD) scripts/checks/write_netlist.tcl
+	cp $(A_RESULTS)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call stage,synth,none,$(RESULTS)/1_2_yosys.v $(CONSTRAINTS),1_synth.odb,do-1_synth)
+else
 synth:
 	$(call stage,synth,none,design.json $(RTL) $(CONSTRAINTS) flow/scripts/synth.tcl \
 	  flow/scripts/synth_report.tcl flow/scripts/scan_replace.tcl,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace)
+endif
 
 floorplan: synth
 	$(call stage,floorplan,synth,$(CONSTRAINTS) flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl \
@@ -42,7 +56,7 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,floorplan,$(CONSTRAINTS) flow/scripts/scan_stitch.tcl \
-	  flow/scripts/connect_supplies.tcl,3_place.odb,do-place)
+	  flow/scripts/place_repair.tcl,3_place.odb,do-place)
 
 cts: place
 	$(call stage,cts,place,$(CONSTRAINTS) flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl,4_cts.odb,do-cts)
@@ -71,20 +85,22 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/margam_aemb.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/margam_aemb.v
 	cp $(RESULTS)/6_final.sdc $(VIEWS)/margam_aemb.sdc
+	cp flow/constraints/margam_shift.sdc $(VIEWS)/margam_aemb_shift.sdc
 	cp $(RESULTS)/6_final.spef $(VIEWS)/margam_aemb.spef
 	for corner in slow fast; do \
 	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
-	  cp $(RESULTS)/margam_aemb.lib $(VIEWS)/margam_aemb_$$corner.lib || exit 1; \
+	  cp $(RESULTS)/margam_aemb_$$corner.lib $(VIEWS)/margam_aemb_$$corner.lib || exit 1; \
 	done
 	cp $(RESULTS)/margam_aemb.lef $(VIEWS)/margam_aemb.lef
+	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_PINS=$(VIEWS)/margam_aemb.pins \
+	  $(OPENROAD) scripts/checks/pin_list.tcl
 
 # CHECKS
 check-floorplan:
 	MARGAM_ODB=$(or $(ODB),$(RESULTS)/3_place.odb) REVISION=$(REVISION) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# Placed timing must be within 5% of each period at the slow corner. It is judged by hand
-# before routing and stays out of CI while the open item in signoff/pending stands. The second target asks for
+# Placed timing must be within 5% of each period at the slow corner. The second target asks for
 # a positive slack of 10% of the period, which the placed design does not have, so that the check
 # is seen to fail.
 placed-timing:
@@ -144,7 +160,8 @@ ci:
 	passed=0; failed=0; \
 	for step in "$(MAKE) --no-print-directory ci-flow" \
 	            "signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early" \
-	            "$(MAKE) --no-print-directory check-floorplan"; do \
+	            "$(MAKE) --no-print-directory check-floorplan" \
+	            "$(MAKE) --no-print-directory placed-timing"; do \
 	  echo "== $$step"; \
 	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \

@@ -23,6 +23,9 @@ File                       Contents
 ``margam_aemb.v``          Final netlist with scan chains
 ``margam_aemb.spef``       Extracted parasitics, nominal rules
 ``margam_aemb.sdc``        Functional-mode constraints as used by the flow
+``margam_aemb_shift.sdc``  Shift-mode constraints
+``margam_aemb.pins``       Pin list: edge and centre of each signal pin,
+                           measured from the north-west corner
 ========================== ==================================================
 
 Each Liberty view is written in a session of its own, because with both
@@ -102,4 +105,5 @@ The design is full scan with eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, each in one clock domain. In shift mode ``scan_mode`` and
 ``scan_enable`` are 1, the resets are bypassed and every clock gate is open.
 Five chains are on ``clk_video`` and three on ``clk_fabric``. The chain
-lengths are in the README's table.
+lengths are in the README's table. Revision B has exactly the chains of
+revision A, in the same order.

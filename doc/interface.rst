@@ -78,6 +78,13 @@ cycles of ``clk_video``), with both clocks running. This covers the two-flop
 release synchronizers in both domains and the handshake of the crossings. In
 shift mode the synchronizers are bypassed and the reset pins act directly.
 
+The video side leaves reset on an exact cycle. Count as edge 1 the first
+rising edge of ``clk_video`` at which ``rst_video_n`` is sampled high. The
+inserters take ``vinN_valid`` from edge 3 on, so ``voutN_valid`` is 0 up to
+edge 8 and carries ``vinN_valid`` of edge 3 at edge 9. ``voutN_data`` is 0 up
+to edge 7 and carries ``vinN_data`` of edge 2 at edge 8, because the data
+path has no reset and only the valid bit qualifies it.
+
 While a reset is asserted, and until its release has passed the synchronizer,
 no port accepts a transfer from the logic behind it:
 

@@ -475,5 +475,23 @@ The outline that 50% calls for on that final area is:
 - Revision B: 28 rows (105.84 um) shorter, die 2,653.44 x 1,935.36 um, core
   2,613.12 x 1,897.56 um, 52.6%, inside its limit of 56%.
 
-The flow keeps the 2,688.00 x 2,067.66 um outline until that change has
-been placed and routed.
+We keep the 2,688.00 x 2,067.66 um outline. The own floorplan check reads
+the target as an upper bound of 50%, and the smaller outline would leave 0.1
+points for the repair and antenna cells that each route adds, which vary by
+run (placement setup repair alone added 5 buffers and 5 resized cells later).
+The larger outline keeps about 1.5 points in hand and was routed clean in
+run ``frozen_rtl_run``.
+
+Revision B
+----------
+
+Revision B is built from revision A's scan netlist and never from the RTL.
+The flow writes the netlist of A's global placement, after the chains were
+stitched, as B's synthesized netlist, and B runs no synthesis, scan
+replacement or chain stitching. Everything after that is redone in the
+shorter outline: port buffers, placement, clock tree, repair, routing and the
+ECO. Sign-off of B holds its final netlist to that start with ``[frozen]``,
+which allows only sizes, buffers, inverter pairs, cloned gates and pin swaps
+to differ. Pins on the north, west and east edges keep their distance from
+the north-west corner and the south pins keep their order, which the own
+layout check compares against A's final database.

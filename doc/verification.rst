@@ -26,6 +26,8 @@ workload          Eight flows and 64 channels on all four links at 1080p, with
 reset_video       Boot order with configuration written before the video
                   release. Video reset alone in traffic, swept over 40 cycles
                   of a packet crossing, and an access in the first cycle after.
+                  The output of every link is checked on each edge from 1 to 9
+                  after each of the 43 video releases.
 reset_fabric      The same for the fabric reset.
 reset_both        Both resets at the minimum length from random registers and
                   SRAM contents, swept over packet and tick crossings.
@@ -50,17 +52,14 @@ Every row of the design review names the run that covers it.
 Mutants and coverage
 --------------------
 
-``signoff run signoff/margam_a.toml --only mutants`` caught 26 of 30 mutants
-of the main draw and 16 of 20 in control logic. The survivors were each
-worked through against the specification:
+The mutants check of the full sign-off run ``revision_a_signoff`` caught 27
+of 30 mutants of the main draw and 16 of 20 in control logic. The survivors
+were each worked through against the specification:
 
 - ``u_packet_fifo.u_commit_pointer_sync.stage_last`` and
   ``u_unpacker.decided_valid`` without reset. Both take the value of a stage
   that is held in reset on the first clock edge, and the specification
   requires both clocks to run during the minimum reset, so no output changes.
-- ``u_video_reset_sync.stage_first`` without reset. The video side leaves
-  reset one cycle early. The interface note gives no exact cycle for the
-  first captured video word after the release, so no test can tell.
 - Read enable of bank 5 during a write. The macro output changes, but it is
   captured only in the cycle after a read, and a read never follows a write
   in that cycle.
@@ -78,6 +77,14 @@ worked through against the specification:
 These are weaknesses of the bench against the specification as written, not
 faults of the design.
 
+An earlier survivor, ``u_video_reset_sync.stage_first`` without reset, made
+the video side leave reset one cycle early. The interface note now states the
+exact release cycle (see Resets), and ``reset_video`` checks it on every
+link. A build of the bench on RTL with that mutant fails the run at edge 7
+(``vout valid 0 data 0x3d2ed at edge 7 after the video reset release,
+expected 0 up to edge 7``), the bench passes on the frozen RTL, and the
+mutants check now catches it.
+
 Known gaps of the bench
 -----------------------
 
@@ -86,5 +93,3 @@ Known gaps of the bench
   window would pass.
 - The bench allows 250 ns from the fall of ``ptp_valid`` to the last data
   packet start, 6 ns less than the note's 256 ns. No run has come near it.
-- No run checks the exact cycle of the first captured video word after a
-  reset release, because the interface note does not state it.

@@ -71,7 +71,7 @@ export POST_PDN_TCL = $(FLOW_ROOT)/flow/scripts/check_supplies.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. A

@@ -7,7 +7,7 @@ CHECKS_DIR = $(CHECKS_WORK)/$(CHECKS_RUN)
 CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(CHECKS_WORK)/3_place.v)
 CHECK_ODB ?= $(RESULTS)/6_final.odb
 CHECK_GDS ?= $(RESULTS)/6_final.gds
-REFERENCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/a
+CHECK_SPEF ?= $(RESULTS)/6_final.spef
 CHECK_PYTHON = $(or $(PYTHON_EXE),python3)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -17,7 +17,8 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
   $(addprefix $(KIT_SRAMS)/,RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
-OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2
+OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2 \
+  check-clock-tree
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -89,7 +90,7 @@ check-layout:
 	@status=0; \
 	$(CHECKS_MAKE) check-floorplan ODB=$(CHECK_ODB) || status=1; \
 	for pair in final:$(CHECK_ODB) floorplan:$(RESULTS)/2_floorplan.odb \
-	  $(if $(filter b,$(REVISION)),reference:$(REFERENCE_RESULTS)/6_final.odb); do \
+	  $(if $(filter b,$(REVISION)),reference:$(A_RESULTS)/6_final.odb); do \
 	  MARGAM_ODB=$${pair#*:} MARGAM_PINS=$(CHECKS_DIR)/layout/$${pair%%:*}.pins \
 	    timeout 300 $(OPENROAD) scripts/checks/pin_list.tcl > $(CHECKS_DIR)/layout/$${pair%%:*}.log 2>&1 \
 	    || { cat $(CHECKS_DIR)/layout/$${pair%%:*}.log; echo "FAIL pin_list: $${pair#*:} not read"; exit 1; }; \
@@ -98,6 +99,17 @@ check-layout:
 	  $(CHECKS_DIR)/layout/floorplan.pins $(if $(filter b,$(REVISION)),$(CHECKS_DIR)/layout/reference.pins) \
 	  || status=1; \
 	exit $$status
+
+# CLOCK TREE
+# Insertion delay, skew and the SRAM lead per domain and corner on the final layout with its
+# extracted parasitics. Sign-off's clock figures count only the registers.
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	for corner in slow fast; do \
+	  MARGAM_ODB=$(CHECK_ODB) MARGAM_SPEF=$(CHECK_SPEF) MARGAM_CORNER=$$corner \
+	    MARGAM_REPORT=$(CHECKS_DIR)/clock_tree/$$corner.txt timeout 900 $(OPENROAD) scripts/clock_report.tcl \
+	    || exit 1; \
+	done
 
 # TOPMETAL2
 check-topmetal2:
@@ -134,6 +146,10 @@ $(CHECKS_WORK)/bad/pins.odb: $(CHECK_ODB)
 	@mkdir -p $(@D)
 	MARGAM_ODB=$< MARGAM_DAMAGED=$@ $(OPENROAD) tests/cases/bad_pins.tcl
 
+$(CHECKS_WORK)/bad/clock_tree.odb: $(CHECK_ODB)
+	@mkdir -p $(@D)
+	MARGAM_ODB=$< MARGAM_DAMAGED=$@ $(OPENROAD) tests/cases/bad_clock_tree.tcl
+
 $(CHECKS_WORK)/bad/topmetal2.gds: $(CHECK_GDS)
 	@mkdir -p $(@D)
 	$(CHECK_PYTHON) tests/cases/bad_topmetal2.py $< $@
@@ -149,6 +165,9 @@ check-video-latency-bad: $(CHECKS_WORK)/bad/video_latency.v
 
 check-layout-bad: $(CHECKS_WORK)/bad/pins.odb
 	$(call expect_failure,check-layout,CHECK_ODB=$<,^FAIL south_pin_order)
+
+check-clock-tree-bad: $(CHECKS_WORK)/bad/clock_tree.odb
+	$(call expect_failure,check-clock-tree,CHECK_ODB=$<,^FAIL sram_lead: .*11 SRAM clock pins)
 
 check-topmetal2-bad: $(CHECKS_WORK)/bad/topmetal2.gds
 	$(call expect_failure,check-topmetal2,CHECK_GDS=$<,^FAIL topmetal2: [0-9]+ shapes)

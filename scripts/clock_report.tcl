@@ -11,9 +11,15 @@ read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_[lindex $liberty 1].lib
 read_db $::env(MARGAM_ODB)
 set ::clock_tree_built 1
 read_sdc flow/constraints/margam_func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# Extracted parasitics where the layout has them, else placement estimates
+if {[info exists ::env(MARGAM_SPEF)] && $::env(MARGAM_SPEF) ne ""} {
+  read_spef $::env(MARGAM_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # SRAM lead window at the slow corner, in ns. The fast corner is reported only.
 set lead_min 0.8

@@ -26,6 +26,10 @@ module margam_sdi_sink #(
   localparam int CHROMA = 0;
   localparam int LUMA = 1;
 
+  // Edges after a video release
+  localparam int FIRST_TAKEN_EDGE = 3;
+  localparam int FIRST_OUTPUT_EDGE = FIRST_TAKEN_EDGE + VIDEO_LATENCY;
+
   real period_ns = 6.734;
 
   // INPUT HISTORY BY CYCLE
@@ -40,6 +44,15 @@ module margam_sdi_sink #(
   longint settle_until = 0;
   bit reset_output_seen = 1'b0;
   bit reset_acted = 1'b0;
+
+  // RESET RELEASE STATE
+  int release_edge = -1;              // no release pending
+  bit release_exact = 1'b0;
+  bit early_output_reported = 1'b0;
+  logic [19:0] first_data = '0;
+  logic first_valid = 1'b0;
+  logic [19:0] untaken_data = '0;    // word of the edge before the first taken one
+  int releases_checked = 0;
 
   // LINE RECORDS BY LINE INDEX
   int line_index_of [LINES];
@@ -472,7 +485,7 @@ module margam_sdi_sink #(
                                out_data));
         reset_output_seen = 1'b1;
       end
-      settle_until = cycle + 12;
+      settle_until = cycle + FIRST_OUTPUT_EDGE + 1;   // earlier edges go to the release check
       reset_acted = 1'b1;
       capturing[CHROMA] = 1'b0;
       capturing[LUMA] = 1'b0;
@@ -511,6 +524,53 @@ module margam_sdi_sink #(
       end
     end
     cycle++;
+  end
+
+  // RESET RELEASE
+  // Edge 1 is the first edge that samples rst_n high. A release counts as checked only when the
+  // input was valid at edges 2 and 3, because an output one edge early or late shows only then.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edge = 0;
+      early_output_reported = 1'b0;
+      release_exact = 1'b1;
+    end else if (release_edge >= 0) begin
+      release_edge++;
+      if (release_edge == FIRST_TAKEN_EDGE - 1 || release_edge == FIRST_TAKEN_EDGE)
+        release_exact = release_exact && in_valid;
+      if (release_edge == FIRST_TAKEN_EDGE - 1)
+        untaken_data = in_data;
+      if (release_edge == FIRST_TAKEN_EDGE) begin
+        first_data = in_data;
+        first_valid = in_valid;
+      end
+
+      // The data path has no reset, so the untaken word shows one edge early with valid 0
+      if (release_edge < FIRST_OUTPUT_EDGE - 1 && (out_valid || out_data != '0) && !early_output_reported) begin
+        report_error($sformatf("%s: vout valid %0d data 0x%05h at edge %0d after the video reset release, %s",
+                               where(), out_valid, out_data, release_edge,
+                               $sformatf("expected 0 up to edge %0d", FIRST_OUTPUT_EDGE - 2)));
+        early_output_reported = 1'b1;
+      end
+      if (release_edge == FIRST_OUTPUT_EDGE - 1 && (out_valid || out_data != untaken_data) && !early_output_reported) begin
+        report_error($sformatf("%s: vout valid %0d data 0x%05h at edge %0d after the video reset release, %s",
+                               where(), out_valid, out_data, release_edge,
+                               $sformatf("expected valid 0 with the data of edge %0d (0x%05h)",
+                                         FIRST_TAKEN_EDGE - 1, untaken_data)));
+        early_output_reported = 1'b1;
+      end
+
+      if (release_edge == FIRST_OUTPUT_EDGE) begin
+        if (out_valid != first_valid || out_data != first_data)
+          report_error($sformatf("%s: vout valid %0d data 0x%05h at edge %0d after the video reset release, %s",
+                                 where(), out_valid, out_data, release_edge,
+                                 $sformatf("expected the word of edge %0d (valid %0d data 0x%05h)",
+                                           FIRST_TAKEN_EDGE, first_valid, first_data)));
+        if (release_exact)
+          releases_checked++;
+        release_edge = -1;
+      end
+    end
   end
 
 endmodule

@@ -421,6 +421,15 @@ module margam_tb;
     endcase
   endfunction
 
+  function automatic int sink_releases_checked(int link);
+    case (link)
+      0: return g_link[0].u_sink.releases_checked;
+      1: return g_link[1].u_sink.releases_checked;
+      2: return g_link[2].u_sink.releases_checked;
+      default: return g_link[3].u_sink.releases_checked;
+    endcase
+  endfunction
+
   typedef struct {
     int latency;
     longint passed;
@@ -620,6 +629,11 @@ module margam_tb;
     join_none
   endtask
 
+  // Apart from its first-cycle accesses, the video reset run releases rst_video_n 0.5 ns after a
+  // clk_video edge, so that the sinks count the edges after it from a known point.
+  bit release_after_video_edge = 1'b0;
+  int video_releases = 0;
+
   // Either reset also holds every crossing, the packet FIFO and the video-side counters
   function automatic void assert_resets(bit video, bit fabric);
     note($sformatf("reset asserted, video %0d fabric %0d, count %0d", video, fabric, u_ptp.count));
@@ -643,6 +657,7 @@ module margam_tb;
     note($sformatf("reset released, video %0d fabric %0d, count %0d", video, fabric, u_ptp.count));
     if (video) begin
       rst_video_n = 1'b1;
+      video_releases++;
       u_scoreboard.window_unsure(0, 10us);
     end
     if (fabric)
@@ -656,6 +671,8 @@ module margam_tb;
     #($urandom % 7);
     assert_resets(video, fabric);
     fabric_cycles(cycles);
+    if (video && release_after_video_edge)
+      @(posedge clk_video);
     #0.5;
     release_resets(video, fabric);
     u_axis.send_flush();
@@ -1047,6 +1064,7 @@ module margam_tb;
     name = video ? "video reset" : "fabric reset";
     u_axis.fill = 1'b1;
     if (video) begin
+      release_after_video_edge = 1'b1;
       power_on(64'd1700000000, 64'd700000000 + 64'($urandom % 1000000), 1'b1);
       start_links(1'b0, 2200, 1'b0, 1100);
       configure_flows();
@@ -1062,6 +1080,7 @@ module margam_tb;
       if (response != SLVERR)
         report_error($sformatf("WINDOW_DROPPED write in video reset gave response %0d", response));
       fabric_cycles(200);
+      @(posedge clk_video);
       #0.5;
       release_resets(1'b1, 1'b0);
       start_flows(8'hFF);
@@ -1100,6 +1119,8 @@ module margam_tb;
         u_flows.sequence_number[0]++;
         u_axis.send(frame);
       end
+      // This release stays on the fabric clock, so that the read below starts before the next
+      // falling edge of clk_fabric.
       fabric_cycles(1);
       #0.5;
       release_resets(video, !video);
@@ -1170,6 +1191,13 @@ module margam_tb;
     end
 
     sweep_packet_resets(video, !video, name);
+
+    // release checks on every link
+    if (video)
+      for (int link = 0; link < 4; link++)
+        if (sink_releases_checked(link) != video_releases)
+          report_error($sformatf("link %0d: %0d of %0d video reset releases checked from edge 1 to 9", link,
+                                 sink_releases_checked(link), video_releases));
   endtask
 
   // TEST: BOTH RESETS, AND SWEEPS OVER CROSSINGS

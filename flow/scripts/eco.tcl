@@ -72,27 +72,32 @@ proc margam_parasitics {odb name} {
 }
 
 # EXTRACTED TIMING
-margam_parasitics $routed 5_4_eco_before
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set overloaded [margam_overloaded_nets]
-set setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
-set hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
-utl::info FLW 960 [format "Routed: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
-  $setup_slack $hold_slack [llength $overloaded]]
-
+# Worst slacks, overloaded nets and far clock pins of a written database by its own extraction.
 # The tree builder hangs a few registers far from their tree buffer (up to 0.6 mm), while
 # sign-off allows 150 ps of clock slew at the typical corner, about 0.2 ns at the slow one.
-set far_pins {}
-foreach clock {clk_video clk_fabric} {
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property $pin slew_max] > 0.2} {
-      dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
+proc margam_measure {odb name} {
+  margam_parasitics $odb $name
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 1 -digits 3
+  set ::overloaded [margam_overloaded_nets]
+  set ::setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
+  set ::hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
+  set ::far_pins {}
+  foreach clock {clk_video clk_fabric} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin slew_max] > 0.2} {
+        dict lappend ::far_pins [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
   }
 }
+
+margam_measure $routed 5_4_eco_before
+utl::info FLW 960 [format "Routed: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
+  $setup_slack $hold_slack [llength $overloaded]]
 utl::info FLW 967 "Clock nets with register pins over 0.2 ns of slew: [dict size $far_pins]."
 
 # REPAIR
@@ -101,7 +106,7 @@ utl::info FLW 967 "Clock nets with register pins over 0.2 ns of slew: [dict size
 # differ by a few tens of picoseconds.
 set hold_margin 0.05
 if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $overloaded] && ![dict size $far_pins] && \
-    ![check_antennas]} {
+    ![check_antennas] && [$block findInst scan_hold_0] ne "NULL"} {
   utl::info FLW 961 "Nothing to repair, the routed database is kept."
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -109,187 +114,235 @@ if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $overloaded]
   exit
 }
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-global_route -start_incremental
-
-# A database stitched before the scan ports got buffers at placement gets them here. A scan
-# input that meets logic directly, or a scan output driven by anything but a buffer of its own,
-# gets a buffer.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set buffered 1
-    foreach iterm $iterms {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set buffered 0
-      }
-    }
-  } else {
-    set driver [$net getFirstOutput]
-    set buffered [expr {[llength $iterms] == 1 && $driver ne "NULL" && \
-      [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]}]
-  }
-  if {$buffered} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_port_$port_buffers]
-  set inner [odb::dbNet_create $block scan_port_net_$port_buffers]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-}
-utl::info FLW 934 "Scan ports given a buffer: $port_buffers."
-
-# Antenna diodes count as loads in the timer but not at sign-off, so a net that is over the
-# fanout limit by its diodes alone is left untouched.
-set diode_nets {}
-foreach net [$block getNets] {
-  set loads 0
-  set diodes 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-      incr diodes
-    } else {
-      incr loads
-    }
-  }
-  if {$diodes > 0 && $loads <= 8 && $loads + $diodes > 8 && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend diode_nets $net
-  }
-}
-utl::info FLW 965 "Nets over the fanout limit by their diodes alone: [llength $diode_nets]."
-
-# Routed nets over a slew or capacitance limit get a strong buffer at their driver, as at global
-# route. repair_design has no parasitics for the nets that it makes here and sized a buffer for
-# a net of 0.38 pF as sg13g2_buf_1, which cost 1.5 ns of setup.
+# Rerouting the repaired nets moves their parasitics, and in one run a path repaired to +0.03 ns
+# read -0.08 ns once routed. Each round extracts the routed result again and repairs what is
+# left, up to three rounds.
 set dbu [$block getDbUnitsPerMicron]
-set index 0
-foreach name $overloaded {
-  set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    continue
+for {set round 1} {$round <= 3} {incr round} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  lassign [$inst getLocation] x y
-  insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}]] -buffer_name eco_drive_$index -net_name eco_drive_net_$index
-  incr index
-}
+  remove_fillers
+  global_route -start_incremental
 
-# The far register pins of a clock net get a buffer of their own at their centre.
-set index 0
-dict for {net_name pins} $far_pins {
-  set x_sum 0.0
-  set y_sum 0.0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # A database stitched before the scan ports got buffers at placement gets them here. A scan
+  # input that meets logic directly, or a scan output driven by anything but a buffer of its own,
+  # gets a buffer.
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffered 1
+      foreach iterm $iterms {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set buffered 0
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      set buffered [expr {[llength $iterms] == 1 && $driver ne "NULL" && \
+        [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]}]
+    }
+    if {$buffered} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_port_${round}_$port_buffers]
+    set inner [odb::dbNet_create $block scan_port_net_${round}_$port_buffers]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
   }
-  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 \
-    -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
-    -buffer_name eco_clock_$index -net_name eco_clock_net_$index
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  incr index
-}
+  utl::info FLW 934 "Scan ports given a buffer: $port_buffers."
 
-repair_timing -setup -setup_margin 0.03 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
-foreach net $diode_nets {
-  $net setDoNotTouch 0
-}
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # The flow constraints leave the scan inputs untimed for hold, while shift mode times them from
+  # the mean clock arrival, and the first register of a chain can sit late on a gated branch
+  # (-0.021 ns at the fast corner in one run). Each scan input therefore reaches its chain through
+  # a delay cell, which the 20 ns shift period easily affords.
+  if {$round == 1} {
+    set hold_cells 0
+    foreach bterm [$block getBTerms] {
+      if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      # Behind every port buffer, of which revision B has two in a row
+      set inner [$bterm getNet]
+      set following 1
+      while {$following} {
+        set following 0
+        foreach iterm [$inner getITerms] {
+          if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set inner [[[$iterm getInst] findITerm X] getNet]
+            set following 1
+            break
+          }
+        }
+      }
+      set pins {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$inner getName]]] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "SCD"} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins]} {
+        insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_hold_$hold_cells \
+          -net_name scan_hold_net_$hold_cells
+        incr hold_cells
+      }
+    }
+    utl::info FLW 969 "Scan inputs given a hold delay cell: $hold_cells."
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
-# Every net on a new or resized cell loses its wires and is routed again.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  # Routed nets over a slew or capacitance limit get a strong buffer at their driver, as at global
+  # route. repair_design has no parasitics for the nets that it makes here and sized a buffer for
+  # a net of 0.38 pF as sg13g2_buf_1, which cost 1.5 ns of setup.
+  set index 0
+  foreach name $overloaded {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$inst getLocation] x y
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name eco_drive_${round}_$index -net_name eco_drive_net_${round}_$index
+    incr index
+  }
+
+  # The far register pins of a clock net get a buffer of their own at their centre.
+  set index 0
+  dict for {net_name pins} $far_pins {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
+      -buffer_name eco_clock_${round}_$index -net_name eco_clock_net_${round}_$index
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr index
+  }
+
+  # Antenna diodes count as loads in the timer but not at sign-off, so a net that is over the
+  # fanout limit by its diodes alone is left to itself by the timing repair. This comes after the
+  # buffers above, because insert_buffer fails on a net that is marked do-not-touch.
+  set diode_nets {}
+  foreach net [$block getNets] {
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$diodes > 0 && $loads <= 8 && $loads + $diodes > 8 && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend diode_nets $net
+    }
+  }
+  utl::info FLW 965 "Nets over the fanout limit by their diodes alone: [llength $diode_nets]."
+
+  repair_timing -setup -setup_margin 0.03 -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+  foreach net $diode_nets {
+    $net setDoNotTouch 0
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Every net on a new or resized cell loses its wires and is routed again.
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+        dict set rerouted [$net getName] 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
     }
   }
-}
-utl::info FLW 962 "ECO cells new or resized [llength $changed], nets rerouted [dict size $rerouted]."
-global_route -end_incremental
+  utl::info FLW 962 "ECO cells new or resized [llength $changed], nets rerouted [dict size $rerouted]."
+  global_route -end_incremental
 
-# ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-  OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    lappend route_args $option $::env($variable)
+  # ROUTE
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+    OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend route_args $option $::env($variable)
+    }
+  }
+  detailed_route {*}$route_args
+
+  # Rerouted nets can break the antenna rule again, and the route stage leaves what two rounds
+  # could not repair. A stubborn net took two more rounds in one run.
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas
+    global_connect
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  set written $::env(OBJECTS_DIR)/5_4_eco_round$round.odb
+  write_db $written
+
+  margam_measure $written 5_4_eco_round$round
+  utl::info FLW 968 [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit, %d far clock pins." \
+    $round $setup_slack $hold_slack [llength $overloaded] [dict size $far_pins]]
+  if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins]} {
+    break
   }
 }
-detailed_route {*}$route_args
-
-# Rerouted nets can break the antenna rule again, and the route stage leaves what two rounds
-# could not repair. A stubborn net took two more rounds in one run.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  global_connect
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # RESULT
-margam_parasitics $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 utl::info FLW 963 [format "After the ECO: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
-  [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3] \
-  [llength [margam_overloaded_nets]]]
+  $setup_slack $hold_slack [llength $overloaded]]
