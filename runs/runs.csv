@@ -18,3 +18,16 @@ frozen_rtl_run,a,global route,-0.03,-0.03,-0.08,0,,,
 frozen_rtl_run,a,detailed route,-1.05,-8.25,-0.07,0,0,,
 frozen_rtl_run,a,ECO and final,0.071,0.00,0.049,0,,1673035,48.6
 frozen_rtl_run,a,ECO rerun with current script,0.061,0.00,0.049,0,,,
+revision_a_signoff,a,placement,-0.003,0.00,,,,1421693,43.9
+revision_a_signoff,a,clock tree,0.05,0.00,0.05,,,1657748,48.3
+revision_a_signoff,a,global route,0.053,0.00,-0.015,0,,,
+revision_a_signoff,a,detailed route,-0.357,-1.59,-0.019,0,0,,
+revision_a_signoff,a,ECO and final,-0.080,-0.08,0.049,0,,,
+eco_rounds,a,ECO round 1,-0.050,,0.049,0,,,
+eco_rounds,a,ECO round 2,-0.056,,0.050,0,,,
+eco_rounds,a,ECO round 3 and final,-0.027,-0.03,0.050,0,0,1664509,48.4
+revision_b_refit,b,placement,0.035,0.00,,,,1417770,46.2
+revision_b_refit,b,clock tree,0.03,0.00,0.00,,,1646987,50.7
+revision_b_refit,b,global route,0.072,0.00,0.008,0,,,
+revision_b_refit,b,detailed route,-0.195,,-0.028,0,0,,
+revision_b_refit,b,ECO (one round),-0.076,,-0.051,0,,,

@@ -1,5 +1,7 @@
 include = "signoff/margam_a.limits.toml"
 design = "design.json"
+# The kit DRC of this flat block with ten SRAMs ran past the default three hours.
+patience = 3
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/margam_aemb/a"
