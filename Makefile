@@ -10,6 +10,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(CURDIR)/$(FLOW_WORK) REVISION=$(REVISION) $(if $(filter b,$(REVISION)),POST_GLOBAL_PLACE_TCL=)
 OPENROAD = openroad -no_init -exit -threads 4
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+# make signoff SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
 CONSTRAINTS = flow/config.mk flow/constraints/margam_func.sdc flow/constraints/margam_shift.sdc
@@ -147,7 +149,7 @@ bench:
 # Sign-off runs every check even after a failure, and fails at the end if any did.
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -71,6 +71,54 @@ proc margam_parasitics {odb name} {
   }
 }
 
+# Centre of a pin's shapes, in microns.
+proc margam_pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Signal nets on the 50 worst failing setup paths whose driver is a gate of the smallest size
+# (no stronger cell of its function to resize to) or an SRAM output, and whose pins span more than
+# 100 um, half-perimeter.
+proc margam_weak_nets {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {![$master isBlock] && (![regexp {_1$} [$master getName]] || \
+          [regexp {^sg13g2_(buf|dlygate|inv|slgcp|sdf|dfr)} [$master getName]])} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      set x_min 1e12
+      set y_min 1e12
+      set x_max -1e12
+      set y_max -1e12
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+      }
+      if {($x_max - $x_min + $y_max - $y_min) / double($dbu) > 100.0} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # EXTRACTED TIMING
 # Worst slacks, overloaded nets and far clock pins of a written database by its own extraction.
 # The tree builder hangs a few registers far from their tree buffer (up to 0.6 mm), while
@@ -85,6 +133,7 @@ proc margam_measure {odb name} {
   set ::overloaded [margam_overloaded_nets]
   set ::setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
   set ::hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
+  set ::weak_nets [margam_weak_nets]
   set ::far_pins {}
   foreach clock {clk_video clk_fabric} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -214,18 +263,36 @@ for {set round 1} {$round <= 3} {incr round} {
   # Routed nets over a slew or capacitance limit get a strong buffer at their driver, as at global
   # route. repair_design has no parasitics for the nets that it makes here and sized a buffer for
   # a net of 0.38 pF as sg13g2_buf_1, which cost 1.5 ns of setup.
+  # The buffer goes to the driver's pin rather than to the cell's origin: for an SRAM output the
+  # origin is the macro's far corner, and a buffer there left the net as long as before (bank 7's
+  # A_DOUT[26] at 76.56 fF against 64 fF in run revision_b_refit).
   set index 0
   foreach name $overloaded {
     set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
     if {$driver eq ""} {
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    lassign [$inst getLocation] x y
-    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] \
-      [expr {double($y) / $dbu}]] -buffer_name eco_drive_${round}_$index -net_name eco_drive_net_${round}_$index
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [margam_pin_location $driver] \
+      -buffer_name eco_drive_${round}_$index -net_name eco_drive_net_${round}_$index
     incr index
   }
+
+  # A single-size gate or an SRAM output that drives a long wire on a failing setup path gets a
+  # buffer at its pin, so that it drives one buffer input rather than the wire. repair_timing
+  # does not do this when it cannot resize the gate: an sg13g2_o21ai_1 and an sg13g2_xnor2_1 on
+  # 230 um and 120 um of wire stayed at -0.027 ns with RSZ-0075 (run eco_rounds).
+  set index 0
+  foreach name $weak_nets {
+    set net [get_nets -quiet $name]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || [lsearch -exact $overloaded $name] >= 0 || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    insert_buffer -net $name -buffer_cell sg13g2_buf_4 -location [margam_pin_location $driver] \
+      -buffer_name eco_long_${round}_$index -net_name eco_long_net_${round}_$index
+    incr index
+  }
+  utl::info FLW 970 "Weak drivers on long wires given a buffer: $index."
 
   # The far register pins of a clock net get a buffer of their own at their centre.
   set index 0
@@ -335,14 +402,31 @@ for {set round 1} {$round <= 3} {incr round} {
   margam_measure $written 5_4_eco_round$round
   utl::info FLW 968 [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit, %d far clock pins." \
     $round $setup_slack $hold_slack [llength $overloaded] [dict size $far_pins]]
+
+  # A later round can read worse than an earlier one (-0.009 ns in round 2 and -0.075 ns in
+  # round 3 of run revision_b_refit), so the best round is kept: hold, slew, capacitance and clock
+  # pins met first, then the better setup slack.
+  set score [list [expr {$hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins]}] $setup_slack]
+  if {$round == 1 || [lindex $score 0] > [lindex $best_score 0] || \
+      ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+    set best_score $score
+    set best_round $round
+    set best_figures [list $setup_slack $hold_slack [llength $overloaded]]
+  }
   if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins]} {
     break
   }
 }
 
 # RESULT
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# Each round's database was written after global_connect, so the best one is the result as it is.
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-utl::info FLW 963 [format "After the ECO: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
-  $setup_slack $hold_slack [llength $overloaded]]
+if {$best_round == [expr {min($round, 3)}]} {
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  file copy -force $::env(OBJECTS_DIR)/5_4_eco_round$best_round.odb $::env(RESULTS_DIR)/5_route.odb
+}
+lassign $best_figures setup_slack hold_slack overloaded_count
+utl::info FLW 963 [format "After the ECO, round %d kept: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
+  $best_round $setup_slack $hold_slack $overloaded_count]

@@ -12,4 +12,18 @@ proc dfflibmap {args} {
   stock_dfflibmap {*}$args
 }
 
+# REGISTER NAMES OF UNPACKED ARRAYS
+# An unpacked array written by constant index (the jitter buffer's bank registers, the
+# parser's header bytes) is read as a memory. Left to the stock script, memory_share merges
+# its write ports into wider words, and memory_map then names the flops after the merged
+# words: bank_address became two rows of 32 bits instead of eight of 8, so sign-off's rtl
+# check paired bank 1's address with the wrong bits (run revision_a_signoff). Mapping each
+# memory to flops right after the hierarchy is read, without widening, keeps one register
+# per array element under the RTL's name.
+rename hierarchy stock_hierarchy
+proc hierarchy {args} {
+  stock_hierarchy {*}$args
+  memory -nowiden
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
