@@ -119,6 +119,39 @@ proc margam_weak_nets {} {
   return [dict keys $nets]
 }
 
+# SRAM clock pins that lead the mean register clock arrival by more than 1.15 ns at the slow
+# corner. The tree script sets the lead to 1.0 ns by placement estimates, and the packet FIFO's
+# pins came out at 1.216 to 1.272 ns once routed (run revision_a_signoff), against the plan's
+# window of 0.8 to 1.2 ns.
+proc margam_early_sram_pins {} {
+  set pins {}
+  foreach clock {clk_video clk_fabric} {
+    set leaves {}
+    set macro_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      # A two-port SRAM is a register of both clocks: keep only its pin of this one.
+      if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match RM_IHPSG13_* $master]} {
+        lappend macro_pins $pin
+      } elseif {![string match sg13g2_slgcp* $master]} {
+        lappend leaves [get_property $pin arrival_max_rise]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$leaves] / [llength $leaves]}]
+    foreach pin $macro_pins {
+      set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+      utl::info FLW 971 [format "%s leads %s by %.3f ns." [get_full_name $pin] $clock $lead]
+      if {$lead > 1.15} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # EXTRACTED TIMING
 # Worst slacks, overloaded nets and far clock pins of a written database by its own extraction.
 # The tree builder hangs a few registers far from their tree buffer (up to 0.6 mm), while
@@ -134,6 +167,7 @@ proc margam_measure {odb name} {
   set ::setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
   set ::hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
   set ::weak_nets [margam_weak_nets]
+  set ::early_sram_pins [margam_early_sram_pins]
   set ::far_pins {}
   foreach clock {clk_video clk_fabric} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -155,7 +189,7 @@ utl::info FLW 967 "Clock nets with register pins over 0.2 ns of slew: [dict size
 # differ by a few tens of picoseconds.
 set hold_margin 0.05
 if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $overloaded] && ![dict size $far_pins] && \
-    ![check_antennas] && [$block findInst scan_hold_0] ne "NULL"} {
+    ![llength $early_sram_pins] && ![check_antennas] && [$block findInst scan_hold_0] ne "NULL"} {
   utl::info FLW 961 "Nothing to repair, the routed database is kept."
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -311,6 +345,17 @@ for {set round 1} {$round <= 3} {incr round} {
     incr index
   }
 
+  # An SRAM clock pin that leads by more than 1.15 ns gets a small buffer in front of it, about
+  # 0.1 ns at the slow corner; each round measures again.
+  set index 0
+  foreach pin $early_sram_pins {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 -location [margam_pin_location $pin] \
+      -buffer_name eco_sram_clock_${round}_$index -net_name eco_sram_clock_net_${round}_$index
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    incr index
+  }
+  utl::info FLW 972 "SRAM clock pins delayed: $index."
+
   # Antenna diodes count as loads in the timer but not at sign-off, so a net that is over the
   # fanout limit by its diodes alone is left to itself by the timing repair. This comes after the
   # buffers above, because insert_buffer fails on a net that is marked do-not-touch.
@@ -413,7 +458,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set best_round $round
     set best_figures [list $setup_slack $hold_slack [llength $overloaded]]
   }
-  if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins]} {
+  if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins] && \
+      ![llength $early_sram_pins]} {
     break
   }
 }
