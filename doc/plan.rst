@@ -310,6 +310,14 @@ own driven from the ungated tree net that gives it the wanted arrival:
   tool does not balance them with the registers, and are hung back on it with
   the lead derived above.
 
+The lead is set with placement estimates of the clock wires, and routing
+moves it: the packet FIFO's pins read 1.216 to 1.272 ns once extracted in
+run ``revision_a_signoff``, against 1.0 to 1.05 ns by the estimates. The ECO
+on the routed database therefore measures the lead again with extracted
+parasitics, and an SRAM clock pin that leads by more than 1.15 ns gets a
+small buffer (``sg13g2_buf_1``) in front of it, measured again in the next
+round.
+
 The tool in this release does not balance gated branches against ungated
 ones, so the ungated registers arrive about 0.6 ns (slow) before the gated
 ones. Hold repair covers that difference with delay cells after the tree.
@@ -460,27 +468,32 @@ estimate assumed. The frozen RTL (with per-bank write registers and the
 one-sample-per-cycle unpacker) synthesizes to 56,356 cells, 13,907 flops
 and 366 clock gates, 1.074 mm2 of cells (run ``frozen_rtl_run``).
 
-The final routed database of that run holds 83,867 cells without fill,
-decap or tap (1.673 mm2), and the ten macros (0.938 mm2). Clock trees, hold
-buffers, repair and antenna diodes added 56% to the synthesized cell area,
-far more than the 15 to 20% planned. The run was made on a die of 2,688.00
-x 2,067.66 um (core 5.374 mm2), where it reads 48.6%.
+Synthesis maps each unpacked array to flops without widening its words, so
+that every register keeps the RTL's name for sign-off's rtl check. With that
+change the frozen RTL synthesizes to 58,867 cells, 13,939 flops and 366
+clock gates, 1.098 mm2 of cells (run ``revision_a_clean``).
+
+The final routed database of run ``revision_a_clean`` holds 1.708 mm2 of
+cells without fill, decap or tap, and the ten macros (0.938 mm2). Clock
+trees, hold buffers, repair and antenna diodes added 56% to the synthesized
+cell area, far more than the 15 to 20% planned. The run was made on a die of
+2,688.00 x 2,067.66 um (core 5.374 mm2), where it reads 49.2%.
 
 The outline that 50% calls for on that final area is:
 
-- Core: (1.673 + 0.938) / 0.50 = 5.222 mm2, with the same margins of 20.16
+- Core: (1.708 + 0.938) / 0.50 = 5.291 mm2, with the same margins of 20.16
   um on the sides and 18.90 um at the top and bottom.
-- Revision A: die 2,653.44 x 2,041.20 um (1.300 to 1, 5.416 mm2), core
-  2,613.12 x 2,003.40 um, 49.9%.
-- Revision B: 28 rows (105.84 um) shorter, die 2,653.44 x 1,935.36 um, core
-  2,613.12 x 1,897.56 um, 52.6%, inside its limit of 56%.
+- Revision A: die 2,668.32 x 2,052.54 um (1.300 to 1, 5.477 mm2), core
+  2,628.00 x 2,014.74 um (5.295 mm2), 49.97%.
+- Revision B: 28 rows (105.84 um) shorter, die 2,668.32 x 1,946.70 um, core
+  2,628.00 x 1,908.90 um (5.017 mm2), 52.7%, inside its limit of 56%.
 
 We keep the 2,688.00 x 2,067.66 um outline. The own floorplan check reads
-the target as an upper bound of 50%, and the smaller outline would leave 0.1
-points for the repair and antenna cells that each route adds, which vary by
-run (placement setup repair alone added 5 buffers and 5 resized cells later).
-The larger outline keeps about 1.5 points in hand and was routed clean in
-run ``frozen_rtl_run``.
+the target as an upper bound of 50%, and the smaller outline would leave
+0.03 points for the repair and antenna cells that each route adds, which
+vary by run. The larger outline keeps about 0.8 points in hand and was
+routed clean in runs ``frozen_rtl_run``, ``revision_a_signoff`` and
+``revision_a_clean``.
 
 Revision B
 ----------

@@ -31,3 +31,14 @@ revision_b_refit,b,clock tree,0.03,0.00,0.00,,,1646987,50.7
 revision_b_refit,b,global route,0.072,0.00,0.008,0,,,
 revision_b_refit,b,detailed route,-0.195,,-0.028,0,0,,
 revision_b_refit,b,ECO (one round),-0.076,,-0.051,0,,,
+eco_trial_b,b,detailed route,-0.195,,-0.028,0,,,
+eco_trial_b,b,ECO (round 2 kept),0.036,,0.050,0,,,
+revision_a_clean,a,placement,-0.050,,,,,,
+revision_a_clean,a,clock tree,0.04,0.00,0.05,,,,49.1
+revision_a_clean,a,global route,0.052,0.00,0.006,0,,,
+revision_a_clean,a,detailed route,-0.614,-1.52,0.000,0,0,,
+revision_a_clean,a,ECO (round 1 kept),0.044,,0.038,0,,1707711,49.2
+revision_b_clean,b,clock tree,,,,,,,51.5
+revision_b_clean,b,global route,0.039,0.00,-0.010,0,,,
+revision_b_clean,b,detailed route,-0.118,,-0.049,0,0,,
+revision_b_clean,b,ECO (round 1),0.011,,0.045,0,,1695637,51.7
