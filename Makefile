@@ -16,7 +16,7 @@ SIGNOFF_ARGS ?=
 RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
 CONSTRAINTS = flow/config.mk flow/constraints/margam_func.sdc flow/constraints/margam_shift.sdc
 
-.PHONY: all synth floorplan place cts grt route eco final views ci-flow bench signoff ci \
+.PHONY: all synth floorplan place cts grt route eco final views ci-flow bench signoff drc-extra ci \
   check-floorplan check-floorplan-bad placed-timing placed-timing-bad clock-report congestion pictures model clean
 
 all: final
@@ -152,6 +152,16 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# DRC with the kit's extra rule sets, which the sign-off configurations leave out (see their
+# [decks] section), on the GDS of the current results. It takes several hours. The configuration
+# is the sign-off one without that section, written under build/ and named as the original.
+drc-extra:
+	@mkdir -p build/drc_extra
+	sed '/^\[decks\]/,/^$$/d' $(SIGNOFF_CONFIG) > build/drc_extra/margam_$(REVISION).toml
+	! grep -q extra_rules build/drc_extra/margam_$(REVISION).toml
+	signoff run build/drc_extra/margam_$(REVISION).toml -D results=$(RESULTS) --only drc \
+	  --out build/signoff/drc_extra_$(REVISION)
 
 # The RTL checks run beside the flow, since neither needs the other, and each signoff run
 # writes to a folder of its own.

@@ -422,7 +422,7 @@ module margam_parser
   logic [8:0]           verdict_words;
   logic [BEAT_BITS-1:0] verdict_first_beat;     // beat holding the first payload byte
   logic                 verdict_shift6;         // payload starts at lane 6, else lane 2
-  logic [7:0]           verdict_last_mask;      // bytes kept in the last word
+  logic [6:0]           verdict_last_mask;      // bytes 1 to 7 kept in the last word
   logic [2:0]           verdict_flow;
   logic [1:0]           verdict_format;
   logic [5:0]           verdict_base;
@@ -454,7 +454,10 @@ module margam_parser
       verdict_words <= 9'(({1'b0, check_payload[10:0]} + 12'd7) >> 3);
       verdict_first_beat <= check_start[14:1];
       verdict_shift6 <= check_start[0];
-      for (int b = 0; b < 8; b++) begin
+      // A last word holds 1 to 8 bytes, so its first byte is always kept and has no mask bit.
+      // A register for it would always load 1, and synthesis would fold it to that constant,
+      // while the RTL would start it from any value.
+      for (int b = 1; b < 8; b++) begin
         verdict_last_mask[7 - b] <= (check_payload[2:0] == 3'd0) || (3'(b) < check_payload[2:0]);
       end
       verdict_flow <= check_flow;
@@ -619,7 +622,8 @@ module margam_parser
                      && (first_word || (write_active && (write_remaining != '0)));
   assign last_word = first_word ? (verdict_words == 9'd1) : (write_remaining == 9'd1);
 
-  for (genvar b = 0; b < 8; b++) begin : g_mask
+  assign masked_word[63:56] = word_data[63:56];
+  for (genvar b = 1; b < 8; b++) begin : g_mask
     assign masked_word[63 - 8 * b -: 8] = (last_word && !verdict_last_mask[7 - b]) ? 8'd0 : word_data[63 - 8 * b -: 8];
   end
 

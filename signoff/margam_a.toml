@@ -12,6 +12,14 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
+# DRC runs the kit's main rule sets only. Two of its six extra rule sets, which sign-off runs
+# with one thread each, had not finished after three hours on this block's GDS (run
+# revision_a_clean), so a whole run with them does not fit a working session. The release bars
+# leave the extra sets out above 10,000 cells as well. The extra sets are run on their own by
+# make drc-extra; each such run is recorded under runs/.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/margam_func.sdc"]

@@ -155,7 +155,11 @@ proc margam_early_sram_pins {} {
 # EXTRACTED TIMING
 # Worst slacks, overloaded nets and far clock pins of a written database by its own extraction.
 # The tree builder hangs a few registers far from their tree buffer (up to 0.6 mm), while
-# sign-off allows 150 ps of clock slew at the typical corner, about 0.2 ns at the slow one.
+# sign-off allows 150 ps of clock slew at the typical corner. A register clock pin read 0.1996 ns
+# at the slow corner and 162.7 ps at the typical one in run revision_a_clean, and the slow over
+# typical ratio of the pins over 120 ps there was 1.23 to 1.39, so a pin over 0.17 ns at the
+# slow corner counts as far (at most 138 ps typical by the lowest ratio).
+set ::far_clock_slew 0.17
 proc margam_measure {odb name} {
   margam_parasitics $odb $name
   report_worst_slack -max
@@ -171,7 +175,7 @@ proc margam_measure {odb name} {
   set ::far_pins {}
   foreach clock {clk_video clk_fabric} {
     foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property $pin slew_max] > 0.2} {
+      if {[get_property $pin slew_max] > $::far_clock_slew} {
         dict lappend ::far_pins [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
@@ -181,7 +185,7 @@ proc margam_measure {odb name} {
 margam_measure $routed 5_4_eco_before
 utl::info FLW 960 [format "Routed: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
   $setup_slack $hold_slack [llength $overloaded]]
-utl::info FLW 967 "Clock nets with register pins over 0.2 ns of slew: [dict size $far_pins]."
+utl::info FLW 967 "Clock nets with register pins over $::far_clock_slew ns of slew: [dict size $far_pins]."
 
 # REPAIR
 # Cells that exist now are locked, so that detailed placement moves only new and resized ones
@@ -449,11 +453,22 @@ for {set round 1} {$round <= 3} {incr round} {
     $round $setup_slack $hold_slack [llength $overloaded] [dict size $far_pins]]
 
   # A later round can read worse than an earlier one (-0.009 ns in round 2 and -0.075 ns in
-  # round 3 of run revision_b_refit), so the best round is kept: hold, slew, capacitance and clock
-  # pins met first, then the better setup slack.
-  set score [list [expr {$hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins]}] $setup_slack]
-  if {$round == 1 || [lindex $score 0] > [lindex $best_score 0] || \
-      ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+  # round 3 of run revision_b_refit), so the best round is kept: hold, slew, capacitance, clock
+  # pins and SRAM clock leads met first, then the better setup slack, then the better hold slack
+  # (rounds 1 and 2 of run revision_a_clean both read +0.044 ns of setup, with hold at +0.038
+  # and +0.050 ns, and the earlier was kept).
+  set score [list [expr {$hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins] && \
+    ![llength $early_sram_pins]}] $setup_slack $hold_slack]
+  set better 0
+  if {$round > 1} {
+    foreach this $score best $best_score {
+      if {$this != $best} {
+        set better [expr {$this > $best}]
+        break
+      }
+    }
+  }
+  if {$round == 1 || $better} {
     set best_score $score
     set best_round $round
     set best_figures [list $setup_slack $hold_slack [llength $overloaded]]
