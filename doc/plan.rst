@@ -473,27 +473,45 @@ that every register keeps the RTL's name for sign-off's rtl check. With that
 change the frozen RTL synthesizes to 58,867 cells, 13,939 flops and 366
 clock gates, 1.098 mm2 of cells (run ``revision_a_clean``).
 
-The final routed database of run ``revision_a_clean`` holds 1.708 mm2 of
+One RTL change was made after the freeze, on a report of sign-off's rtl
+check in run ``revision_a_clean``: the final netlist's registers
+``u_parser.fifo_data[56]`` to ``[63]`` had no partner in the RTL. The
+parser kept a mask bit for each byte of a packet's last word, and the bit of
+the first byte always loaded 1, since a last word holds 1 to 8 bytes.
+Synthesis folded that register to the constant, while the RTL starts it from
+any value, so from some start states the two differ in the first byte of a
+last word until the first packet has been checked. The parser now has mask
+bits for bytes 1 to 7 only and always keeps the first byte. The rtl check of
+that run's final netlist against the changed RTL then passed, and the bench
+passed on it. Synthesis of the changed RTL gives 58,190 cells, 13,939 flops
+and 366 clock gates, 1.093 mm2 of cells (run ``revision_a_full``).
+
+The final routed database of run ``revision_a_full``, made by
+``make signoff`` from a fresh clone on the changed RTL, holds 1.701 mm2 of
 cells without fill, decap or tap, and the ten macros (0.938 mm2). Clock
 trees, hold buffers, repair and antenna diodes added 56% to the synthesized
 cell area, far more than the 15 to 20% planned. The run was made on a die of
-2,688.00 x 2,067.66 um (core 5.374 mm2), where it reads 49.2%.
+2,688.00 x 2,067.66 um (core 5.374 mm2), where it reads 49.1%. Run
+``revision_a_clean`` before the change read 1.708 mm2 and 49.2%.
 
-The outline that 50% calls for on that final area is:
+The outline that 50% calls for on the final area of run
+``revision_a_full`` is:
 
-- Core: (1.708 + 0.938) / 0.50 = 5.291 mm2, with the same margins of 20.16
-  um on the sides and 18.90 um at the top and bottom.
+- Core: (1.701 + 0.938) / 0.50 = 5.278 mm2, with the same margins of 20.16
+  um on the sides and 18.90 um at the top and bottom, on the 0.48 um track
+  pitch across and the 3.78 um row height.
 - Revision A: die 2,668.32 x 2,052.54 um (1.300 to 1, 5.477 mm2), core
-  2,628.00 x 2,014.74 um (5.295 mm2), 49.97%.
+  2,628.00 x 2,014.74 um (5.295 mm2), 49.8%.
 - Revision B: 28 rows (105.84 um) shorter, die 2,668.32 x 1,946.70 um, core
-  2,628.00 x 1,908.90 um (5.017 mm2), 52.7%, inside its limit of 56%.
+  2,628.00 x 1,908.90 um (5.017 mm2), 52.6%, inside its limit of 56%.
 
 We keep the 2,688.00 x 2,067.66 um outline. The own floorplan check reads
 the target as an upper bound of 50%, and the smaller outline would leave
-0.03 points for the repair and antenna cells that each route adds, which
-vary by run. The larger outline keeps about 0.8 points in hand and was
-routed clean in runs ``frozen_rtl_run``, ``revision_a_signoff`` and
-``revision_a_clean``.
+0.16 points for the repair and antenna cells that each route adds, which
+vary by run (the final area moved by 0.4% between runs ``revision_a_clean``
+and ``revision_a_full``). The larger outline keeps about 0.9 points in hand
+and was routed clean in runs ``frozen_rtl_run``, ``revision_a_signoff``,
+``revision_a_clean`` and ``revision_a_full``.
 
 Revision B
 ----------

@@ -53,8 +53,10 @@ Mutants and coverage
 --------------------
 
 The mutants check of the full sign-off run ``revision_a_signoff`` caught 27
-of 30 mutants of the main draw and 16 of 20 in control logic. The survivors
-were each worked through against the specification:
+of 30 mutants of the main draw and 16 of 20 in control logic, and that of run
+``revision_a_full``, on the RTL with the parser change, caught the same
+numbers with the same seven survivors. The survivors were each worked
+through against the specification:
 
 - ``u_packet_fifo.u_commit_pointer_sync.stage_last`` and
   ``u_unpacker.decided_valid`` without reset. Both take the value of a stage

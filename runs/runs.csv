@@ -42,3 +42,8 @@ revision_b_clean,b,clock tree,,,,,,,51.5
 revision_b_clean,b,global route,0.039,0.00,-0.010,0,,,
 revision_b_clean,b,detailed route,-0.118,,-0.049,0,0,,
 revision_b_clean,b,ECO (round 1),0.011,,0.045,0,,1695637,51.7
+revision_a_full,a,placement,0.030,,,,,,
+revision_a_full,a,clock tree,0.05,0.00,0.05,,,,49.0
+revision_a_full,a,global route,-0.042,-0.042,0.050,0,,,
+revision_a_full,a,detailed route,-0.301,,-0.052,0,0,,
+revision_a_full,a,ECO (round 2 kept),0.062,,0.051,0,,1701165,49.1
