@@ -133,18 +133,33 @@ clock arrives through a clock gate 0.41 ns after its launch register's)::
                              -0.1039    1.1748   library hold time
                                         0.0514   slack (MET)
 
-Worst slacks by mode and corner, as sign-off's figures give them:
+Worst path of each mode, corner and check in sign-off's timing reports
+(``path`` is the group of the ``set_max_delay`` crossings):
 
-======= =============== ========== ==========
-Mode    Corner          Setup (ns) Hold (ns)
-======= =============== ========== ==========
-func    slow            +0.0626    +0.1466
-func    typical         +1.8870    +0.0941
-func    fast            +2.3824    +0.0514
-shift   slow            +0.8059    +0.1466
-shift   typical         +3.1938    +0.0941
-shift   fast            +4.5342    +0.0514
-======= =============== ========== ==========
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns), group: start to end
+     - Hold (ns), group: start to end
+   * - func, slow
+     - +0.0626, clk_video: ``u_tick_crossing.media_valid`` to ``u_builder3.issue_finished``
+     - +0.1466, clk_fabric: ``u_parser.check_timestamp[30]`` to ``u_parser.verdict_timestamp[13]`` (scan input)
+   * - func, typical
+     - +1.8870, clk_video: ``u_inserter1.vout_data[8]`` to port ``vout1_data[8]``
+     - +0.0941, clk_fabric: as at the slow corner
+   * - func, fast
+     - +2.3824, clk_video: as at the typical corner
+     - +0.0514, clk_video: ``u_unpacker.newest_selected[11]`` to ``u_unpacker.newest_low[11]``
+   * - shift, slow
+     - +0.8059, path: ``u_config_bridge.request_code[1]`` to ``u_config_bridge.acknowledge_data[11]``
+     - +0.1466, clk_fabric: as in func
+   * - shift, typical
+     - +3.1938, path: as at the slow corner
+     - +0.0941, clk_fabric: as in func
+   * - shift, fast
+     - +4.5342, path: as at the slow corner
+     - +0.0514, clk_video: as in func
 
 Own checks
 ----------
