@@ -205,3 +205,12 @@ rule sets and its density rules; the inside of the kit's SRAMs in DRC and
 LVS; the scan outputs and the scan modes in the rtl and equiv comparisons,
 which the own scan shift simulation covers; and 32 of 45,713 rtl compare
 points, which rest on 20,000 random cycles rather than a proof.
+
+Stricter antenna deck
+---------------------
+
+The copy of the kit's antenna deck that counts no driver that only a higher
+metal joins (kept outside the repository, as in run ``revision_a_clean``)
+ran on this run's final GDS in 27 minutes and marked nothing. On the GDS of
+run ``revision_a_clean`` it had marked 2 nets under ``Ant.b``, with
+cumulative ratios of 250.8 and 200.9 against 200.

@@ -87,10 +87,13 @@ figure.
   of that netlist. It has had neither DRC nor the RTL-only checks, and its
   rtl check failed then on the same 8 registers as A's did.
 - A stricter copy of the kit's antenna deck, which counts no driver that
-  only a higher metal joins, marked 2 nets of run `revision_a_clean` under
-  `Ant.b`, with cumulative ratios of 250.8 and 200.9 against 200. Sign-off's
-  antenna check, by the technology LEF's rules, passes. The copy is not part
-  of the repository, the nets were not traced, and nothing was repaired.
+  only a higher metal joins, marked nothing on the GDS of run
+  `revision_a_full` (27 minutes). On that of run `revision_a_clean` it had
+  marked 2 nets under `Ant.b`, with cumulative ratios of 250.8 and 200.9
+  against 200, which were neither traced nor repaired. Sign-off's antenna
+  check, by the technology LEF's rules, passed on both. The copy is not part
+  of the repository and `make signoff` does not run it, so a later layout
+  can break it unseen.
 - The scan-port buffer code is duplicated between `scan_stitch.tcl` and
   `eco.tcl`.
 - Seven mutants survive, each explained in the verification note.
