@@ -47,3 +47,6 @@ revision_a_full,a,clock tree,0.05,0.00,0.05,,,,49.0
 revision_a_full,a,global route,-0.042,-0.042,0.050,0,,,
 revision_a_full,a,detailed route,-0.301,,-0.052,0,0,,
 revision_a_full,a,ECO (round 2 kept),0.062,,0.051,0,,1701165,49.1
+revision_b_full,b,global route,0.055,0.00,0.006,0,,,
+revision_b_full,b,detailed route,-0.688,,-0.019,0,0,,
+revision_b_full,b,ECO (round 2 kept),0.029,,0.050,0,,1688107,51.6

@@ -20,8 +20,9 @@ the kit's main DRC rule sets and not its six extra ones, which the sign-off
 configuration leaves out as the release bars do above 10,000 cells (see
 Open items). Two targets of the requirements that the sign-off command
 does not judge stay open in `signoff/pending`: scan chain balance and the
-cell estimate. Revision B was routed to GDS from revision A's scan netlist
-before the RTL change and has not been rebuilt since; it is not signed off.
+cell estimate. Revision B, built from the same run's scan netlist in the
+shorter outline, also ended in SIGNOFF PASS (run `revision_b_full`), with the
+same DRC rule sets.
 
 ## Targets and results
 
@@ -30,8 +31,8 @@ Revision A's figures come from run `revision_a_full`
 fresh clone with an empty work area, on commit a551719, with the whole of
 `signoff run signoff/margam_a.toml` and the own checks. Its sign-off figures
 are in `runs/signoff.csv`, which that command writes. Revision B's come from
-run `revision_b_clean` (`runs/revision_b_clean.rst`), made on commit
-75f4e87.
+run `revision_b_full` (`runs/revision_b_full.rst`), made in the same clone
+after revision A's sign-off.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
@@ -60,8 +61,8 @@ run `revision_b_clean` (`runs/revision_b_clean.rst`), made on commit
 | Equivalence, structure, crossings | final netlist equal to the synthesized one; structure and crossings clean | revision_a_full, sign-off equiv, structure, crossings | met |
 | Final netlist against the RTL | 14,286 registers and all macro pins matched; 32 of 45,713 compare points rest on 20,000 random cycles, the rest proved | revision_a_full, sign-off rtl | met |
 | About 32,000 cells | 58,190 cells synthesized (without ABC buffers), under the locked 64,000 | revision_a_full, synthesis, sign-off size | open (see the plan, RTL freeze) |
-| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,688.00 x 1,961.82 um (94.9% of A's height), 51.7%; north, west and east pins at A's distances from the north-west corner, south pins in A's order; netlist logic as A's scan netlist (sign-off frozen) | revision_b_clean (commit 75f4e87), own layout check, sign-off frozen | met on the earlier netlist |
-| Revision B timing and layout | setup +0.011 ns, hold +0.045 ns, clock slew 149.5 ps, no pin over a limit, 0 router violations, LVS clean, 88.3 mW, 0.074% drop | revision_b_clean (commit 75f4e87), sign-off timing and layout groups | met on the earlier netlist |
+| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,688.00 x 1,961.82 um (94.9% of A's height), 51.6% (cells 1.688 mm2 and macros 0.938 mm2 over 5.094 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; netlist logic as A's scan netlist (sign-off frozen) | revision_b_full, sign-off placement and frozen, own layout check | met |
+| Revision B timing and layout | setup +0.029 ns, hold +0.050 ns, shift setup +1.013 ns, clock slew at most 117.3 ps, no pin over a limit, 0 router violations, DRC main rule sets clean, LVS clean, 88.1 mW, drop 0.210% on VDD and 0.073% on VSS; SIGNOFF PASS | revision_b_full, sign-off | met |
 
 ## Open items
 
@@ -82,10 +83,6 @@ figure.
 - The requirements estimate about 32,000 cells and the locked limit allows
   64,000. Synthesis gives 58,190 without ABC buffers (see the plan, RTL
   freeze).
-- Revision B was built on commit 75f4e87, from revision A's scan netlist
-  before the parser change, and has not been rebuilt. Its figures above are
-  of that netlist. It has had neither DRC nor the RTL-only checks, and its
-  rtl check failed then on the same 8 registers as A's did.
 - A stricter copy of the kit's antenna deck, which counts no driver that
   only a higher metal joins, marked nothing on the GDS of run
   `revision_a_full` (27 minutes). On that of run `revision_a_clean` it had
