@@ -75,9 +75,14 @@ figure.
   a note. The reason is time: on run `revision_a_clean`'s GDS, extra sets
   1, 2, 3 and 5 ended clean in under 45 minutes each, while sets 0 (front-end
   extras) and 4 (latch-up) ran with one thread each for over three hours
-  without finishing, twice. `make drc-extra` runs them on their own. No
-  complete result of sets 0 and 4 exists for any GDS of this design, and
-  the kit's density rules were not run either.
+  without finishing in the full run. In a DRC-only run of sign-off on the
+  same GDS, set 0 then ended without a marker after 3 hours 24 minutes,
+  and set 4 had not ended after about 6 hours, when these results were
+  committed. `make drc-extra` runs the extra sets on their own; it was
+  started once on run `revision_a_full`'s GDS to see it launch them, and
+  stopped. No complete result of set 4 exists for any GDS of this design,
+  none of the extra sets has run on the GDS of either revision's current
+  run, and the kit's density rules were not run either.
 - Scan chain balance: the flop counts of the two domains (9,253 and 4,686)
   allow no split into eight single-domain chains within 10% (1.185).
 - The requirements estimate about 32,000 cells and the locked limit allows
