@@ -58,7 +58,7 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,floorplan,$(CONSTRAINTS) flow/scripts/scan_stitch.tcl \
-	  flow/scripts/place_repair.tcl,3_place.odb,do-place)
+	  flow/scripts/scan_ports.tcl flow/scripts/place_repair.tcl,3_place.odb,do-place)
 
 cts: place
 	$(call stage,cts,place,$(CONSTRAINTS) flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl,4_cts.odb,do-cts)
@@ -73,7 +73,8 @@ route: grt
 # The ECO reads the routed database with extracted parasitics, repairs what is left and writes
 # 5_route.odb, which the flow's final stage reads.
 eco: route
-	$(call stage,eco,route,$(CONSTRAINTS) flow/scripts/eco.tcl flow/scripts/extract.tcl,5_route.odb, \
+	$(call stage,eco,route,$(CONSTRAINTS) flow/scripts/eco.tcl flow/scripts/scan_ports.tcl \
+	  flow/scripts/extract.tcl,5_route.odb, \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: eco

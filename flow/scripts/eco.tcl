@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(MARGAM_SDC)
+source $::env(MARGAM_SCRIPTS)/scan_ports.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -213,52 +214,8 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # A database stitched before the scan ports got buffers at placement gets them here. A scan
-  # input that meets logic directly, or a scan output driven by anything but a buffer of its own,
-  # gets a buffer.
-  set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[$bterm getIoType] eq "INPUT"} {
-      set buffered 1
-      foreach iterm $iterms {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-          set buffered 0
-        }
-      }
-    } else {
-      set driver [$net getFirstOutput]
-      set buffered [expr {[llength $iterms] == 1 && $driver ne "NULL" && \
-        [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]}]
-    }
-    if {$buffered} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] scan_port_${round}_$port_buffers]
-    set inner [odb::dbNet_create $block scan_port_net_${round}_$port_buffers]
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $inner
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-  }
-  utl::info FLW 934 "Scan ports given a buffer: $port_buffers."
+  # A database stitched before the scan ports got buffers at placement gets them here.
+  margam_buffer_scan_ports ${round}_
 
   # The flow constraints leave the scan inputs untimed for hold, while shift mode times them from
   # the mean clock arrival, and the first register of a chain can sit late on a gated branch
