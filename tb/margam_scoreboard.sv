@@ -125,7 +125,7 @@ module margam_scoreboard;
     previous = window_offset();
     link_enabled[link] = enable;
     link_offset[link] = offset;
-    window_unsure(previous, 10us);
+    window_unsure(previous, 2us);
   endfunction
 
   function automatic void window_range(output int least, output int most);

@@ -594,7 +594,7 @@ module margam_tb;
 
   function automatic void media_lost();
     media_invalid = 1'b1;
-    media_invalid_from = $time + 250ns;
+    media_invalid_from = $time + 256ns;
     u_flows.space_unknown_until = 64'hFFFF_FFFF_FFFF_FFFF;
   endfunction
 
@@ -658,7 +658,7 @@ module margam_tb;
     if (video) begin
       rst_video_n = 1'b1;
       video_releases++;
-      u_scoreboard.window_unsure(0, 10us);
+      u_scoreboard.window_unsure(0, 2us);
     end
     if (fabric)
       rst_fabric_n = 1'b1;
