@@ -87,11 +87,12 @@ link. A build of the bench on RTL with that mutant fails the run at edge 7
 expected 0 up to edge 7``), the bench passes on the frozen RTL, and the
 mutants check now catches it.
 
-Known gaps of the bench
------------------------
+Window and PTP-loss figures
+---------------------------
 
-- After a change of the largest link offset the bench accepts either window
-  for 10 us, where the interface note allows 2 us, so a slow update of the
-  window would pass.
-- The bench allows 250 ns from the fall of ``ptp_valid`` to the last data
-  packet start, 6 ns less than the note's 256 ns. No run has come near it.
+After a change of the largest link offset the bench accepts either write
+window for 2 us, and it fails a data packet that starts 256 ns or more after
+``ptp_valid`` falls, both as the interface note gives them. Earlier versions
+allowed 10 us and 250 ns. Every run passed at the note's figures
+(``signoff run --only design,bench``: 16 of 16 items, 754 s), so no RTL
+change followed.

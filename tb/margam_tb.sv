@@ -1780,6 +1780,8 @@ module margam_tb;
   endtask
 
   // RUN
+  bit set_up = 1'b0;
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -1795,22 +1797,116 @@ module margam_tb;
     for (int link = 0; link < 4; link++)
       u_scoreboard.link_offset[link] = link_offsets[link];
 
-    case (test)
-      "workload": run_workload();
-      "reset_video": run_reset_alone(1'b1);
-      "reset_fabric": run_reset_alone(1'b0);
-      "reset_both": run_reset_both();
-      "packet_faults": run_packet_faults();
-      "flow_stop": run_flow_stop();
-      "hanc": run_hanc();
-      "switching": run_switching();
-      "line_change": run_line_change();
-      "rate_1g5": run_rate_1g5();
-      "link_enable": run_link_enable();
-      "ptp_step": run_ptp_step();
-      default: report_error({"unknown test ", test});
-    endcase
-    finish_run();
+    set_up = 1'b1;
+  end
+
+  // Each test starts from an initial block of its own once the set-up is done. Verilator builds
+  // one function from an initial block with every task that it calls, so a single dispatch
+  // made one function of 14.5 MB of C++, which took most of the bench's build time.
+  initial begin
+    wait (set_up);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "reset_video") begin
+      run_reset_alone(1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "reset_fabric") begin
+      run_reset_alone(1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "reset_both") begin
+      run_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "packet_faults") begin
+      run_packet_faults();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "flow_stop") begin
+      run_flow_stop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "hanc") begin
+      run_hanc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "switching") begin
+      run_switching();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "line_change") begin
+      run_line_change();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "rate_1g5") begin
+      run_rate_1g5();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "link_enable") begin
+      run_link_enable();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test == "ptp_step") begin
+      run_ptp_step();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (!(test inside {"workload", "reset_video", "reset_fabric", "reset_both", "packet_faults",
+                       "flow_stop", "hanc", "switching", "line_change", "rate_1g5", "link_enable",
+                       "ptp_step"})) begin
+      report_error({"unknown test ", test});
+      finish_run();
+    end
   end
 
   // WATCHDOG
