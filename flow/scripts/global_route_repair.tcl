@@ -33,26 +33,64 @@ utl::info FLW 952 [format "Global route before repair: setup %.3f ns slow, hold 
 # ELECTRICAL REPAIR
 # The placement estimate takes a straight line where the route goes round a macro, so a net
 # that looked short can come out several times longer. Such nets are found here with the
-# global-route parasitics and get a strong buffer at their driver. The buffers are placed with
-# placement parasitics, because repair_design with global-route parasitics legalizes the whole
-# placement after each repaired net (1,632 s for 151 nets).
+# global-route parasitics. A net whose loads lie together far from the driver gets a buffer at
+# the loads, so that the long wire drives one cell input and not the SRAM pins with their
+# 0.38 ns slew limit: a mask register in the central band reaches the south-facing pins of
+# banks 6 and 7 only round two macro rows, and a strong buffer at the register still left 0.40
+# ns at the pins. Any other such net gets a strong buffer at its driver. The buffers are placed
+# with placement parasitics, because repair_design with global-route parasitics legalizes the
+# whole placement after each repaired net (1,632 s for 151 nets).
+proc margam_pin_xy {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 set overloaded [margam_overloaded_nets]
 utl::info FLW 950 "Nets over a slew or capacitance limit at global route: [llength $overloaded]."
 
 global_route -start_incremental
 estimate_parasitics -placement
 set index 0
+set at_loads 0
 foreach name $overloaded {
   set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
   if {$driver eq ""} {
     continue
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  lassign [$inst getLocation] x y
-  insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}]] -buffer_name grt_drive_$index -net_name grt_drive_net_$index
+  set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+  lassign [margam_pin_xy $driver] driver_x driver_y
+  set x_sum 0.0
+  set y_sum 0.0
+  set spread 0.0
+  foreach load $loads {
+    lassign [margam_pin_xy $load] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set load_x [expr {$x_sum / max(1, [llength $loads])}]
+  set load_y [expr {$y_sum / max(1, [llength $loads])}]
+  foreach load $loads {
+    lassign [margam_pin_xy $load] x y
+    set spread [expr {max($spread, abs($x - $load_x) + abs($y - $load_y))}]
+  }
+  set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+  if {[llength $loads] && $distance > 150.0 && $spread < 50.0} {
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $load_x $load_y] \
+      -buffer_name grt_drive_$index -net_name grt_drive_net_$index
+    incr at_loads
+  } else {
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $driver_x $driver_y] \
+      -buffer_name grt_drive_$index -net_name grt_drive_net_$index
+  }
   incr index
 }
+utl::info FLW 954 "Drive buffers at global route: $index, of which $at_loads at their loads."
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_drive.rpt
 
