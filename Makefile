@@ -17,7 +17,8 @@ RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(*json.
 CONSTRAINTS = flow/config.mk flow/constraints/margam_func.sdc flow/constraints/margam_shift.sdc
 
 .PHONY: all synth floorplan place cts grt route eco final views ci-flow bench signoff drc-extra ci \
-  check-floorplan check-floorplan-bad placed-timing placed-timing-bad clock-report congestion pictures model clean
+  check-floorplan check-floorplan-bad placed-timing placed-timing-bad clock-report congestion pictures unit-cells \
+  model clean
 
 all: final
 
@@ -99,8 +100,9 @@ views: final
 	  $(OPENROAD) scripts/checks/pin_list.tcl
 
 # CHECKS
+# FINAL=1 judges a final database, where revision A's utilization has a lower bound too.
 check-floorplan:
-	MARGAM_ODB=$(or $(ODB),$(RESULTS)/3_place.odb) REVISION=$(REVISION) \
+	MARGAM_ODB=$(or $(ODB),$(RESULTS)/3_place.odb) REVISION=$(REVISION) MARGAM_FINAL=$(FINAL) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # Placed timing must be within 5% of each period at the slow corner. The second target asks for
@@ -196,6 +198,12 @@ pictures:
 	    $(OPENROAD) scripts/layout_picture.tcl && \
 	  convert build/pictures/$$name.png -colors 32 doc/images/$$name.png || exit 1; \
 	done
+
+# doc/unit_cells.inc is the plan's table of cells per unit, counted on revision A's synthesized
+# netlist.
+unit-cells: synth
+	MARGAM_NETLIST=$(A_RESULTS)/1_2_yosys.v MARGAM_TABLE=doc/unit_cells.inc \
+	  $(OPENROAD) scripts/unit_cells.tcl
 
 # MODELS
 # The reference model writes the known-answer vectors that the testbench reads.

@@ -1,6 +1,10 @@
 set odb_file $::env(MARGAM_ODB)
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a"}]
-set max_utilization [dict get {a 0.50 b 0.56} $revision]
+# Utilization is judged on the final database, where revision A must read 49.5 to 50.5%. A
+# placed database has no tree or repair cells yet, so only the upper bound applies to it.
+set final [expr {[info exists ::env(MARGAM_FINAL)] && $::env(MARGAM_FINAL) eq "1"}]
+set max_utilization [dict get {a 0.505 b 0.56} $revision]
+set min_utilization [expr {$final && $revision eq "a" ? 0.495 : 0.0}]
 set passed 0
 set failed 0
 set open 0
@@ -92,9 +96,17 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization <= $max_utilization}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, limit %.0f%%)" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $max_utilization}]]
+set bounds [format "%.1f to %.1f%%" [expr {100 * $min_utilization}] [expr {100 * $max_utilization}]]
+if {$utilization < $min_utilization} {
+  set verdict "below $bounds"
+} elseif {$utilization > $max_utilization} {
+  set verdict "above $bounds"
+} else {
+  set verdict "within $bounds"
+}
+result utilization [expr {$utilization >= $min_utilization && $utilization <= $max_utilization}] \
+  [format "%.2f%% %s (cells %.0f um2, macros %.0f um2, core %.0f um2, %s database)" \
+    [expr {100 * $utilization}] $verdict $cell_area $macro_area $core_area [expr {$final ? "final" : "placed"}]]
 
 # MACROS
 set expected {
@@ -277,6 +289,7 @@ foreach clock {clk_video clk_fabric} {
   }
 }
 set lengths {}
+set chain_clocks {}
 set chain_errors {}
 set stitched 0
 for {set index 0} {$index < 8} {incr index} {
@@ -298,6 +311,7 @@ for {set index 0} {$index < 8} {incr index} {
   if {[dict size $clocks] != 1} {
     lappend chain_errors "chain $index spans [dict size $clocks] clocks"
   }
+  lappend chain_clocks [lindex [dict keys $clocks] 0]
   if {$last ne ""} {
     set reaches [reaches_port [[$last findITerm Q] getNet] "scan_out\[$index\]"]
     if {!$reaches} {
@@ -315,8 +329,26 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 result scan_chains [expr {[llength $chain_errors] == 0 && $shortest > 0 && $stitched == $scan_flops}] \
   "lengths $lengths, $stitched of $scan_flops scan flops stitched[expr {[llength $chain_errors] ? "; [join $chain_errors "; "]" : ""}]"
-result scan_balance [expr {$shortest > 0 && double($longest) / $shortest <= 1.10}] \
-  [format "longest over shortest %.3f" [expr {$shortest > 0 ? double($longest) / $shortest : 0}]]
+
+# Five chains on clk_video and three on clk_fabric, equal within a domain to one flop
+set balance_errors {}
+foreach clock {clk_video clk_fabric} want {5 3} {
+  set domain_lengths {}
+  foreach length $lengths clock_of $chain_clocks {
+    if {$clock_of eq $clock} {
+      lappend domain_lengths $length
+    }
+  }
+  if {[llength $domain_lengths] != $want} {
+    lappend balance_errors "[llength $domain_lengths] chains on $clock, planned $want"
+  } elseif {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
+    lappend balance_errors "$clock chains differ by more than one flop ($domain_lengths)"
+  }
+}
+result scan_balance [expr {[llength $balance_errors] == 0}] \
+  [format "%s, longest over shortest %.3f" \
+    [expr {[llength $balance_errors] ? [join $balance_errors "; "] : "chains equal within each domain"}] \
+    [expr {$shortest > 0 ? double($longest) / $shortest : 0}]]
 
 puts "$passed passed, $open open, $failed failed"
 exit [expr {$failed > 0}]

@@ -18,7 +18,7 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2 \
-  check-clock-tree
+  check-clock-tree check-antenna
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -88,7 +88,7 @@ check-video-latency: $(CHECKS_WORK)/cells.v $(CHECK_NETLIST)
 check-layout:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@status=0; \
-	$(CHECKS_MAKE) check-floorplan ODB=$(CHECK_ODB) || status=1; \
+	$(CHECKS_MAKE) check-floorplan ODB=$(CHECK_ODB) FINAL=1 || status=1; \
 	for pair in final:$(CHECK_ODB) floorplan:$(RESULTS)/2_floorplan.odb \
 	  $(if $(filter b,$(REVISION)),reference:$(A_RESULTS)/6_final.odb); do \
 	  MARGAM_ODB=$${pair#*:} MARGAM_PINS=$(CHECKS_DIR)/layout/$${pair%%:*}.pins \
@@ -114,6 +114,28 @@ check-clock-tree:
 # TOPMETAL2
 check-topmetal2:
 	timeout 600 $(CHECK_PYTHON) scripts/checks/topmetal2.py $(CHECK_GDS)
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck lets a driver that joins the net only on a higher metal count as a
+# diode, so it passes gates that are unprotected while the lower metals are etched. This copy,
+# written at run time, counts a diode only where the metal of the layer being judged reaches it.
+# It reads the whole GDS single-threaded, about half an hour at this size.
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(CHECKS_WORK)/antenna_strict.drc: $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.tmp
+	test $$(grep -c '"d" => diode, var =>' $@.tmp) -eq 1
+	mv $@.tmp $@
+
+check-antenna: $(CHECKS_WORK)/antenna_strict.drc
+	@mkdir -p $(CHECKS_DIR)/antenna
+	rm -f $(CHECKS_DIR)/antenna/report.lyrdb
+	timeout 3600 klayout -b -r $< -rd input=$(abspath $(CHECK_GDS)) -rd topcell=margam_aemb \
+	  -rd report=$(abspath $(CHECKS_DIR))/antenna/report.lyrdb > $(CHECKS_DIR)/antenna/klayout.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/antenna/klayout.log; echo "FAIL antenna_strict: the deck did not finish"; exit 1; }
+	python3 scripts/checks/antenna_report.py $(CHECKS_DIR)/antenna/report.lyrdb
 
 # DAMAGED INPUTS
 # A damaged input must fail its check with the message that names the damage, not for another
@@ -163,11 +185,23 @@ check-reset-state-bad: $(CHECKS_WORK)/bad/reset_state.v
 check-video-latency-bad: $(CHECKS_WORK)/bad/video_latency.v
 	$(call expect_failure,check-video-latency,CHECK_NETLIST=$<,^FAIL video_latency: latencies)
 
-check-layout-bad: $(CHECKS_WORK)/bad/pins.odb
+$(CHECKS_WORK)/bad/utilization.odb: $(CHECK_ODB)
+	@mkdir -p $(@D)
+	MARGAM_ODB=$< MARGAM_DAMAGED=$@ REVISION=$(REVISION) $(OPENROAD) tests/cases/bad_utilization.tcl
+
+check-layout-bad: $(CHECKS_WORK)/bad/pins.odb $(CHECKS_WORK)/bad/utilization.odb
 	$(call expect_failure,check-layout,CHECK_ODB=$<,^FAIL south_pin_order)
+	$(call expect_failure,check-layout,CHECK_ODB=$(word 2,$^),^FAIL utilization: .* (below|above) )
 
 check-clock-tree-bad: $(CHECKS_WORK)/bad/clock_tree.odb
 	$(call expect_failure,check-clock-tree,CHECK_ODB=$<,^FAIL sram_lead: .*11 SRAM clock pins)
+
+$(CHECKS_WORK)/bad/antenna.gds: tests/cases/bad_antenna.py
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) $< $@
+
+check-antenna-bad: $(CHECKS_WORK)/bad/antenna.gds
+	$(call expect_failure,check-antenna,CHECK_GDS=$<,^FAIL antenna_strict: [0-9]+ markers)
 
 check-topmetal2-bad: $(CHECKS_WORK)/bad/topmetal2.gds
 	$(call expect_failure,check-topmetal2,CHECK_GDS=$<,^FAIL topmetal2: [0-9]+ shapes)

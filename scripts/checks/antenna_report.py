@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+
+def fail(message):
+    print(f"FAIL antenna_strict: {message}")
+    return 1
+
+
+def main():
+    try:
+        root = ElementTree.parse(sys.argv[1]).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        return fail(f"report {sys.argv[1]} not read ({error})")
+
+    categories = {node.findtext("name") for node in root.iter("category")}
+    if "Ant.b_Metal1" not in categories or "Ant.b_TopMetal1" not in categories:
+        return fail("the report lacks the cumulative metal rules, so the deck did not run through")
+
+    # One marker per gate and rule; the gate's corner and the highest ratio are printed
+    markers = []
+    for item in root.iter("item"):
+        rule = item.findtext("category", "").strip("'")
+        corner = ""
+        ratio = 0.0
+        for value in item.iter("value"):
+            text = value.text or ""
+            if text.startswith("polygon:"):
+                corner = re.match(r"polygon: \(([^;]*);", text).group(1)
+            found = re.match(r"\[#\w+_ratio\] float: ([0-9.e+-]+)", text)
+            if found:
+                ratio = max(ratio, float(found.group(1)))
+        markers.append((rule, corner, ratio))
+
+    for rule, corner, ratio in markers:
+        print(f"marker {rule} at gate corner ({corner}) um, ratio {ratio:.1f}")
+    if markers:
+        return fail(f"{len(markers)} markers on {len({m[1] for m in markers})} gates")
+    print(f"PASS antenna_strict: no markers in {len(categories)} rules")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
