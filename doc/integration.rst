@@ -2,8 +2,8 @@ Margam-AEMB integration notes
 =============================
 
 Margam-AEMB is delivered as a hardened block, ``margam_aemb``, in two
-revisions with the same frozen scan netlist. Revision A is 2,688.00 x
-2,067.66 um. Revision B is 2,688.00 x 1,961.82 um and leaves the south 105.84
+revisions with the same frozen scan netlist. Revision A is 2,668.32 x
+2,052.54 um. Revision B is 2,668.32 x 1,946.70 um and leaves the south 105.84
 um (28 rows) of A's outline to the frame-sync block. This note gives the chip what it
 needs to place, connect, power and time the block.
 

@@ -5,7 +5,7 @@ Margam-AEMB takes up to eight ST 2110-30 (level C) and ST 2110-31 audio flows
 from the gateway's 64-bit AXI4-Stream, buffers them against PTP time, and
 embeds 64 channels as SMPTE ST 299-1 audio packets into the C-stream HANC of
 four 3G-SDI links. It is one flat block, ``margam_aemb``, on IHP SG13G2, with
-ten kit SRAMs and about 32,000 standard cells. Revision A has the full
+ten kit SRAMs and about 58,000 standard cells. Revision A has the full
 outline. Revision B is the same frozen scan netlist placed and routed again in
 an outline 5% shorter, giving its south strip to the frame-sync block.
 
@@ -110,14 +110,65 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
 ``scan_enable`` are 1, both clocks run at 50 MHz, the reset synchronizers are
 bypassed to the reset pins, and every clock gate is forced on. The design is
-full scan with eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each
-chain stays in one clock domain, and chain lengths are balanced within 10%.
-The split between the domains follows the flop counts of the first synthesis.
-``scan_out`` is tied to 0 in RTL, and the flow stitches the chains.
+full scan with eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``).
+``scan_out`` is tied to 0 in RTL, and the flow stitches the chains after
+global placement, in order of location.
+
+Each chain stays in one clock domain, so no chain needs a lock-up latch, and
+the chains of one domain are equal in length to one flop. Five chains are on
+``clk_video`` and three on ``clk_fabric``. The synthesized netlist has 9,253
+scan flops on ``clk_video`` and 4,686 on ``clk_fabric``, 13,939 in all. With
+``k`` chains on ``clk_video`` and ``8 - k`` on ``clk_fabric`` the longest
+chain over the shortest is:
+
+=== ======================== ========================= ================
+k   ``clk_video`` chains     ``clk_fabric`` chains     Longest/shortest
+=== ======================== ========================= ================
+4   2,313 to 2,314           1,171 to 1,172            1.98
+5   1,850 to 1,851           1,562                     1.19
+6   1,542 to 1,543           2,343                     1.52
+=== ======================== ========================= ================
+
+Five and three is the closest split. An even split would be 1,743 flops a
+chain, so a load takes 1,851 shift cycles, about 6% more. Mixing the domains
+in one chain would balance it, but needs lock-up latches and would reopen
+the frozen scan netlist, so we accept the 6%. The own floorplan check holds
+the chains to five and three, equal within a domain.
 
 SRAMs sit behind ``margam_sram_sp256x64`` and ``margam_sram_dp256x32`` with the
 BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied to 1. Synchronizers sit
 behind ``margam_sync``.
+
+Size
+----
+
+The first estimate was about 32,000 cells. Synthesis of the frozen RTL at
+``STAGING_DEPTH`` 1 gives 58,190 logic cells, 13,939 flops and 366 clock
+gates, 1.093 mm2 of cells, without the buffers that ABC inserts (run
+``revision_a_full``), and the plan's size is corrected to that count.
+Nothing was padded or cut to meet either figure. Flat synthesis keeps a
+unit's name only on its registers, clock gates and macros, so the table
+gives every other cell to the unit whose registers, macros or output ports
+it feeds. Cells that feed more than one unit have a row of their own.
+
+.. include:: unit_cells.inc
+
+The estimate fell short in four places:
+
+- The builders are 30% of the cells. Each link has its own BCH encoder and
+  checksum for 31-word data packets, its channel map and staging registers,
+  and the per-group latches that hold samples from EAV to their line.
+- The jitter buffer has eight arbiters and a registered 8-to-4 crossbar of
+  64-bit words, built as bit slices under the pin edges.
+- The configuration bridge holds every link's configuration twice, once on
+  each side of the request and acknowledge handshake: offsets, channel maps
+  and 192 bits of channel status per link, 2,389 flops in all.
+- The parser holds the flow table (destination, UDP port, SSRC and the last
+  sequence number of eight flows) in flops beside its compare logic.
+
+On this kit the flop that synthesis maps to (``sg13g2_dfrbpq_1``) is 49 um2
+and its scan twin 64 um2, so the 13,939 flops alone take 0.68 mm2, 62% of
+the cell area before scan.
 
 Area and outline
 ----------------
@@ -135,16 +186,18 @@ Total                                                       937,978
 Utilization counts cells (no fill, decap or tap) plus macros over the core,
 on the final routed database. The first estimate took the cell area of the
 placed scan netlist and added 15 to 20% for the clock tree, hold fixing and
-repair. The RTL then grew by the per-bank write registers, and the tree and
-repair cells grew more than planned, so the outline was enlarged before the
-first full route and is fixed again at RTL freeze (below):
+repair. The tree and repair cells grew far more than that, so the outline
+was fixed at RTL freeze from the final area of a full run (below):
 
-- The die is 2,688.00 x 2,067.66 um (1.300 to 1, 547 rows). The core edge
+- The die is 2,668.32 x 2,052.54 um (1.300 to 1, 543 rows). The core edge
   is 20.16 um (42 sites) in from the west and east and 18.90 um (5 rows) in
-  from the north and south, so the core is 2,647.68 x 2,029.86 um = 5.374
+  from the north and south, so the core is 2,628.00 x 2,014.74 um = 5.295
   mm2.
-- Revision B gives up 28 rows (105.84 um, 5.1%) at the south. Its core is
-  2,647.68 x 1,924.02 um = 5.094 mm2.
+- Revision B gives up 28 rows (105.84 um, 5.2%) at the south. Its die is
+  2,668.32 x 1,946.70 um and its core 2,628.00 x 1,908.90 um = 5.017 mm2.
+
+The own layout check holds revision A to 49.5 to 50.5% and revision B to at
+most 56% on the final database.
 
 Floorplan
 ---------
@@ -177,13 +230,13 @@ Channel CN      380.18         380.18
 Rows 2 and 3    251.08         251.08
 Central band    501.14         501.14
 Rows 4 and 5    251.08         251.08
-Channel CS      506.52         400.68
+Channel CS      491.40         385.56
 =============== ============== ===============
 
 The two macros of a row sit against the west and east core edges, leaving a
-gap at the centre of about 1,078 um in the bank rows (2,647.68 - 2 x 784.48,
-less the east macro's snap to the site grid), about 1,071 um inside the 3.78
-um side halos, and about 1,242 um in the FIFO row. The gaps line up as a north to
+gap at the centre of about 1,059 um in the bank rows (2,628.00 - 2 x 784.48,
+less the east macro's snap to the site grid), about 1,051 um inside the 3.78
+um side halos, and about 1,222 um in the FIFO row. The gaps line up as a north to
 south spine, the only place where vertical signals can cross the macro rows
 because the macros block Metal1 to Metal4.
 
@@ -194,11 +247,11 @@ because the macros block Metal1 to Metal4.
   the pin edges of banks 2 to 5, and the crossbar is built as bit slices
   under them.
 - Channel CS holds the bank 6 and 7 arbiters, the register file and the
-  media clock, beside the south pins. In revision B it keeps 401 um, a
+  media clock, beside the south pins. In revision B it keeps 386 um, a
   little more than CN.
 
-The spine is about 1,071 um wide, so Metal2 and Metal4 at a 0.48 um pitch
-give 2 x 2,231 = 4,462 vertical tracks. The estimated demand is about 710 signals:
+The spine is about 1,051 um wide, so Metal2 and Metal4 at a 0.48 um pitch
+give 2 x 2,189 = 4,378 vertical tracks. The estimated demand is about 710 signals:
 the ingress bus (76), the unpacker write bus to banks 2 to 7 (86), the read
 data of banks 0, 1, 6 and 7 towards the crossbar (256), the register bus in
 two hops (154), the media count crossing (40) and the read requests (about
