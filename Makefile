@@ -158,13 +158,16 @@ signoff: views
 
 # DRC with the kit's extra rule sets, which the sign-off configurations leave out (see their
 # [decks] section), on the GDS of the current results. It takes several hours. The configuration
-# is the sign-off one without that section, written under build/ and named as the original.
+# is the sign-off one without that section, written under build/ and named as the original. It
+# runs on one core by default, so that it can go on beside the flow.
+DRC_EXTRA_CORES ?= 1
+
 drc-extra:
 	@mkdir -p build/drc_extra
 	sed '/^\[decks\]/,/^$$/d' $(SIGNOFF_CONFIG) > build/drc_extra/margam_$(REVISION).toml
 	! grep -q extra_rules build/drc_extra/margam_$(REVISION).toml
 	signoff run build/drc_extra/margam_$(REVISION).toml -D results=$(RESULTS) --only drc \
-	  --out build/signoff/drc_extra_$(REVISION)
+	  -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_$(REVISION)
 
 # The RTL checks run beside the flow, since neither needs the other, and each signoff run
 # writes to a folder of its own.
@@ -187,12 +190,14 @@ ci:
 	[ $$failed -eq 0 ]
 
 # PICTURES
-# doc/images/placed.png and routed.png are drawn from the placed and the final database by the
-# OpenROAD renderer, which needs no display with QT_QPA_PLATFORM=offscreen. The renders are cut
-# to 32 colours, which keeps each near 100 KB.
+# doc/images/placed.png and routed.png are drawn from revision A's placed and final database,
+# and routed_b.png from revision B's final one, by the OpenROAD renderer, which needs no display
+# with QT_QPA_PLATFORM=offscreen. The renders are cut to 32 colours, which keeps each near 100 KB.
+PICTURES = $(if $(filter b,$(REVISION)),routed_b:6_final,placed:3_place routed:6_final)
+
 pictures:
 	@mkdir -p doc/images build/pictures
-	for stage in placed:3_place routed:6_final; do \
+	for stage in $(PICTURES); do \
 	  name=$${stage%%:*}; \
 	  MARGAM_ODB=$(RESULTS)/$${stage#*:}.odb MARGAM_PNG=build/pictures/$$name.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) scripts/layout_picture.tcl && \
