@@ -3,6 +3,7 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(MARGAM_SDC)
 source $::env(MARGAM_SCRIPTS)/scan_ports.tcl
+source $::env(MARGAM_SCRIPTS)/macro_pin_buffers.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -169,6 +170,7 @@ proc margam_measure {odb name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -path_delay max -group_path_count 1 -digits 3
   set ::overloaded [margam_overloaded_nets]
+  set ::far_macro_pins [margam_far_macro_pins]
   set ::setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
   set ::hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
   set ::weak_nets [margam_weak_nets]
@@ -256,13 +258,18 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   # Routed nets over a slew or capacitance limit get a strong buffer at their driver, as at global
-  # route. repair_design has no parasitics for the nets that it makes here and sized a buffer for
-  # a net of 0.38 pF as sg13g2_buf_1, which cost 1.5 ns of setup.
+  # route, and SRAM input pins over their limit a buffer beside them. repair_design has no
+  # parasitics for the nets that it makes here and sized a buffer for a net of 0.38 pF as
+  # sg13g2_buf_1, which cost 1.5 ns of setup.
   # The buffer goes to the driver's pin rather than to the cell's origin: for an SRAM output the
   # origin is the macro's far corner, and a buffer there left the net as long as before (bank 7's
   # A_DOUT[26] at 76.56 fF against 64 fF in run revision_b_refit).
+  margam_buffer_macro_pins $far_macro_pins ${round}_
   set index 0
   foreach name $overloaded {
+    if {[dict exists $far_macro_pins $name]} {
+      continue
+    }
     set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
     if {$driver eq ""} {
       continue

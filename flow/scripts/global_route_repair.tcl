@@ -40,6 +40,8 @@ utl::info FLW 952 [format "Global route before repair: setup %.3f ns slow, hold 
 # ns at the pins. Any other such net gets a strong buffer at its driver. The buffers are placed
 # with placement parasitics, because repair_design with global-route parasitics legalizes the
 # whole placement after each repaired net (1,632 s for 151 nets).
+source $::env(MARGAM_SCRIPTS)/macro_pin_buffers.tcl
+
 proc margam_pin_xy {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
@@ -51,46 +53,50 @@ proc margam_pin_xy {pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+proc margam_drive_nets {names tag} {
+  set index 0
+  set at_loads 0
+  foreach name $names {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
+    lassign [margam_pin_xy $driver] driver_x driver_y
+    set x_sum 0.0
+    set y_sum 0.0
+    set spread 0.0
+    foreach load $loads {
+      lassign [margam_pin_xy $load] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set load_x [expr {$x_sum / max(1, [llength $loads])}]
+    set load_y [expr {$y_sum / max(1, [llength $loads])}]
+    foreach load $loads {
+      lassign [margam_pin_xy $load] x y
+      set spread [expr {max($spread, abs($x - $load_x) + abs($y - $load_y))}]
+    }
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {[llength $loads] > 1 && $distance > 150.0 && $spread < 50.0} {
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $load_x $load_y] \
+        -buffer_name grt_drive_${tag}$index -net_name grt_drive_net_${tag}$index
+      incr at_loads
+    } else {
+      insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $driver_x $driver_y] \
+        -buffer_name grt_drive_${tag}$index -net_name grt_drive_net_${tag}$index
+    }
+    incr index
+  }
+  utl::info FLW 954 "Drive buffers at global route: $index, of which $at_loads at their loads."
+}
+
 set overloaded [margam_overloaded_nets]
 utl::info FLW 950 "Nets over a slew or capacitance limit at global route: [llength $overloaded]."
 
 global_route -start_incremental
 estimate_parasitics -placement
-set index 0
-set at_loads 0
-foreach name $overloaded {
-  set driver [lindex [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
-  lassign [margam_pin_xy $driver] driver_x driver_y
-  set x_sum 0.0
-  set y_sum 0.0
-  set spread 0.0
-  foreach load $loads {
-    lassign [margam_pin_xy $load] x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
-  }
-  set load_x [expr {$x_sum / max(1, [llength $loads])}]
-  set load_y [expr {$y_sum / max(1, [llength $loads])}]
-  foreach load $loads {
-    lassign [margam_pin_xy $load] x y
-    set spread [expr {max($spread, abs($x - $load_x) + abs($y - $load_y))}]
-  }
-  set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
-  if {[llength $loads] && $distance > 150.0 && $spread < 50.0} {
-    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $load_x $load_y] \
-      -buffer_name grt_drive_$index -net_name grt_drive_net_$index
-    incr at_loads
-  } else {
-    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $driver_x $driver_y] \
-      -buffer_name grt_drive_$index -net_name grt_drive_net_$index
-  }
-  incr index
-}
-utl::info FLW 954 "Drive buffers at global route: $index, of which $at_loads at their loads."
+margam_drive_nets $overloaded ""
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_drive.rpt
 
@@ -113,6 +119,38 @@ utl::info FLW 953 [format "Global route after repair: setup %.3f ns slow, hold %
   [sta::format_time [sta::total_negative_slack_cmd max] 3]]
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3
+
+# SECOND ELECTRICAL PASS
+# Timing repair makes nets of its own, and an SRAM pin behind a long wire can stay over its
+# limit with a strong buffer at the driver, as the write data of banks 6 and 7 did in revision
+# B (0.44 to 0.75 ns). Whatever is still over a limit is repaired once more, SRAM pins by a
+# buffer beside them. Timing is not repaired again here: repair_timing stopped with EST-0104
+# (inconsistent parasitics state) after buffers made in the database, and the ECO repairs what
+# these buffers cost once the design is routed.
+set remaining [margam_overloaded_nets]
+if {[llength $remaining]} {
+  set far_macro_pins [margam_far_macro_pins]
+  set others {}
+  foreach name $remaining {
+    if {![dict exists $far_macro_pins $name]} {
+      lappend others $name
+    }
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  margam_buffer_macro_pins $far_macro_pins grt_
+  margam_drive_nets $others second_
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_second_drive.rpt
+  check_placement -verbose
+
+  estimate_parasitics -global_routing
+  utl::info FLW 956 "Nets over a slew or capacitance limit after the second pass: [llength [margam_overloaded_nets]]."
+  utl::info FLW 957 [format "Global route after the second pass: setup %.3f ns slow, hold %.3f ns fast, TNS %.3f ns." \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3] \
+    [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+}
 
 # ANTENNAS
 # Diodes go in after global routing, so that the detailed router sees them from its first pass.
