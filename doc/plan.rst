@@ -558,13 +558,13 @@ The outline that 50% calls for on the final area of run
 - Revision B: 28 rows (105.84 um) shorter, die 2,668.32 x 1,946.70 um, core
   2,628.00 x 1,908.90 um (5.017 mm2), 52.6%, inside its limit of 56%.
 
-We keep the 2,688.00 x 2,067.66 um outline. The own floorplan check reads
-the target as an upper bound of 50%, and the smaller outline would leave
-0.16 points for the repair and antenna cells that each route adds, which
-vary by run (the final area moved by 0.4% between runs ``revision_a_clean``
-and ``revision_a_full``). The larger outline keeps about 0.9 points in hand
-and was routed clean in runs ``frozen_rtl_run``, ``revision_a_signoff``,
-``revision_a_clean`` and ``revision_a_full``.
+Both revisions moved to this outline after run ``revision_a_full``. The own
+layout check now holds revision A's final utilization to 49.5 to 50.5%
+rather than to at most 50%, so the 0.2 points of difference between runs in
+the repair and antenna cells fall inside the window on either side. The
+macro rows, channels, spine and pins follow from the floorplan script's
+queries at the new core, as tabled above. The runs at this outline are in
+the run record ``outline_50``.
 
 Revision B
 ----------

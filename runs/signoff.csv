@@ -4,19 +4,19 @@ margam_a,bench_ingress_accept_permille,1000
 margam_a,bench_rtp_flows,8
 margam_a,bench_video_latency_cycles,6
 margam_a,bench_video_pass_permille,1000
-margam_a,cell_area_um2,1.70117e+06
-margam_a,core_area_um2,5.37442e+06
-margam_a,die_area_um2,5.55787e+06
-margam_a,excepted_endpoints,6438
+margam_a,cell_area_um2,1.69788e+06
+margam_a,core_area_um2,5.29474e+06
+margam_a,die_area_um2,5.47683e+06
+margam_a,excepted_endpoints,6440
 margam_a,exceptions,19
-margam_a,hold_slack_ns,0.05141
+margam_a,hold_slack_ns,0.04828
 margam_a,max_delays_ns,6.734
 margam_a,period_ns,6.734
-margam_a,power_mw,91.1193
-margam_a,setup_slack_ns,0.062609
+margam_a,power_mw,90.3485
+margam_a,setup_slack_ns,0.025253
 margam_a,synth_cells,120906
-margam_a,timed_endpoints,66795
-margam_a,wire_length_um,5.85337e+06
+margam_a,timed_endpoints,66796
+margam_a,wire_length_um,5.81306e+06
 margam_b,bench_embedded_channels,64
 margam_b,bench_ingress_accept_permille,1000
 margam_b,bench_rtp_flows,8

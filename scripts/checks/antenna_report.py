@@ -29,9 +29,10 @@ def main():
             text = value.text or ""
             if text.startswith("polygon:"):
                 corner = re.match(r"polygon: \(([^;]*);", text).group(1)
-            found = re.match(r"\[#\w+_ratio\] float: ([0-9.e+-]+)", text)
-            if found:
-                ratio = max(ratio, float(found.group(1)))
+            # Single-layer ratios are *_ratio, cumulative ones sum_*
+            found = re.match(r"\[#(\w+)\] float: ([0-9.e+-]+)", text)
+            if found and (found.group(1).endswith("_ratio") or found.group(1).startswith("sum_")):
+                ratio = max(ratio, float(found.group(2)))
         markers.append((rule, corner, ratio))
 
     for rule, corner, ratio in markers:
