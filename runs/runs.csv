@@ -50,3 +50,14 @@ revision_a_full,a,ECO (round 2 kept),0.062,,0.051,0,,1701165,49.1
 revision_b_full,b,global route,0.055,0.00,0.006,0,,,
 revision_b_full,b,detailed route,-0.688,,-0.019,0,0,,
 revision_b_full,b,ECO (round 2 kept),0.029,,0.050,0,,1688107,51.6
+revision_a_outline,a,placement,0.011,,,,,1447461,45.1
+revision_a_outline,a,clock tree,,,,,,1690509,49.6
+revision_a_outline,a,global route (drive buffers at the driver),0.040,0.000,0.050,0,,,
+revision_a_outline,a,global route,0.040,0.000,0.050,0,,,
+revision_a_outline,a,detailed route,-0.441,,-0.012,0,0,,
+revision_a_outline,a,ECO (round 2 kept),0.025,,0.048,0,0,1697876,49.8
+revision_b_outline,b,placement,-0.018,,,,,,
+revision_b_outline,b,clock tree,,,,,,1671109,52.0
+revision_b_outline,b,global route,0.056,0.000,-0.076,0,,,
+revision_b_outline,b,detailed route,-0.442,,-0.015,0,0,,
+revision_b_outline,b,ECO (round 3 kept),0.045,,0.050,0,0,1679955,52.2

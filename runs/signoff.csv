@@ -22,16 +22,16 @@ margam_b,bench_ingress_accept_permille,1000
 margam_b,bench_rtp_flows,8
 margam_b,bench_video_latency_cycles,6
 margam_b,bench_video_pass_permille,1000
-margam_b,cell_area_um2,1.68811e+06
-margam_b,core_area_um2,5.09419e+06
-margam_b,die_area_um2,5.27337e+06
-margam_b,excepted_endpoints,6436
+margam_b,cell_area_um2,1.67995e+06
+margam_b,core_area_um2,5.01659e+06
+margam_b,die_area_um2,5.19442e+06
+margam_b,excepted_endpoints,6442
 margam_b,exceptions,19
-margam_b,hold_slack_ns,0.050053
+margam_b,hold_slack_ns,0.05008
 margam_b,max_delays_ns,6.734
 margam_b,period_ns,6.734
-margam_b,power_mw,88.0994
-margam_b,setup_slack_ns,0.028741
+margam_b,power_mw,87.7243
+margam_b,setup_slack_ns,0.04538
 margam_b,synth_cells,120906
-margam_b,timed_endpoints,66794
-margam_b,wire_length_um,5.73076e+06
+margam_b,timed_endpoints,66797
+margam_b,wire_length_um,5.76268e+06

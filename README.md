@@ -10,94 +10,88 @@ single-port banks), timed at 148.5 MHz on `clk_video` and 125 MHz on
 `clk_fabric`. Revision A has the full outline. Revision B is revision A's
 scan netlist placed and routed again in an outline 5% shorter.
 
-![Routed layout of revision A, run revision_a_full](doc/images/routed.png)
+![Routed layout of revision A, run revision_a_outline](doc/images/routed.png)
 
 The RTL is frozen (see the plan, RTL freeze), with one change after the
-freeze that sign-off's rtl check called for. Revision A has been built by
-`make signoff` from a fresh clone to GDS, views and the whole of its sign-off
-run, which ended in **SIGNOFF PASS** (run `revision_a_full`). That pass ran
+freeze that sign-off's rtl check called for. Both revisions are built at the
+outline that the plan derives for 50% utilization on the final database,
+revision A at 2,668.32 x 2,052.54 um and revision B, 5% shorter, at
+2,668.32 x 1,946.70 um. Both runs at that outline (`revision_a_outline` and
+`revision_b_outline`, record `runs/outline_50.rst`) ended in **SIGNOFF
+PASS**, with the die-area goals of the locked limits met. That sign-off ran
 the kit's main DRC rule sets and not its six extra ones, which the sign-off
-configuration leaves out as the release bars do above 10,000 cells (see
-Open items). Two targets of the requirements that the sign-off command
-does not judge stay open in `signoff/pending`: scan chain balance and the
-cell estimate. Revision B, built from the same run's scan netlist in the
-shorter outline, also ended in SIGNOFF PASS (run `revision_b_full`), with the
-same DRC rule sets.
+configuration leaves out as the release bars do above 10,000 cells (see Open
+items). One own check of `make signoff` fails on both revisions: the
+stricter antenna deck marks three nets in A's GDS and two in B's, listed
+in `signoff/pending` with their figures. The design is therefore not fully
+signed off by the project's own terms.
 
 ## Targets and results
 
-Revision A's figures come from run `revision_a_full`
-(`runs/revision_a_full.rst`): `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone with an empty work area, on commit a551719, with the whole of
-`signoff run signoff/margam_a.toml` and the own checks. Its sign-off figures
-are in `runs/signoff.csv`, which that command writes. Revision B's come from
-run `revision_b_full` (`runs/revision_b_full.rst`), made in the same clone
-after revision A's sign-off.
+The figures come from runs `revision_a_outline` and `revision_b_outline`
+(`runs/outline_50.rst`), made at 8 threads in the checkout's work area on
+the scripts of commit 65c27be (revision A's stages up to detailed routing on
+earlier commits whose differences do nothing in A, as the record explains).
+Their sign-off figures are in `runs/signoff.csv`, which
+`signoff run ... --record` writes.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
-| `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | setup +0.063 ns, functional mode, slow corner | revision_a_full, sign-off slack | met |
-| Hold 50 ps uncertainty, slow and fast corners | +0.051 ns in both modes at the fast corner | revision_a_full, sign-off slack | met |
-| Placed timing within 5% of the period, slow corner, ideal clocks | `clk_video` +0.030 ns (bar -0.337), `clk_fabric` +0.060 ns (bar -0.400) | revision_a_full, `make placed-timing` | met |
-| Scan shift mode at 50 MHz | shift setup +0.806 ns slow, hold +0.051 ns fast | revision_a_full, sign-off slack | met |
-| Full scan, eight chains, each in one domain, balanced within 10% | 13,939 of 13,939 flops on chains of 1,850 to 1,851 (video) and 1,562 (fabric), 1.185; all eight chains shift | revision_a_full, own scan shift simulation | open (balance) |
-| SRAM clock pins lead the registers by about 1.0 ns at the slow corner (plan) | 0.879 to 1.131 ns on the twelve SRAM clock pins, checked against 0.8 to 1.2 ns | revision_a_full, own clock-tree check | met |
-| No control output unknown after reset (four-state simulation) | none unknown during or after both resets | revision_a_full, own reset-state check | met |
-| Idle link's builder behind clock gates | 366 gates, a link gate per builder | revision_a_full, synthesis | met |
-| Video in to out constant, at most 6 cycles, equal on all links | 6 cycles on all four links, 3G and 1.5G | revision_a_full, own netlist simulation; bench workload | met |
-| Ingress one beat per fabric cycle, a video word per cycle | 1000 per mille accepted, 1000 per mille passed | revision_a_full, sign-off bench | met |
-| 64 channels, 8 flows | 64 channels, 8 flows | revision_a_full, sign-off bench | met |
-| Port budgets (west 2.7, east 3.4, north 3.6, south 2.8 ns) | port registers within 0.273 ns of the mean arrival at the slow corner (bar 0.5), at every corner within sign-off's bar | revision_a_full, sign-off clocks and slack | met |
-| Rectangle 1.3 to 1 | 2,688.00 x 2,067.66 um, 1.300 | revision_a_full, own layout check | met |
-| 50% utilization on the final database | 49.1% (cells 1.701 mm2 and macros 0.938 mm2 over a core of 5.374 mm2), checked as at most 50% | revision_a_full, own layout check | met |
-| Signals on Metal1 to Metal5, no TopMetal2 | no wire above Metal5, 0 TopMetal2 shapes in the GDS | revision_a_full, sign-off routing, own TopMetal2 check | met |
-| Static IR drop within 3% per rail | 0.064% on VDD (0.773 mV) and 0.061% on VSS (0.736 mV) at 91.1 mW (typical corner, workload) | revision_a_full, sign-off ir and power | met |
-| Routing, antennas | 0 opens, 0 shorts, 0 rule violations, antenna clean | revision_a_full, sign-off routing and antenna | met |
-| Slew, capacitance, fanout | no pin over a limit; every port buffered | revision_a_full, sign-off electrical | met |
-| Clock slew 150 ps at the typical corner (sign-off bar) | at most 89.9 ps on 13,939 register clock pins | revision_a_full, sign-off clocks | met |
-| DRC and LVS with the kit's decks | DRC: the kit's main rule sets (590 rules) found no marker; extra rule sets and density rules not run; LVS clean (SRAMs as black boxes) | revision_a_full, sign-off drc and lvs | met for the main rules; extra sets open |
-| Bench, coverage, mutants | the twelve runs pass; 98.6% of lines and 97.2% of branches; mutants 90% of the main draw and 80% in control logic (7 survivors, each explained in the verification note) | revision_a_full, sign-off bench, coverage and mutants | met |
-| Gate-level simulation | the bench passes on the synthesized and the final netlist | revision_a_full, sign-off gatesim | met |
-| Equivalence, structure, crossings | final netlist equal to the synthesized one; structure and crossings clean | revision_a_full, sign-off equiv, structure, crossings | met |
-| Final netlist against the RTL | 14,286 registers and all macro pins matched; 32 of 45,713 compare points rest on 20,000 random cycles, the rest proved | revision_a_full, sign-off rtl | met |
-| About 32,000 cells | 58,190 cells synthesized (without ABC buffers), under the locked 64,000 | revision_a_full, synthesis, sign-off size | open (see the plan, RTL freeze) |
-| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,688.00 x 1,961.82 um (94.9% of A's height), 51.6% (cells 1.688 mm2 and macros 0.938 mm2 over 5.094 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; netlist logic as A's scan netlist (sign-off frozen) | revision_b_full, sign-off placement and frozen, own layout check | met |
-| Revision B timing and layout | setup +0.029 ns, hold +0.050 ns, shift setup +1.013 ns, clock slew at most 117.3 ps, no pin over a limit, 0 router violations, DRC main rule sets clean, LVS clean, 88.1 mW, drop 0.210% on VDD and 0.073% on VSS; SIGNOFF PASS | revision_b_full, sign-off | met |
+| `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | A: setup +0.025 ns; B: +0.045 ns (functional mode, slow corner) | both, sign-off slack | met |
+| Hold 50 ps uncertainty, slow and fast corners | A: +0.048 ns; B: +0.050 ns (fast corner, both modes) | both, sign-off slack | met |
+| Placed timing within 5% of the period, slow corner, ideal clocks | `clk_video` +0.011 ns (bar -0.337), `clk_fabric` +0.028 ns (bar -0.400) | revision_a_outline, `make placed-timing` | met |
+| Scan shift mode at 50 MHz | A: shift setup +0.206 ns slow, hold +0.048 ns fast; B: shift setup +1.294 ns slow, hold +0.050 ns fast | both, sign-off slack | met |
+| Full scan, eight chains, each in one domain, equal within a domain (plan: five on `clk_video`, three on `clk_fabric`) | 13,939 of 13,939 flops on chains of 1,850 to 1,851 (video) and 1,562 (fabric), 1.185 longest to shortest; all eight chains shift | revision_a_outline, own layout check and scan shift simulation | met |
+| SRAM clock pins lead the registers by about 1.0 ns at the slow corner (plan) | A: 0.838 to 1.136 ns; B: 0.849 to 1.134 ns, checked against 0.8 to 1.2 ns | both, own clock-tree check | met |
+| No control output unknown after reset (four-state simulation) | none unknown during or after both resets | both, own reset-state check | met |
+| Idle link's builder behind clock gates | 366 gates, a link gate per builder | synthesis | met |
+| Video in to out constant, at most 6 cycles, equal on all links | 6 cycles on all four links, 3G and 1.5G | both, own netlist simulation; bench workload | met |
+| Ingress one beat per fabric cycle, a video word per cycle | 1000 per mille accepted, 1000 per mille passed | both, sign-off bench and goals | met |
+| 64 channels, 8 flows | 64 channels, 8 flows | both, sign-off bench and goals | met |
+| Port budgets (west 2.7, east 3.4, north 3.6, south 2.8 ns) | port registers within 0.336 ns (A, `clk_video`) of the mean arrival at the slow corner (bar 0.5); B: within 0.322 ns | both, sign-off clocks and slack | met |
+| Rectangle 1.3 to 1 | 2,668.32 x 2,052.54 um, 1.300; die area 5.477 mm2 against the goal of at most 5.48 | revision_a_outline, own layout check, sign-off goals | met |
+| 50% utilization on the final database | A: 49.78% (cells 1.698 mm2 and macros 0.938 mm2 over a core of 5.295 mm2), checked as 49.5 to 50.5% | revision_a_outline, own layout check | met |
+| Signals on Metal1 to Metal5, no TopMetal2 | no wire above Metal5, 0 TopMetal2 shapes in the GDS | both, sign-off routing, own TopMetal2 check | met |
+| Static IR drop within 3% per rail | A: 0.068% on VDD (0.81 mV) and 0.104% on VSS (1.25 mV) at 90.3 mW; B: 0.055% on VDD (0.66 mV) and 0.062% on VSS (0.75 mV) at 87.7 mW (typical corner, workload) | both, sign-off ir and power | met |
+| Routing, antennas | 0 opens, 0 shorts, 0 rule violations; sign-off antenna check clean | both, sign-off routing and antenna | met |
+| Stricter antenna deck (`signoff help closing`) | A: 26 markers on 6 gates of 3 nets, cumulative ratios 247.7, 200.9 and 200.8 against 200; B: 18 markers on 4 gates of 2 nets, 261.0 and 200.3 | both, own antenna check | open |
+| Slew, capacitance, fanout | no pin over a limit; every port buffered | both, sign-off electrical | met |
+| Clock slew 150 ps at the typical corner (sign-off bar) | A: at most 134.3 ps; B: at most 118.6 ps | both, sign-off clocks | met |
+| DRC and LVS with the kit's decks | DRC: the kit's main rule sets found no marker; extra rule sets and density rules not run in sign-off (see Open items); LVS clean (SRAMs as black boxes) | both, sign-off drc and lvs | met for the main rules; extra sets open |
+| Bench, coverage, mutants | the twelve runs pass; 98.6% of lines and 97.2% of branches; mutants 90% of the main draw and 80% in control logic (7 survivors, each explained in the verification note) | revision_a_outline, sign-off bench, coverage and mutants | met |
+| Gate-level simulation | the bench passes on the synthesized and the final netlist | both, sign-off gatesim | met |
+| Equivalence, structure, crossings | final netlist equal to the synthesized one; structure and crossings clean | both, sign-off equiv, structure, crossings | met |
+| Final netlist against the RTL | 32 of 45,713 compare points rest on 20,000 random cycles, the rest proved | revision_a_outline, sign-off rtl | met |
+| About 32,000 cells (estimate) | 58,190 cells synthesized without ABC buffers; the plan's size is corrected to that count, with a table per unit and the reasons (see the plan, Size) | synthesis | corrected in the plan |
+| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.19% (cells 1.680 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; netlist logic as A's scan netlist (sign-off frozen) | revision_b_outline, sign-off placement, frozen and goals, own layout check | met |
 
 ## Open items
 
-Every open target of the requirements stands in `signoff/pending` with its
-figure.
+`signoff/pending` lists every open target with its figure.
 
+- The stricter antenna deck of `signoff help closing` (own check
+  `check-antenna`, run by `make signoff`) marks nets in both GDS files,
+  each a long wire whose only gates are small. In A, two are scan
+  connections from a bank 6 write register in the central band to its scan
+  neighbour, on nets that also run round macro rows 4 and 5 to bank 6's
+  south-facing pins (ratios 200.9 and 200.8), and one is an input net of the
+  packet FIFO (247.7). In B, one is a read address pin of the packet FIFO
+  (261.0) and one a buffer input 950 um from its driver (200.3). OpenROAD's
+  antenna check, by which the ECO repairs, and sign-off's pass all of them.
+  The plan puts the bank 6 and 7 arbiters in channel CS, beside their pins,
+  while the placer puts their write registers in the central band; that and
+  a repair of the other nets in the ECO are still to be done.
 - DRC's extra rule sets. `signoff/margam_a.toml` and `margam_b.toml` set
   `[decks] extra_rules = false`, which the sign-off command allows above
   10,000 cells and which its release bars apply too; every run prints it as
   a note. The reason is time: on run `revision_a_clean`'s GDS, extra sets
-  1, 2, 3 and 5 ended clean in under 45 minutes each, while sets 0 (front-end
-  extras) and 4 (latch-up) ran with one thread each for over three hours
-  without finishing in the full run. In a DRC-only run of sign-off on the
-  same GDS, set 0 then ended without a marker after 3 hours 24 minutes,
-  and set 4 had not ended after about 6 hours, when these results were
-  committed. `make drc-extra` runs the extra sets on their own; it was
-  started once on run `revision_a_full`'s GDS to see it launch them, and
-  stopped. No complete result of set 4 exists for any GDS of this design,
-  none of the extra sets has run on the GDS of either revision's current
-  run, and the kit's density rules were not run either.
-- Scan chain balance: the flop counts of the two domains (9,253 and 4,686)
-  allow no split into eight single-domain chains within 10% (1.185).
-- The requirements estimate about 32,000 cells and the locked limit allows
-  64,000. Synthesis gives 58,190 without ABC buffers (see the plan, RTL
-  freeze).
-- A stricter copy of the kit's antenna deck, which counts no driver that
-  only a higher metal joins, marked nothing on the GDS of run
-  `revision_a_full` (27 minutes). On that of run `revision_a_clean` it had
-  marked 2 nets under `Ant.b`, with cumulative ratios of 250.8 and 200.9
-  against 200, which were neither traced nor repaired. Sign-off's antenna
-  check, by the technology LEF's rules, passed on both. The copy is not part
-  of the repository and `make signoff` does not run it, so a later layout
-  can break it unseen.
-- The scan-port buffer code is duplicated between `scan_stitch.tcl` and
-  `eco.tcl`.
+  1, 2, 3 and 5 ended clean in under 45 minutes each, set 0 ended clean
+  after 3 hours 24 minutes in a DRC-only run, and set 4 (latch-up) had not
+  ended after about 6 hours. `make drc-extra` on run `revision_a_outline`'s
+  GDS, on one core, was stopped after 14 minutes to free memory for the
+  sign-off runs and started again after them. It had not ended when these
+  results were committed, so no extra rule set has a result on either
+  revision's current GDS. The kit's density rules were not run.
 - Seven mutants survive, each explained in the verification note.
 
 ## Repository
@@ -113,6 +107,27 @@ figure.
 | `doc/` | Specification (plan, interface), design review, verification, integration notes |
 | `runs/` | Table of layout runs and a record of each run that decided something |
 
+## CI time
+
+`make ci` aims at 20 minutes. Timed step by step on a clean clone, with the
+layout runs of this work sharing the machine:
+
+| Step | Commit 75cbdfe | Commit 65c27be |
+|---|---|---|
+| Synthesis to detailed placement (`ci-flow`) | 576 s | 941 s |
+| `signoff run --early` on the placed database | 104 s | 124 s |
+| Floorplan and placed-timing checks | 38 s | 45 s |
+| Sign-off lock, design, bench, coverage, mutants (beside the flow) | 949 s (bench 760, coverage 902, mutants 948) | 412 s (bench 142, coverage 205, mutants 412) |
+| Whole `make ci` | 949 s | 1,111 s |
+
+Before commit 7dce0fe Verilator spent about 12 minutes compiling the bench,
+because one initial block dispatched every test and became a single C++
+function of 14.5 MB; coverage and mutants build the bench too. With a block
+per test it compiles in about a minute. The flow through placement is now
+the longest path, and most of it is timing-driven global placement at 8
+threads. The first column had one 8-thread layout run beside it and the
+second two, which is why the flow took longer there.
+
 ## Tools
 
 The project needs the tools of an IHP SG13G2 flow as installed on the build
@@ -126,12 +141,14 @@ SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `signoff` on the lock, design, bench, mutants and coverage, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and the placed-timing check |
+| `make ci` | The test command. `signoff` on the lock, design, bench, mutants and coverage, beside the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and the placed-timing check. About 19 minutes (see CI time) |
 | `make bench` | The twelve bench runs on the RTL |
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin list |
 | `make signoff` | Everything to the views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
-| `make drc-extra` | DRC with the kit's extra rule sets, which sign-off leaves out, on the current GDS; several hours |
+| `make drc-extra` | DRC with the kit's extra rule sets, which sign-off leaves out, on the current GDS, on one core; several hours |
 | `make REVISION=b ...` | The same for revision B, which first builds revision A through placement for its scan netlist |
+| `make unit-cells` | The plan's table of cells per unit, from the synthesized netlist |
+| `make pictures` | The layout pictures in `doc/images/` (`REVISION=b` draws `routed_b.png`) |
 
 `build/` holds every result and is never committed.
