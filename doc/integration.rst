@@ -52,6 +52,36 @@ B every one of them keeps its distance from the north-west corner. South pins
 keep their order, and the chip can route to either revision without change
 above the strip.
 
+Revision B's outline for the frame-sync block
+---------------------------------------------
+
+Revision B gives the south 28 rows of revision A's outline to the
+frame-sync block. In revision A's coordinates, with the origin at A's
+south-west corner:
+
+=========== ======================= =======================
+Corner      Revision A (um)         Revision B (um)
+=========== ======================= =======================
+South-west  (0, 0)                  (0, 105.84)
+South-east  (2,668.32, 0)           (2,668.32, 105.84)
+North-east  (2,668.32, 2,052.54)    (2,668.32, 2,052.54)
+North-west  (0, 2,052.54)           (0, 2,052.54)
+=========== ======================= =======================
+
+- The strip has its origin at (0, 0) and is 2,668.32 um wide and 105.84 um
+  high (28 rows of 3.78 um, 5.2% of A's height).
+- The outline to place against is revision B's LEF,
+  ``build/views/b/margam_aemb.lef`` (``SIZE 2668.32 BY 1946.7``). Its origin
+  is B's own south-west corner, which is (0, 105.84) in A's coordinates.
+- B's 206 south pins are on Metal2 at its south edge (y = 105.84 in A's
+  coordinates), from x = 350.40 to 2,318.40 um in steps of 9.60 um, at the
+  same x and in the same order as in revision A. The pin list gives each
+  one.
+- B puts nothing in the strip on any layer, supply straps on TopMetal1
+  included. The own check ``check-outline`` holds every layer of B's final
+  GDS, macros included, inside B's die (run ``revision_b_outline``: shapes
+  from (0, 0) to (2,668.32, 1,946.70) um).
+
 Clocks, resets and budgets
 --------------------------
 

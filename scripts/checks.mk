@@ -18,7 +18,7 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2 \
-  check-clock-tree check-antenna
+  check-clock-tree check-antenna check-outline
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -115,6 +115,15 @@ check-clock-tree:
 check-topmetal2:
 	timeout 600 $(CHECK_PYTHON) scripts/checks/topmetal2.py $(CHECK_GDS)
 
+# OUTLINE
+# Every shape of the final GDS inside the revision's die, as the flow settings give it.
+DIE_WIDTH = $(shell sed -n 's/^export MARGAM_DIE_WIDTH = //p' flow/config.mk)
+DIE_HEIGHT = $(shell sed -n 's/^export MARGAM_DIE_HEIGHT_$(if $(filter b,$(REVISION)),B,A) = //p' flow/config.mk)
+
+check-outline:
+	test -n "$(DIE_WIDTH)" -a -n "$(DIE_HEIGHT)"
+	timeout 600 $(CHECK_PYTHON) scripts/checks/outline.py $(CHECK_GDS) $(DIE_WIDTH) $(DIE_HEIGHT)
+
 # STRICT ANTENNA DECK
 # The kit's antenna deck lets a driver that joins the net only on a higher metal count as a
 # diode, so it passes gates that are unprotected while the lower metals are etched. This copy,
@@ -195,6 +204,13 @@ check-layout-bad: $(CHECKS_WORK)/bad/pins.odb $(CHECKS_WORK)/bad/utilization.odb
 
 check-clock-tree-bad: $(CHECKS_WORK)/bad/clock_tree.odb
 	$(call expect_failure,check-clock-tree,CHECK_ODB=$<,^FAIL sram_lead: .*11 SRAM clock pins)
+
+$(CHECKS_WORK)/bad/outline.gds: $(CHECK_GDS)
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) tests/cases/bad_outline.py $< $@
+
+check-outline-bad: $(CHECKS_WORK)/bad/outline.gds
+	$(call expect_failure,check-outline,CHECK_GDS=$<,^FAIL outline: [0-9]+ layers reach outside)
 
 $(CHECKS_WORK)/bad/antenna.gds: tests/cases/bad_antenna.py
 	@mkdir -p $(@D)
