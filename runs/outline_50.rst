@@ -315,6 +315,11 @@ Own checks
      - fails: 26 markers on 6 gates of 3 nets (31 min)
      - fails: 18 markers on 4 gates of 2 nets (28 min)
 
+The outline check (``check-outline``), written after these runs, was run on
+both final GDS files on their own: every layer lies inside the die, from
+(0, 0) to (2,668.32, 2,052.54) um in A and to (2,668.32, 1,946.70) um in B,
+and a TopMetal1 strap added 10 um below B's die fails it.
+
 ``make own-checks-bad`` on revision A's final database: every damaged input
 failed its check with the message that names the damage. The new ones are a
 core drawn out to the die edge (``FAIL utilization: 48.13% below 49.5 to

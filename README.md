@@ -63,7 +63,7 @@ Their sign-off figures are in `runs/signoff.csv`, which
 | Equivalence, structure, crossings | final netlist equal to the synthesized one; structure and crossings clean | both, sign-off equiv, structure, crossings | met |
 | Final netlist against the RTL | 32 of 45,713 compare points rest on 20,000 random cycles, the rest proved | revision_a_outline, sign-off rtl | met |
 | About 32,000 cells (estimate) | 58,190 cells synthesized without ABC buffers; the plan's size is corrected to that count, with a table per unit and the reasons (see the plan, Size) | synthesis | corrected in the plan |
-| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.19% (cells 1.680 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; netlist logic as A's scan netlist (sign-off frozen) | revision_b_outline, sign-off placement, frozen and goals, own layout check | met |
+| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.19% (cells 1.680 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; no shape of B on any layer outside its die, so nothing in the strip (see the integration notes); netlist logic as A's scan netlist (sign-off frozen) | revision_b_outline, sign-off placement, frozen and goals, own layout and outline checks | met |
 
 ## Open items
 
