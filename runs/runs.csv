@@ -61,4 +61,5 @@ revision_b_outline,b,clock tree,,,,,,1671109,52.0
 revision_b_outline,b,global route,0.056,0.000,-0.076,0,,,
 revision_b_outline,b,detailed route,-0.442,,-0.015,0,0,,
 revision_b_outline,b,ECO (round 3 kept),0.045,,0.050,0,0,1679955,52.2
-bank_fence_trial,a,global placement (stopped GPL-0304),,,,,,,
+bank_fence_trial,a,global placement (fence; stopped GPL-0304),,,,,,,
+bank_fence_trial,a,placement (registers moved after global placement),-1.226,-15.91,,,,,
