@@ -79,8 +79,11 @@ Their sign-off figures are in `runs/signoff.csv`, which
   (261.0) and one a buffer input 950 um from its driver (200.3). OpenROAD's
   antenna check, by which the ECO repairs, and sign-off's pass all of them.
   The plan puts the bank 6 and 7 arbiters in channel CS, beside their pins,
-  while the placer puts their write registers in the central band; that and
-  a repair of the other nets in the ECO are still to be done.
+  while the placer puts their write registers in the central band. A fence
+  for those registers stopped global placement, and moving them after it
+  failed the placed-timing bar (`runs/bank_fence_trial.rst`). Placing them
+  at their pins and a repair of the other nets in the ECO are still to be
+  done.
 - DRC's extra rule sets. `signoff/margam_a.toml` and `margam_b.toml` set
   `[decks] extra_rules = false`, which the sign-off command allows above
   10,000 cells and which its release bars apply too; every run prints it as
