@@ -16,8 +16,10 @@ route, and each stage ran on the scripts of the commit named here:
 - Revision A: synthesis to clock tree on commit c70ffcd, global route and
   detailed route on 9bffccf, the ECO on 65c27be. The second electrical pass
   that 65c27be adds at global route runs only when a net is still over a
-  limit after timing repair, and revision A had none (below), so A's
-  database is what 65c27be builds.
+  limit after timing repair, and revision A had none (below). 65c27be also
+  keeps a single far load out of the buffer-at-loads rule, which none of A's
+  four nets was. By that reasoning A's database is what 65c27be builds; A
+  was not rebuilt on 65c27be to show it.
 - Revision B: everything on 65c27be.
 
 Outline
