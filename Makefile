@@ -83,14 +83,22 @@ final: eco
 
 # VIEWS
 # Each Liberty view is written in a session of its own, because with several corners loaded the
-# fast view takes the slow clock-to-output.
+# fast view takes the slow clock-to-output. The kit's extraction rules are nominal only, so the
+# SPEF of each RC corner scales the nominal capacitance as sign-off does: 1.12 for maximum RC
+# with the slow Liberty, 0.88 for minimum RC with the fast one.
 views: final
 	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/*
 	cp $(RESULTS)/6_final.gds $(VIEWS)/margam_aemb.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/margam_aemb.v
 	cp $(RESULTS)/6_final.sdc $(VIEWS)/margam_aemb.sdc
 	cp flow/constraints/margam_shift.sdc $(VIEWS)/margam_aemb_shift.sdc
-	cp $(RESULTS)/6_final.spef $(VIEWS)/margam_aemb.spef
+	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_SPEF=$(VIEWS)/nominal.spef \
+	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(OPENROAD) flow/scripts/extract.tcl
+	grep -q '^\*C_UNIT 1 PF' $(VIEWS)/nominal.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(VIEWS)/nominal.spef > $(VIEWS)/margam_aemb_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(VIEWS)/nominal.spef > $(VIEWS)/margam_aemb_fast.spef
+	rm $(VIEWS)/nominal.spef
 	for corner in slow fast; do \
 	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
 	  cp $(RESULTS)/margam_aemb_$$corner.lib $(VIEWS)/margam_aemb_$$corner.lib || exit 1; \
@@ -98,6 +106,10 @@ views: final
 	cp $(RESULTS)/margam_aemb.lef $(VIEWS)/margam_aemb.lef
 	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_PINS=$(VIEWS)/margam_aemb.pins \
 	  $(OPENROAD) scripts/checks/pin_list.tcl
+	cd $(VIEWS) && for file in margam_aemb*; do \
+	  echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; \
+	done > manifest.txt
+	cat $(VIEWS)/manifest.txt
 
 # CHECKS
 # FINAL=1 judges a final database, where revision A's utilization has a lower bound too.

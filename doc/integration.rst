@@ -21,16 +21,21 @@ File                       Contents
 ``margam_aemb_slow.lib``   Timing view at 1.08 V, 125 C
 ``margam_aemb_fast.lib``   Timing view at 1.32 V, -40 C (SRAMs at -55 C)
 ``margam_aemb.v``          Final netlist with scan chains
-``margam_aemb.spef``       Extracted parasitics, nominal rules
+``margam_aemb_slow.spef``  Parasitics at maximum RC, for the slow view
+``margam_aemb_fast.spef``  Parasitics at minimum RC, for the fast view
 ``margam_aemb.sdc``        Functional-mode constraints as used by the flow
 ``margam_aemb_shift.sdc``  Shift-mode constraints
 ``margam_aemb.pins``       Pin list: edge and centre of each signal pin,
                            measured from the north-west corner
+``manifest.txt``           SHA-256 sum and size in bytes of each file above
 ========================== ==================================================
 
 Each Liberty view is written in a session of its own, because with both
 corners loaded the fast view would take the slow clock-to-output and hide
-hold misses at the chip level. The constraints by mode are
+hold misses at the chip level. The kit's extraction rules for OpenRCX are
+nominal only, so the two SPEF files are one extraction with its capacitance
+scaled by 1.12 and 0.88, as the sign-off command forms its maximum and
+minimum RC corners. Resistance is nominal in both. The constraints by mode are
 ``flow/constraints/margam_func.sdc`` and ``flow/constraints/margam_shift.sdc``.
 
 Pins

@@ -147,7 +147,7 @@ SIGNOFF PASS signs the design off.
 | `make ci` | The test command. `signoff` on the lock, design, bench, mutants and coverage, beside the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and the placed-timing check. About 19 minutes (see CI time) |
 | `make bench` | The twelve bench runs on the RTL |
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
-| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, pin list |
+| `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin list, and a manifest of their SHA-256 sums and sizes |
 | `make signoff` | Everything to the views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make drc-extra` | DRC with the kit's extra rule sets, which sign-off leaves out, on the current GDS, on one core; several hours |
 | `make REVISION=b ...` | The same for revision B, which first builds revision A through placement for its scan netlist |
