@@ -115,21 +115,22 @@ Their sign-off figures are in `runs/signoff.csv`, which
 `make ci` aims at 20 minutes. Timed step by step on a clean clone, with the
 layout runs of this work sharing the machine:
 
-| Step | Commit 75cbdfe | Commit 65c27be |
-|---|---|---|
-| Synthesis to detailed placement (`ci-flow`) | 576 s | 941 s |
-| `signoff run --early` on the placed database | 104 s | 124 s |
-| Floorplan and placed-timing checks | 38 s | 45 s |
-| Sign-off lock, design, bench, coverage, mutants (beside the flow) | 949 s (bench 760, coverage 902, mutants 948) | 412 s (bench 142, coverage 205, mutants 412) |
-| Whole `make ci` | 949 s | 1,111 s |
+| Step | Commit 75cbdfe | Commit 65c27be | Commit 89a973a |
+|---|---|---|---|
+| Synthesis to detailed placement (`ci-flow`) | 576 s | 941 s | 600 s |
+| `signoff run --early` on the placed database | 104 s | 124 s | 120 s |
+| Floorplan and placed-timing checks | 38 s | 45 s | 39 s |
+| Sign-off lock, design, bench, coverage, mutants (beside the flow) | 949 s (bench 760, coverage 902, mutants 948) | 412 s (bench 142, coverage 205, mutants 412) | 258 s (bench 85, coverage 105, mutants 258) |
+| Whole `make ci` | 949 s | 1,111 s | 760 s |
 
 Before commit 7dce0fe Verilator spent about 12 minutes compiling the bench,
 because one initial block dispatched every test and became a single C++
 function of 14.5 MB; coverage and mutants build the bench too. With a block
 per test it compiles in about a minute. The flow through placement is now
 the longest path, and most of it is timing-driven global placement at 8
-threads. The first column had one 8-thread layout run beside it and the
-second two, which is why the flow took longer there.
+threads. The first column had one 8-thread layout run beside it, the
+second two, and the third only a one-core DRC run, so the third, 12.7
+minutes, is the nearest to a machine of its own.
 
 ## Tools
 
@@ -144,7 +145,7 @@ SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. `signoff` on the lock, design, bench, mutants and coverage, beside the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and the placed-timing check. About 19 minutes (see CI time) |
+| `make ci` | The test command. `signoff` on the lock, design, bench, mutants and coverage, beside the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and the placed-timing check. About 13 minutes (see CI time) |
 | `make bench` | The twelve bench runs on the RTL |
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, pin list, and a manifest of their SHA-256 sums and sizes |
