@@ -75,7 +75,7 @@ route: grt
 # 5_route.odb, which the flow's final stage reads.
 eco: route
 	$(call stage,eco,route,$(CONSTRAINTS) flow/scripts/eco.tcl flow/scripts/scan_ports.tcl \
-	  flow/scripts/macro_pin_buffers.tcl flow/scripts/extract.tcl,5_route.odb, \
+	  flow/scripts/macro_pin_buffers.tcl flow/scripts/antenna_diodes.tcl flow/scripts/extract.tcl,5_route.odb, \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: eco

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $::env(MARGAM_SDC)
 source $::env(MARGAM_SCRIPTS)/scan_ports.tcl
 source $::env(MARGAM_SCRIPTS)/macro_pin_buffers.tcl
+source $::env(MARGAM_SCRIPTS)/antenna_diodes.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -175,6 +176,7 @@ proc margam_measure {odb name} {
   set ::hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
   set ::weak_nets [margam_weak_nets]
   set ::early_sram_pins [margam_early_sram_pins]
+  set ::far_sram_inputs [margam_far_sram_inputs]
   set ::far_pins {}
   foreach clock {clk_video clk_fabric} {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -189,6 +191,7 @@ margam_measure $routed 5_4_eco_before
 utl::info FLW 960 [format "Routed: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
   $setup_slack $hold_slack [llength $overloaded]]
 utl::info FLW 967 "Clock nets with register pins over $::far_clock_slew ns of slew: [dict size $far_pins]."
+utl::info FLW 959 "SRAM inputs more than $::far_sram_input_distance um from every other pin of their net: [llength $far_sram_inputs]."
 
 # REPAIR
 # Cells that exist now are locked, so that detailed placement moves only new and resized ones
@@ -196,7 +199,8 @@ utl::info FLW 967 "Clock nets with register pins over $::far_clock_slew ns of sl
 # differ by a few tens of picoseconds.
 set hold_margin 0.05
 if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $overloaded] && ![dict size $far_pins] && \
-    ![llength $early_sram_pins] && ![check_antennas] && [$block findInst scan_hold_0] ne "NULL"} {
+    ![llength $early_sram_pins] && ![llength $far_sram_inputs] && ![check_antennas] && \
+    [$block findInst scan_hold_0] ne "NULL"} {
   utl::info FLW 961 "Nothing to repair, the routed database is kept."
   global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -323,6 +327,8 @@ for {set round 1} {$round <= 3} {incr round} {
     incr index
   }
   utl::info FLW 972 "SRAM clock pins delayed: $index."
+
+  margam_sram_input_diodes ${round}_
 
   # Antenna diodes count as loads in the timer but not at sign-off, so a net that is over the
   # fanout limit by its diodes alone is left to itself by the timing repair. This comes after the
