@@ -55,6 +55,22 @@ set_output_delay {*}$fabric -min 0.0 [get_ports irq]
 
 # SCAN PORTS
 # The scan ports carry nothing in functional mode, so they are bounded like asynchronous pins.
+# OpenSTA times no path from an input that has no arrival, so each scan input also gets one at
+# the clock of its chain. Without it the first scan pin of every chain stayed unconstrained.
+set video_pins {}
+foreach pin [all_registers -clock clk_video -data_pins] {
+  dict set video_pins [get_full_name $pin] 1
+}
+foreach port [get_ports scan_in*] {
+  set budget $fabric
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[dict exists $video_pins [get_full_name $pin]]} {
+      set budget $video
+    }
+  }
+  set_input_delay {*}$budget -max 0.0 $port
+  set_input_delay {*}$budget -min 0.0 $port
+}
 set_max_delay 6.734 -ignore_clock_latency -from [get_ports scan_in*]
 # Scan inputs in functional mode: see above.
 set_false_path -hold -from [get_ports scan_in*]

@@ -28,6 +28,10 @@ set fabric [at_mean_arrival clk_fabric]
 # asynchronous pins.
 set functional_inputs [get_ports -filter "direction == input" {vin* s_axis_t* s_axil_* ptp_*}]
 set functional_outputs [get_ports -filter "direction == output" {vout* s_axis_t* s_axil_* irq}]
+# OpenSTA times no path from an input that has no arrival, so each functional input gets one at
+# the clock of its interface. Without it the input registers' data pins stayed unconstrained.
+set_input_delay {*}$video 0.0 [get_ports {vin*}]
+set_input_delay {*}$fabric 0.0 [get_ports -filter "direction == input" {s_axis_t* s_axil_* ptp_*}]
 set_max_delay 6.734 -ignore_clock_latency -from $functional_inputs
 # Functional inputs in shift mode: see above.
 set_false_path -hold -from $functional_inputs
