@@ -82,34 +82,77 @@ final: eco
 	$(call stage,final,eco,$(CONSTRAINTS),6_final.gds,do-finish do-gds)
 
 # VIEWS
-# Each Liberty view is written in a session of its own, because with several corners loaded the
-# fast view takes the slow clock-to-output. The kit's extraction rules are nominal only, so the
-# SPEF of each RC corner scales the nominal capacitance as sign-off does: 1.12 for maximum RC
-# with the slow Liberty, 0.88 for minimum RC with the fast one.
+# The hand-off netlist keeps the antenna diodes, so that it names every instance of the SPEF. The
+# kit's extraction rules are nominal only, so the SPEF of each RC corner scales the nominal
+# capacitance as sign-off does: 1.12 for maximum RC with the slow Liberty, 0.88 for minimum RC
+# with the fast one. Each mode's SDC is the flow's, read with that netlist and both corners'
+# parasitics and written out by OpenSTA with every port budget as a number, then given the
+# reason of each exception. The Liberty and LEF views come from functional mode.
+VIEWS_WORK = build/views_work/$(REVISION)
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+
 views: final
-	@mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/*
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	rm -f $(VIEWS)/* $(VIEWS_WORK)/*
 	cp $(RESULTS)/6_final.gds $(VIEWS)/margam_aemb.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/margam_aemb.v
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/margam_aemb.sdc
-	cp flow/constraints/margam_shift.sdc $(VIEWS)/margam_aemb_shift.sdc
-	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_SPEF=$(VIEWS)/nominal.spef \
+	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_NETLIST=$(VIEWS)/margam_aemb.v $(OPENROAD) scripts/views/netlist.tcl
+	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_SPEF=$(VIEWS_WORK)/nominal.spef \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(OPENROAD) flow/scripts/extract.tcl
-	grep -q '^\*C_UNIT 1 PF' $(VIEWS)/nominal.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(VIEWS)/nominal.spef > $(VIEWS)/margam_aemb_slow.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(VIEWS)/nominal.spef > $(VIEWS)/margam_aemb_fast.spef
-	rm $(VIEWS)/nominal.spef
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
-	  cp $(RESULTS)/margam_aemb_$$corner.lib $(VIEWS)/margam_aemb_$$corner.lib || exit 1; \
+	grep -q '^\*C_UNIT 1 PF' $(VIEWS_WORK)/nominal.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(VIEWS_WORK)/nominal.spef > $(VIEWS)/margam_aemb_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(VIEWS_WORK)/nominal.spef > $(VIEWS)/margam_aemb_fast.spef
+	rm $(VIEWS_WORK)/nominal.spef
+	for mode in $(VIEW_MODES); do \
+	  MARGAM_NETLIST=$(VIEWS)/margam_aemb.v MARGAM_SPEF_SLOW=$(VIEWS)/margam_aemb_slow.spef \
+	    MARGAM_SPEF_FAST=$(VIEWS)/margam_aemb_fast.spef MARGAM_MODE=$$mode MARGAM_SDC_OUT=$(VIEWS_WORK)/$$mode.sdc \
+	    timeout 1800 sta -no_init -exit scripts/views/sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.log 2>&1 && \
+	  python3 scripts/views/annotate.py $$mode $(VIEWS_WORK)/$$mode.sdc $(VIEWS)/margam_aemb_$$mode.sdc $(REVISION) || \
+	  { tail -20 $(VIEWS_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
-	cp $(RESULTS)/margam_aemb.lef $(VIEWS)/margam_aemb.lef
+	grep -v '^set_driving_cell' $(VIEWS)/margam_aemb_func.sdc > $(VIEWS_WORK)/func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  MARGAM_CORNER=$$corner MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_SPEF=$(VIEWS)/margam_aemb_$$corner.spef \
+	    MARGAM_SDC=$(VIEWS_WORK)/func_undriven.sdc MARGAM_LIB=$(VIEWS)/margam_aemb_$$corner.lib \
+	    MARGAM_LEF=$(VIEWS_WORK)/margam_aemb_$$corner.lef \
+	    $(OPENROAD) scripts/views/abstract.tcl || exit 1; \
+	done
+	cp $(VIEWS_WORK)/margam_aemb_slow.lef $(VIEWS)/margam_aemb.lef
 	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_PINS=$(VIEWS)/margam_aemb.pins \
 	  $(OPENROAD) scripts/checks/pin_list.tcl
+	$(MAKE) --no-print-directory check-views
 	cd $(VIEWS) && for file in margam_aemb*; do \
 	  echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; \
 	done > manifest.txt
 	cat $(VIEWS)/manifest.txt
+
+# Each mode's SDC is read into a fresh OpenSTA session with the hand-off netlist, one Liberty
+# corner and the SPEF of its RC corner. An object that matches nothing, an unconstrained endpoint
+# or a setup or hold violation fails.
+VIEW_DIR ?= $(VIEWS)
+VIEW_SDC_DIR ?= $(VIEW_DIR)
+VIEW_CHECK_LOGS ?= $(VIEWS_WORK)
+
+check-views:
+	@mkdir -p $(VIEW_CHECK_LOGS)
+	@pids=""; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    MARGAM_CORNER=$$corner MARGAM_MODE=$$mode MARGAM_NETLIST=$(VIEW_DIR)/margam_aemb.v \
+	      MARGAM_SPEF=$(VIEW_DIR)/margam_aemb_$$corner.spef MARGAM_SDC=$(VIEW_SDC_DIR)/margam_aemb_$$mode.sdc \
+	      timeout 1800 sta -no_init -exit scripts/views/check.tcl > $(VIEW_CHECK_LOGS)/check_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    grep -E "^(PASS|FAIL) views_sdc" $(VIEW_CHECK_LOGS)/check_$${mode}_$$corner.log || \
+	      { tail -5 $(VIEW_CHECK_LOGS)/check_$${mode}_$$corner.log; echo "FAIL views_sdc $$mode $$corner: no verdict"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
 
 # CHECKS
 # FINAL=1 judges a final database, where revision A's utilization has a lower bound too.
@@ -161,9 +204,11 @@ ci-flow: place
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
-# Sign-off runs every check even after a failure, and fails at the end if any did.
-signoff: views
+# Sign-off runs every check even after a failure, and fails at the end if any did. It reads the
+# final database, not the views, so a fault in the views does not stop it.
+signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -20,7 +20,7 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
 OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2 \
   check-clock-tree check-antenna check-outline
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-views-bad
 
 own-checks:
 	@failed=""; \
@@ -31,9 +31,10 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# The views check runs in make views; its damaged inputs join the others here.
 own-checks-bad:
 	@failed=""; \
-	for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	for check in $(addsuffix -bad,$(OWN_CHECKS)) check-views-bad; do \
 	  start=$$(date +%s); \
 	  if $(CHECKS_MAKE) $$check; then result=passed; else result=FAILED; failed="$$failed $$check"; fi; \
 	  echo "== $$check $$result in $$(( $$(date +%s) - start )) s"; \
@@ -221,3 +222,18 @@ check-antenna-bad: $(CHECKS_WORK)/bad/antenna.gds
 
 check-topmetal2-bad: $(CHECKS_WORK)/bad/topmetal2.gds
 	$(call expect_failure,check-topmetal2,CHECK_GDS=$<,^FAIL topmetal2: [0-9]+ shapes)
+
+# One damaged copy of the functional SDC for each way the views check fails, each read at the
+# slow corner only.
+VIEW_BAD = $(CHECKS_WORK)/bad/views
+
+$(VIEW_BAD)_%/margam_aemb_func.sdc: $(VIEWS)/margam_aemb_func.sdc tests/cases/bad_view_sdc.py
+	@mkdir -p $(@D)
+	python3 tests/cases/bad_view_sdc.py $< $(@D) $*
+
+VIEW_BAD_ARGS = VIEW_MODES=func VIEW_CORNERS=slow
+
+check-views-bad: $(addsuffix /margam_aemb_func.sdc,$(addprefix $(VIEW_BAD)_,unmatched unconstrained violation))
+	$(call expect_failure,check-views,$(VIEW_BAD_ARGS) VIEW_SDC_DIR=$(VIEW_BAD)_unmatched VIEW_CHECK_LOGS=$(VIEW_BAD)_unmatched,^FAIL views_sdc func slow: [0-9]+ objects match nothing)
+	$(call expect_failure,check-views,$(VIEW_BAD_ARGS) VIEW_SDC_DIR=$(VIEW_BAD)_unconstrained VIEW_CHECK_LOGS=$(VIEW_BAD)_unconstrained,^FAIL views_sdc func slow: [0-9]+ unconstrained endpoints)
+	$(call expect_failure,check-views,$(VIEW_BAD_ARGS) VIEW_SDC_DIR=$(VIEW_BAD)_violation VIEW_CHECK_LOGS=$(VIEW_BAD)_violation,^FAIL views_sdc func slow: setup -)
