@@ -66,7 +66,7 @@ cts: place
 
 grt: cts
 	$(call stage,grt,cts,$(CONSTRAINTS) flow/scripts/fastroute.tcl \
-	  flow/scripts/global_route_repair.tcl flow/scripts/macro_pin_buffers.tcl,5_1_grt.odb,do-grt)
+	  flow/scripts/global_route_repair.tcl flow/scripts/electrical_repair.tcl,5_1_grt.odb,do-grt)
 
 route: grt
 	$(call stage,route,grt,$(CONSTRAINTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
@@ -75,7 +75,7 @@ route: grt
 # 5_route.odb, which the flow's final stage reads.
 eco: route
 	$(call stage,eco,route,$(CONSTRAINTS) flow/scripts/eco.tcl flow/scripts/scan_ports.tcl \
-	  flow/scripts/macro_pin_buffers.tcl flow/scripts/antenna_diodes.tcl flow/scripts/extract.tcl,5_route.odb, \
+	  flow/scripts/electrical_repair.tcl flow/scripts/antenna_diodes.tcl flow/scripts/extract.tcl,5_route.odb, \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: eco

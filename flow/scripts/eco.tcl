@@ -3,7 +3,7 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(MARGAM_SDC)
 source $::env(MARGAM_SCRIPTS)/scan_ports.tcl
-source $::env(MARGAM_SCRIPTS)/macro_pin_buffers.tcl
+source $::env(MARGAM_SCRIPTS)/electrical_repair.tcl
 source $::env(MARGAM_SCRIPTS)/antenna_diodes.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -26,29 +26,6 @@ set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
 if {$renamed} {
   set routed $::env(OBJECTS_DIR)/5_4_eco_renamed.odb
   write_db $routed
-}
-
-# Slew and capacitance misses by the current parasitics. Clock nets are left out, since only
-# the tree script may change them.
-proc margam_overloaded_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![string match "*VIOLATED*" $line]} {
-      continue
-    }
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
-      dict set nets [get_full_name $net] 1
-    }
-  }
-  return [dict keys $nets]
 }
 
 # Parasitics of a written database, extracted in a session of its own because extract_parasitics

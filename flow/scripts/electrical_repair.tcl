@@ -1,3 +1,28 @@
+# NETS OVER A LIMIT
+# Nets over a slew or capacitance limit by the current parasitics. Clock nets are left to the
+# tree.
+proc margam_overloaded_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
 # SRAM INPUT PINS OVER THEIR SLEW LIMIT
 # The SRAM inputs allow 0.38 ns of slew. A net that reaches them only round a macro row keeps a
 # long wire whatever drives it, so the pins over the limit get a buffer of their own beside them

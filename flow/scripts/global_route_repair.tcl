@@ -1,34 +1,16 @@
-# Nets over a slew or capacitance limit, by the current parasitics. Clock nets are left to the
-# tree.
-proc margam_overloaded_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![string match "*VIOLATED*" $line]} {
-      continue
-    }
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      continue
-    }
-    dict set nets [get_full_name $net] 1
-  }
-  return [dict keys $nets]
+source $::env(MARGAM_SCRIPTS)/electrical_repair.tcl
+
+proc margam_route_state {id label} {
+  utl::info FLW $id [format "Global route %s: setup %.3f ns slow, hold %.3f ns fast, TNS %.3f ns." $label \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3] \
+    [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3] \
+    [sta::format_time [sta::total_negative_slack_cmd max] 3]]
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -global_routing
-utl::info FLW 952 [format "Global route before repair: setup %.3f ns slow, hold %.3f ns fast, TNS %.3f ns." \
-  [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3] \
-  [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3] \
-  [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+margam_route_state 952 "before repair"
 
 # ELECTRICAL REPAIR
 # The placement estimate takes a straight line where the route goes round a macro, so a net
@@ -40,8 +22,6 @@ utl::info FLW 952 [format "Global route before repair: setup %.3f ns slow, hold 
 # ns at the pins. Any other such net gets a strong buffer at its driver. The buffers are placed
 # with placement parasitics, because repair_design with global-route parasitics legalizes the
 # whole placement after each repaired net (1,632 s for 151 nets).
-source $::env(MARGAM_SCRIPTS)/macro_pin_buffers.tcl
-
 proc margam_pin_xy {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
@@ -113,10 +93,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 utl::info FLW 951 "Nets over a slew or capacitance limit after repair: [llength [margam_overloaded_nets]]."
-utl::info FLW 953 [format "Global route after repair: setup %.3f ns slow, hold %.3f ns fast, TNS %.3f ns." \
-  [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3] \
-  [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3] \
-  [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+margam_route_state 953 "after repair"
 report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3
 
@@ -146,10 +123,7 @@ if {[llength $remaining]} {
 
   estimate_parasitics -global_routing
   utl::info FLW 956 "Nets over a slew or capacitance limit after the second pass: [llength [margam_overloaded_nets]]."
-  utl::info FLW 957 [format "Global route after the second pass: setup %.3f ns slow, hold %.3f ns fast, TNS %.3f ns." \
-    [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3] \
-    [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3] \
-    [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+  margam_route_state 957 "after the second pass"
 }
 
 # ANTENNAS
