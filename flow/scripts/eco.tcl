@@ -175,6 +175,7 @@ utl::info FLW 959 "SRAM inputs more than $::far_sram_input_distance um from ever
 # and the router has few nets to redo. Hold keeps 0.05 ns, since this extraction and sign-off's
 # differ by a few tens of picoseconds.
 set hold_margin 0.05
+set hold_floor 0.02
 if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $overloaded] && ![dict size $far_pins] && \
     ![llength $early_sram_pins] && ![llength $far_sram_inputs] && ![check_antennas] && \
     [$block findInst scan_hold_0] ne "NULL"} {
@@ -403,8 +404,10 @@ for {set round 1} {$round <= 3} {incr round} {
   # round 3 of run revision_b_refit), so the best round is kept: hold, slew, capacitance, clock
   # pins and SRAM clock leads met first, then the better setup slack, then the better hold slack
   # (rounds 1 and 2 of run revision_a_clean both read +0.044 ns of setup, with hold at +0.038
-  # and +0.050 ns, and the earlier was kept).
-  set score [list [expr {$hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins] && \
+  # and +0.050 ns, and the earlier was kept). Hold counts as met only from 0.02 ns, so that a
+  # round with a bare pass is repaired again: run revision_a_diodes stopped at a round that read
+  # +0.002 ns, and sign-off read +0.0023 ns on that database.
+  set score [list [expr {$hold_slack >= $hold_floor && ![llength $overloaded] && ![dict size $far_pins] && \
     ![llength $early_sram_pins]}] $setup_slack $hold_slack]
   set better 0
   if {$round > 1} {
@@ -420,7 +423,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set best_round $round
     set best_figures [list $setup_slack $hold_slack [llength $overloaded]]
   }
-  if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && ![llength $overloaded] && ![dict size $far_pins] && \
+  if {$setup_slack >= 0.0 && $hold_slack >= $hold_floor && ![llength $overloaded] && ![dict size $far_pins] && \
       ![llength $early_sram_pins]} {
     break
   }
