@@ -11,32 +11,51 @@ Hand-off views
 --------------
 
 ``make views`` (and ``make REVISION=b views``) writes the following into
-``build/views/a`` or ``build/views/b``:
+``build/views/a`` or ``build/views/b``. From a clean checkout it first runs
+the flow to the final database, so the same command rebuilds every view.
 
 ========================== ==================================================
 File                       Contents
 ========================== ==================================================
 ``margam_aemb.gds``        Layout with the kit SRAMs merged, fill cells placed
 ``margam_aemb.lef``        Abstract with pins, obstructions and supply straps
-``margam_aemb_slow.lib``   Timing view at 1.08 V, 125 C
-``margam_aemb_fast.lib``   Timing view at 1.32 V, -40 C (SRAMs at -55 C)
-``margam_aemb.v``          Final netlist with scan chains
+``margam_aemb_slow.lib``   Timing view at 1.08 V, 125 C, functional mode
+``margam_aemb_fast.lib``   Timing view at 1.32 V, -40 C (SRAMs at -55 C),
+                           functional mode
+``margam_aemb.v``          Final netlist with scan chains and antenna diodes,
+                           without fill
 ``margam_aemb_slow.spef``  Parasitics at maximum RC, for the slow view
 ``margam_aemb_fast.spef``  Parasitics at minimum RC, for the fast view
-``margam_aemb.sdc``        Functional-mode constraints as used by the flow
-``margam_aemb_shift.sdc``  Shift-mode constraints
+``margam_aemb_func.sdc``   Functional-mode constraints, standing alone
+``margam_aemb_shift.sdc``  Shift-mode constraints, standing alone
 ``margam_aemb.pins``       Pin list: edge and centre of each signal pin,
                            measured from the north-west corner
 ``manifest.txt``           SHA-256 sum and size in bytes of each file above
 ========================== ==================================================
 
+The netlist keeps the antenna diodes because the SPEF names them. The kit's
+extraction rules for OpenRCX are nominal only, so the two SPEF files are one
+extraction with its capacitance scaled by 1.12 and 0.88, as the sign-off
+command forms its maximum and minimum RC corners. Resistance is nominal in
+both.
+
+Each SDC is the flow's constraints of that mode
+(``flow/constraints/margam_func.sdc`` or ``margam_shift.sdc``), read by
+OpenSTA with the hand-off netlist and both SPEF files and written out again.
+It needs no script of ours. Clocks, uncertainty, derates, case analysis,
+driving cells and loads are plain commands, each port budget is a number
+against its clock at a named register clock pin (``-reference_pin``, the
+register nearest the mean clock arrival at both corners), and every
+exception is preceded by its reason. ``make views`` then reads each mode
+into a fresh OpenSTA session with the netlist, one Liberty corner and the
+SPEF of that corner, and fails on an object that matches nothing, an
+unconstrained endpoint or a setup or hold violation (``make check-views``).
+
 Each Liberty view is written in a session of its own, because with both
 corners loaded the fast view would take the slow clock-to-output and hide
-hold misses at the chip level. The kit's extraction rules for OpenRCX are
-nominal only, so the two SPEF files are one extraction with its capacitance
-scaled by 1.12 and 0.88, as the sign-off command forms its maximum and
-minimum RC corners. Resistance is nominal in both. The constraints by mode are
-``flow/constraints/margam_func.sdc`` and ``flow/constraints/margam_shift.sdc``.
+hold misses at the chip level. It is written from the functional SDC without
+its driving cells, since OpenSTA's model writer would otherwise count the
+clock port's driving cell into every arc.
 
 Pins
 ----
@@ -84,16 +103,42 @@ North-west  (0, 2,052.54)           (0, 2,052.54)
   one.
 - B puts nothing in the strip on any layer, supply straps on TopMetal1
   included. The own check ``check-outline`` holds every layer of B's final
-  GDS, macros included, inside B's die (run ``revision_b_outline``: shapes
+  GDS, macros included, inside B's die (run ``revision_b_diodes``: shapes
   from (0, 0) to (2,668.32, 1,946.70) um).
+
+.. figure:: images/routed_b.png
+   :width: 60%
+
+   Revision B as routed in run ``revision_b_diodes``, with the north edge up.
 
 Clocks, resets and budgets
 --------------------------
 
-``clk_video`` (148.5 MHz) and ``clk_fabric`` (125 MHz) are asynchronous. The
-block builds its own clock trees from the pins, so the chip delivers each
-clock to its pin with a slew within the kit's limits. Port budgets count from
-the mean clock arrival at the block's port registers:
+``clk_video`` (148.5 MHz) and ``clk_fabric`` (125 MHz) are asynchronous, and
+the block builds its own clock trees from the pins. Every input, the clock
+pins included, is timed as driven by an ``sg13g2_buf_4``. Each clock pin
+drives a wire to the first buffer of its tree, so that driver gives the
+slews below at the pin at the slow corner, and the chip must deliver each
+clock with no more (runs ``revision_a_diodes`` and ``revision_b_diodes``,
+read in OpenSTA with the functional view SDC and the slow SPEF):
+
+============== ============================ ============================
+Clock pin      Revision A                   Revision B
+============== ============================ ============================
+``clk_video``  0.32 ns rise, 0.19 pF on pin 0.18 ns rise, 0.10 pF on pin
+``clk_fabric`` 0.30 ns rise, 0.18 pF on pin 0.25 ns rise, 0.15 pF on pin
+============== ============================ ============================
+
+Port budgets count from the mean clock arrival at the block's registers,
+which the view SDCs name as a register clock pin near that mean. The mean
+arrivals were, in ns at the slow, typical and fast corners:
+
+============== ==================== ====================
+Clock          Revision A           Revision B
+============== ==================== ====================
+``clk_video``  2.519, 1.606, 1.095  2.470, 1.575, 1.072
+``clk_fabric`` 2.278, 1.464, 1.011  2.058, 1.320, 0.910
+============== ==================== ====================
 
 ================= ============ =========== ============================
 Ports             Clock        Budget (ns) Direction
@@ -107,9 +152,15 @@ Ports             Clock        Budget (ns) Direction
 ``scan_*``        either       8.0         Shift mode, 50 MHz
 ================= ============ =========== ============================
 
-Both resets are asserted asynchronously and released inside the block, each
-for at least 8 ``clk_fabric`` cycles (64 ns). ``scan_mode`` and
-``scan_enable`` are held at 0 in functional mode.
+Minimum input and output delays are 0 ns. In shift mode the functional ports
+are idle and only bounded, like asynchronous pins, by one video period.
+
+Both resets are asserted asynchronously and released inside the block. Each
+must be held for at least 8 ``clk_fabric`` cycles (64 ns, about 10
+``clk_video`` cycles) with both clocks running, which covers the release
+synchronizers and the handshakes of the crossings (interface note, Resets).
+The reset pins are bounded by one video period and have no budget.
+``scan_mode`` and ``scan_enable`` are held at 0 in functional mode.
 
 Power
 -----
@@ -128,6 +179,18 @@ configuration), so its figure is the block's share. The block aims at about
 chip's straps land elsewhere, the feed points in the sign-off configuration
 are moved to match and the check is run again.
 
+================= =============================== ===============================
+Figure            Revision A (revision_a_diodes)  Revision B (revision_b_diodes)
+================= =============================== ===============================
+Power, workload   90.4 mW                         87.8 mW
+Drop on VDD       0.068% (0.81 mV)                0.055% (0.66 mV)
+Drop on VSS       0.098% (1.18 mV)                0.062% (0.75 mV)
+================= =============================== ===============================
+
+Power is the sign-off command's figure at the typical corner with the
+activity of the bench's sustained workload, and the drop is static, fed at
+the crossings above.
+
 TopMetal2 over the block must keep the kit's spacing rule for wide lines: 5
 um between two TopMetal2 lines where one is wider than 5 um and they run side
 by side for more than 50 um. The block has no TopMetal2 of its own, so this
@@ -136,9 +199,48 @@ is the chip's rule to meet.
 Scan
 ----
 
-The design is full scan with eight chains, ``scan_in[7:0]`` to
-``scan_out[7:0]``, each in one clock domain. In shift mode ``scan_mode`` and
-``scan_enable`` are 1, the resets are bypassed and every clock gate is open.
-Five chains are on ``clk_video`` and three on ``clk_fabric``. The chain
-lengths are in the README's table. Revision B has exactly the chains of
-revision A, in the same order.
+The design is full scan with eight chains, each in one clock domain. In
+shift mode ``scan_mode`` and ``scan_enable`` are 1, both clocks run at up to
+50 MHz, the resets are bypassed and every clock gate is open. In functional
+mode both pins are held at 0 and the scan ports are idle.
+
+====== ======================= ========================= =========== ==============
+Chains Inputs                  Outputs                   Clock       Flops a chain
+====== ======================= ========================= =========== ==============
+0 to 4 ``scan_in[0]`` to [4]   ``scan_out[0]`` to [4]    clk_video   1,850 or 1,851
+5 to 7 ``scan_in[5]`` to [7]   ``scan_out[5]`` to [7]    clk_fabric  1,562
+====== ======================= ========================= =========== ==============
+
+Chains 0, 2 hold 1,850 flops and chains 1, 3 and 4 hold 1,851, so a load
+takes 1,851 shift cycles. Each scan input and output is timed in shift mode
+against the clock of its chain, with 8 ns of budget on either side of the 20
+ns cycle. Revision B has exactly the chains of revision A, in the same order
+(run ``revision_a_outline``, own scan shift simulation of all eight chains).
+
+Sign-off status
+---------------
+
+Both revisions ended in SIGNOFF PASS in runs ``revision_a_diodes`` (29
+checks) and ``revision_b_diodes`` (30), with every own check of ``make
+signoff`` passing. These are not yet the release runs, which are made from a
+clean clone of one commit. The views of both runs pass their own check:
+
+========== ===================== ===================== =====================
+Revision   Mode                  Slow: setup, hold     Fast: setup, hold
+========== ===================== ===================== =====================
+A          func                  +0.0451, +0.1174 ns   +2.3973, +0.0023 ns
+A          shift                 +0.1887, +0.1174 ns   +4.5297, +0.0023 ns
+B          func                  +0.0369, +0.2115 ns   +2.3132, +0.0502 ns
+B          shift                 +1.2937, +0.2116 ns   +4.7815, +0.0502 ns
+========== ===================== ===================== =====================
+
+Every object in each SDC matched and no endpoint was unconstrained. The
+slacks equal sign-off's to 0.1 ps. Revision A's hold margin is small (a
+scan input of the unpacker), and the ECO now repairs such a round again.
+
+Not run: the kit's extra DRC rule sets and its density rules. The sign-off
+configurations leave the extra sets out, as the release bars do above
+10,000 cells, because one flat run of them takes many hours at this size.
+They run on their own by ``make drc-extra``, and none had finished on the
+current GDS of either revision when these notes were written. LVS treats the
+SRAMs as black boxes.

@@ -63,3 +63,7 @@ revision_b_outline,b,detailed route,-0.442,,-0.015,0,0,,
 revision_b_outline,b,ECO (round 3 kept),0.045,,0.050,0,0,1679955,52.2
 bank_fence_trial,a,global placement (fence; stopped GPL-0304),,,,,,,
 bank_fence_trial,a,placement (registers moved after global placement),-1.226,-15.91,,,,,
+revision_a_diodes,a,global route,0.040,0.000,0.050,0,,,
+revision_a_diodes,a,detailed route,-0.441,,-0.012,0,0,,
+revision_a_diodes,a,ECO (round 2 kept),0.045,,0.002,0,0,1699583,49.8
+revision_b_diodes,b,ECO (round 2 kept),0.037,,0.050,0,0,1681212,52.2
