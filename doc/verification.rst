@@ -96,3 +96,50 @@ window for 2 us, and it fails a data packet that starts 256 ns or more after
 allowed 10 us and 250 ns. Every run passed at the note's figures
 (``signoff run --only design,bench``: 16 of 16 items, 754 s), so no RTL
 change followed.
+
+Own checks
+----------
+
+Sign-off leaves some targets to the project. ``make signoff`` runs these
+scripts after the sign-off command, and ``make views`` runs the views check.
+Each has a damaged input (``tests/cases/``) on which it must fail, and
+``make own-checks-bad`` shows every one of them failing with the message that
+names the damage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - What it holds
+     - Damaged input
+   * - ``check-scan-shift``
+     - Every chain of the final netlist shifts a pattern through, at its stitched length
+     - One scan flop's scan enable tied low
+   * - ``check-reset-state``
+     - No control output unknown during or after either reset (Icarus, four-state)
+     - The buffer that drives ``s_axis_tready`` loses its input
+   * - ``check-video-latency``
+     - 6 video cycles on every link, at 3G and 1.5G rates
+     - Link 2 one register longer
+   * - ``check-layout``
+     - Floorplan, pins, chains and utilization of the final database (A 49.5 to 50.5%, B at most 56%)
+     - Two south pins swapped and a west pin moved; A's core drawn to the die edge, B's core a tenth shorter
+   * - ``check-topmetal2``
+     - No TopMetal2 in the block, so the kit's wide-line spacing has nothing to measure
+     - A 10 x 60 um TopMetal2 strap
+   * - ``check-clock-tree``
+     - SRAM clock pins lead the register mean by 0.8 to 1.2 ns at the slow corner
+     - Bank 3's clock pin without a net
+   * - ``check-antenna``
+     - The stricter antenna deck of the sign-off command's notes marks no ratio over 220
+     - A gate on a 200 um Metal1 line with no diode
+   * - ``check-outline``
+     - Every shape on every layer inside the die
+     - A TopMetal1 strap below the south edge
+   * - ``check-views``
+     - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained and has no violation
+     - A renamed crossing pin, ``scan_in[0]`` without an arrival, a 4 ns video period
+
+CI runs the floorplan check on the placed database and the placed-timing
+check, each with a damaged input of its own as well.
