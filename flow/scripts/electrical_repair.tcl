@@ -1,16 +1,37 @@
 # NETS OVER A LIMIT
 # Nets over a slew or capacitance limit by the current parasitics. Clock nets are left to the
 # tree.
+# OpenSTA's violator list left out a capacitance miss of 0.6 fF (a sg13g2_buf_1 net at 300.6 fF
+# against 300 fF, in a clean-clone run of revision B), which its list of the worst pins showed
+# as VIOLATED and sign-off's electrical check failed. Capacitance is therefore read from the list
+# of the worst pins, met or not, and a pin within margam_cap_margin of its limit counts as over
+# it.
+set ::margam_cap_margin 0.005
 proc margam_overloaded_nets {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![string match "*VIOLATED*" $line]} {
+  report_check_types -max_slew -violators -no_line_splits
+  set slew_text [sta::redirect_string_end]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 5000 -digits 5 -no_line_splits
+  set cap_text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $slew_text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  foreach line [split $cap_text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s+\((VIOLATED|MET)\)} $line \
+            -> name limit cap slack status]} {
       continue
     }
-    set pin [get_pins -quiet [lindex $line 0]]
+    if {$cap > $limit * (1.0 - $::margam_cap_margin)} {
+      lappend pins $name
+    }
+  }
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
     }
