@@ -67,3 +67,10 @@ revision_a_diodes,a,global route,0.040,0.000,0.050,0,,,
 revision_a_diodes,a,detailed route,-0.441,,-0.012,0,0,,
 revision_a_diodes,a,ECO (round 2 kept),0.045,,0.002,0,0,1699583,49.8
 revision_b_diodes,b,ECO (round 2 kept),0.037,,0.050,0,0,1681212,52.2
+release_1_0_a,a,placement,0.011,,,,,,
+release_1_0_a,a,global route,0.040,0.000,0.050,0,,,
+release_1_0_a,a,detailed route,-0.441,,-0.012,0,0,,
+release_1_0_a,a,ECO (round 3 kept),0.045,,0.050,0,0,1699616,49.8
+release_1_0_b,b,global route,0.056,0.000,-0.363,0,,,
+release_1_0_b,b,detailed route,-0.521,,-0.096,0,0,,
+release_1_0_b,b,ECO (round 2 kept),0.052,,0.050,0,0,1681210,52.2
