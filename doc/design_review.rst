@@ -6,9 +6,9 @@ read again later for further cases. Every fault below was shown with a concrete
 case and fixed in the plan or the specification. Rows 1 to 13 come from the
 first review and rows 14 to 19 from the second reading. Bench runs are
 named by their ``test=`` argument. Every bench run named below is part of
-sign-off's bench check, which passed in runs ``revision_a_diodes`` and
-``revision_b_diodes``, as did the checks and scripts named for the other
-rows.
+sign-off's bench check, which passed in the release runs
+``release_1_0_a`` and ``release_1_0_b`` (release 1.0, commit d40b855), as
+did the checks and scripts named for the other rows.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ rows.
      - high
      - Every crossing is bounded by 6.734 ns, the shorter period.
      - Sign-off timing check, a maximum delay of 6.734 ns on every crossing
-       in both modes (runs ``revision_a_diodes`` and ``revision_b_diodes``)
+       in both modes (runs ``release_1_0_a`` and ``release_1_0_b``)
    * - 5
      - Samples were not tied to the line after their instant. A tick early in
        a line was staged in time for the same line, so about one sample in
@@ -119,9 +119,9 @@ rows.
      - high
      - Both revisions are measured on the final routed database, and A is
        sized at 50% there (core about 3.7 mm2), fixed again at RTL freeze.
-     - Own utilization check on the final databases: A 49.81% (held to 49.5
-       to 50.5%), B 52.21% (at most 56%), runs ``revision_a_diodes`` and
-       ``revision_b_diodes``
+     - Own utilization check on the final databases: A 49.82% (held to 49.5
+       to 50.5%), B 52.21% (at most 56%), runs ``release_1_0_a`` and
+       ``release_1_0_b``
    * - 11
      - A 0.7 ns SRAM clock lead left data and mask hold at -0.10 to -0.15 ns
        slow and -0.04 ns fast on 1,152 pins, about 1,150 hold buffers in the
@@ -130,9 +130,9 @@ rows.
      - Lead of about 1.0 ns slow and 0.45 ns fast. Remaining hold is fixed
        with delay cells inside the area budget.
      - Own clock-tree check (SRAM clock arrival against the register mean):
-       leads of 0.840 to 1.136 ns in A and 0.848 to 1.134 ns in B at the
+       leads of 0.840 to 1.136 ns in A and 0.917 to 1.137 ns in B at the
        slow corner; hold at the macro pins in the sign-off timing check at
-       both corners (runs ``revision_a_diodes`` and ``revision_b_diodes``)
+       both corners (runs ``release_1_0_a`` and ``release_1_0_b``)
    * - 12
      - The block would use the whole 3% IR budget, while the chip's own grid
        drop adds to it.
@@ -141,8 +141,8 @@ rows.
        chip's expected TopMetal2 crossings, and the integration notes give
        the chip its share.
      - Sign-off IR-drop check with the supply sources at those points: A
-       0.068% on VDD and 0.098% on VSS, B 0.055% and 0.062% (runs
-       ``revision_a_diodes`` and ``revision_b_diodes``)
+       0.068% on VDD and 0.098% on VSS, B 0.053% and 0.062% (runs
+       ``release_1_0_a`` and ``release_1_0_b``)
    * - 13
      - The flow table (about 700 bits) and channel status (about 768 bits)
        as flat wires from the south register file need more tracks than the
@@ -150,8 +150,8 @@ rows.
      - low
      - Configuration is stored beside its users and written over a narrow
        pipelined register bus.
-     - Global-route congestion report: no overflow on any layer in run
-       ``revision_a_diodes``, spine included
+     - Global-route congestion report: no overflow on any layer in runs
+       ``release_1_0_a`` and ``release_1_0_b``, spine included
    * - 14
      - A reset of the video side alone left the unpacker in reset while the
        parser kept writing, or the parser mid-frame while the FIFO restarted,

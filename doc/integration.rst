@@ -103,13 +103,13 @@ North-west  (0, 2,052.54)           (0, 2,052.54)
   one.
 - B puts nothing in the strip on any layer, supply straps on TopMetal1
   included. The own check ``check-outline`` holds every layer of B's final
-  GDS, macros included, inside B's die (run ``revision_b_diodes``: shapes
+  GDS, macros included, inside B's die (run ``release_1_0_b``: shapes
   from (0, 0) to (2,668.32, 1,946.70) um).
 
 .. figure:: images/routed_b.png
    :width: 60%
 
-   Revision B as routed in run ``revision_b_diodes``, with the north edge up.
+   Revision B as routed in run ``release_1_0_b``, with the north edge up.
 
 Clocks, resets and budgets
 --------------------------
@@ -119,7 +119,7 @@ the block builds its own clock trees from the pins. Every input, the clock
 pins included, is timed as driven by an ``sg13g2_buf_4``. Each clock pin
 drives a wire to the first buffer of its tree, so that driver gives the
 slews below at the pin at the slow corner, and the chip must deliver each
-clock with no more (runs ``revision_a_diodes`` and ``revision_b_diodes``,
+clock with no more (runs ``release_1_0_a`` and ``release_1_0_b``,
 read in OpenSTA with the functional view SDC and the slow SPEF):
 
 ============== ============================ ============================
@@ -136,8 +136,8 @@ arrivals were, in ns at the slow, typical and fast corners:
 ============== ==================== ====================
 Clock          Revision A           Revision B
 ============== ==================== ====================
-``clk_video``  2.519, 1.606, 1.095  2.470, 1.575, 1.072
-``clk_fabric`` 2.278, 1.464, 1.011  2.058, 1.320, 0.910
+``clk_video``  2.518, 1.605, 1.095  2.470, 1.575, 1.072
+``clk_fabric`` 2.278, 1.464, 1.011  2.060, 1.322, 0.911
 ============== ==================== ====================
 
 ================= ============ =========== ============================
@@ -180,11 +180,11 @@ chip's straps land elsewhere, the feed points in the sign-off configuration
 are moved to match and the check is run again.
 
 ================= =============================== ===============================
-Figure            Revision A (revision_a_diodes)  Revision B (revision_b_diodes)
+Figure            Revision A (release_1_0_a)      Revision B (release_1_0_b)
 ================= =============================== ===============================
 Power, workload   90.4 mW                         87.8 mW
-Drop on VDD       0.068% (0.81 mV)                0.055% (0.66 mV)
-Drop on VSS       0.098% (1.18 mV)                0.062% (0.75 mV)
+Drop on VDD       0.068% (0.81 mV)                0.053% (0.63 mV)
+Drop on VSS       0.098% (1.18 mV)                0.062% (0.74 mV)
 ================= =============================== ===============================
 
 Power is the sign-off command's figure at the typical corner with the
@@ -215,32 +215,39 @@ Chains 0, 2 hold 1,850 flops and chains 1, 3 and 4 hold 1,851, so a load
 takes 1,851 shift cycles. Each scan input and output is timed in shift mode
 against the clock of its chain, with 8 ns of budget on either side of the 20
 ns cycle. Revision B has exactly the chains of revision A, in the same order
-(run ``revision_a_outline``, own scan shift simulation of all eight chains).
+(runs ``release_1_0_a`` and ``release_1_0_b``, own scan chain count and
+scan shift simulation of all eight chains).
 
 Sign-off status
 ---------------
 
-Both revisions ended in SIGNOFF PASS in runs ``revision_a_diodes`` (29
-checks) and ``revision_b_diodes`` (30), with every own check of ``make
-signoff`` passing. These are not yet the release runs, which are made from a
-clean clone of one commit. The views of both runs pass their own check:
+Release 1.0 is commit d40b855. Both revisions ended in SIGNOFF PASS in the
+release runs ``release_1_0_a`` (29 checks) and ``release_1_0_b`` (30), made
+from a fresh clone of that commit with an empty work area, and every own
+check of ``make signoff`` passed (see the run record Release 1.0). The
+views of both runs pass their own check at both corners:
 
 ========== ===================== ===================== =====================
 Revision   Mode                  Slow: setup, hold     Fast: setup, hold
 ========== ===================== ===================== =====================
-A          func                  +0.0451, +0.1174 ns   +2.3973, +0.0023 ns
-A          shift                 +0.1887, +0.1174 ns   +4.5297, +0.0023 ns
-B          func                  +0.0369, +0.2115 ns   +2.3132, +0.0502 ns
-B          shift                 +1.2937, +0.2116 ns   +4.7815, +0.0502 ns
+A          func                  +0.0451, +0.2086 ns   +2.3973, +0.0502 ns
+A          shift                 +0.1887, +0.2087 ns   +4.5297, +0.0501 ns
+B          func                  +0.0516, +0.1836 ns   +2.2359, +0.0501 ns
+B          shift                 +1.2792, +0.1837 ns   +4.7763, +0.0501 ns
 ========== ===================== ===================== =====================
 
-Every object in each SDC matched and no endpoint was unconstrained. The
-slacks equal sign-off's to 0.1 ps. Revision A's hold margin is small (a
-scan input of the unpacker), and the ECO now repairs such a round again.
+Every object in each SDC matched and no endpoint was unconstrained. Setup
+and hold at the slow corner and hold at the fast corner equal sign-off's to
+0.1 ps, as does shift setup at the fast corner. Functional setup at the
+fast corner reads 0.9 ps above sign-off's in A and 2.4 ps below it in B,
+with over 2.2 ns of margin; the cause was not traced.
+
+``signoff run ... --release`` then ended in SIGNOFF PASS for both
+revisions (30 checks in A, 31 in B), its record check comparing each run's
+figures with the recorded ones.
 
 Not run: the kit's extra DRC rule sets and its density rules. The sign-off
-configurations leave the extra sets out, as the release bars do above
-10,000 cells, because one flat run of them takes many hours at this size.
-They run on their own by ``make drc-extra``, and none had finished on the
-current GDS of either revision when these notes were written. LVS treats the
-SRAMs as black boxes.
+configurations leave the extra sets out, as the command's release bars do
+above 10,000 cells, because one flat run of them takes many hours at this
+size. They run on their own by ``make drc-extra``, which was not run on the
+release GDS of either revision. LVS treats the SRAMs as black boxes.

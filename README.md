@@ -8,99 +8,114 @@ one flat block, `margam_aemb`, on IHP SG13G2, with ten kit SRAMs (a packet
 FIFO of two 256x32 two-port macros and a jitter buffer of eight 256x64
 single-port banks), timed at 148.5 MHz on `clk_video` and 125 MHz on
 `clk_fabric`. Revision A has the full outline. Revision B is revision A's
-scan netlist placed and routed again in an outline 5% shorter.
+scan netlist placed and routed again in an outline 5% shorter, which gives
+the south strip to the frame-sync block.
 
-![Routed layout of revision A, run revision_a_diodes](doc/images/routed.png)
+![Routed layout of revision A, run release_1_0_a](doc/images/routed.png)
 
 The RTL is frozen (see the plan, RTL freeze), with one change after the
-freeze that sign-off's rtl check called for. Both revisions are built at the
-outline that the plan derives for 50% utilization on the final database,
-revision A at 2,668.32 x 2,052.54 um and revision B, 5% shorter, at
-2,668.32 x 1,946.70 um. The latest runs of both (`revision_a_diodes` and
-`revision_b_diodes`, record `runs/sram_input_diodes.rst`) ended in
-**SIGNOFF PASS** with the die-area goals of the locked limits met, and every
-own check of `make signoff` passed, the stricter antenna deck included.
-They were made in the checkout's work area, from the routed databases of
-the runs before them, not yet from a clean clone: the release runs are not
-made (see Open items). That sign-off ran the kit's main DRC rule sets and
-not its extra ones, which the sign-off configuration leaves out as the
-release bars do above 10,000 cells.
+freeze that sign-off's rtl check called for. Revision A is 2,668.32 x
+2,052.54 um and revision B 2,668.32 x 1,946.70 um. Both release runs ended
+in **SIGNOFF PASS** with the die-area goals of the locked limits met, and
+every own check of `make signoff` passed (see Release 1.0). Sign-off ran the
+kit's main DRC rule sets, not its extra ones, which the sign-off
+configurations leave out, as the command's release bars do above 10,000
+cells.
 
 ## Targets and results
 
-The figures come from runs `revision_a_diodes` and `revision_b_diodes`,
-made at 8 threads in the checkout's work area. Their ECO, final stage and
-sign-off ran on commit 5c5d773, as did revision A's global and detailed
-routes; revision B's stages before the ECO are those of run
-`revision_b_outline` (commit 65c27be), whose scripts for those stages
-5c5d773 leaves unchanged. Their sign-off figures are in `runs/signoff.csv`,
+The figures come from the release runs `release_1_0_a` and
+`release_1_0_b`: `make signoff SIGNOFF_ARGS=--record` for each revision in a
+fresh clone of commit d40b855 with an empty work area, at 8 threads (record
+`runs/release_1_0.rst`). Their sign-off figures are in `runs/signoff.csv`,
 which `signoff run ... --record` writes.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
-| `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | A: setup +0.045 ns; B: +0.037 ns (functional mode, slow corner) | both, sign-off slack | met |
-| Hold 50 ps uncertainty, slow and fast corners | A: +0.0023 ns (a scan input of the unpacker); B: +0.050 ns (fast corner, both modes) | both, sign-off slack | met, A with little margin |
-| Placed timing within 5% of the period, slow corner, ideal clocks | `clk_video` +0.011 ns (bar -0.337), `clk_fabric` +0.028 ns (bar -0.400) | revision_a_outline, `make placed-timing` | met |
-| Scan shift mode at 50 MHz | A: shift setup +0.189 ns slow, hold +0.0023 ns fast; B: shift setup +1.294 ns slow, hold +0.050 ns fast | both, sign-off slack | met |
-| Full scan, eight chains, each in one domain, equal within a domain (plan: five on `clk_video`, three on `clk_fabric`) | 13,939 of 13,939 flops on chains of 1,850 to 1,851 (video) and 1,562 (fabric), 1.185 longest to shortest; all eight chains shift | revision_a_diodes, own layout check and scan shift simulation | met |
-| SRAM clock pins lead the registers by about 1.0 ns at the slow corner (plan) | A: 0.840 to 1.136 ns; B: 0.848 to 1.134 ns, checked against 0.8 to 1.2 ns | both, own clock-tree check | met |
+| `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | A: setup +0.045 ns; B: +0.052 ns (functional mode, slow corner) | both, sign-off slack | met |
+| Hold 50 ps uncertainty, slow and fast corners | A: +0.050 ns; B: +0.050 ns (fast corner, both modes) | both, sign-off slack | met |
+| Placed timing within 5% of the period, slow corner, ideal clocks | `clk_video` +0.011 ns (bar -0.337), `clk_fabric` +0.028 ns (bar -0.400) | release_1_0_a, `make placed-timing` in the release clone | met |
+| Scan shift mode at 50 MHz | A: shift setup +0.189 ns slow, hold +0.050 ns fast; B: +1.279 ns and +0.050 ns | both, sign-off slack | met |
+| Full scan, eight chains, each in one domain, equal within a domain (plan: five on `clk_video`, three on `clk_fabric`) | 13,939 of 13,939 flops on chains of 1,850 to 1,851 (video) and 1,562 (fabric), 1.185 longest to shortest; all eight chains shift | both, own layout check and scan shift simulation | met |
+| SRAM clock pins lead the registers by about 1.0 ns at the slow corner (plan) | A: 0.840 to 1.136 ns; B: 0.917 to 1.137 ns, checked against 0.8 to 1.2 ns | both, own clock-tree check | met |
 | No control output unknown after reset (four-state simulation) | none unknown during or after both resets | both, own reset-state check | met |
 | Idle link's builder behind clock gates | 366 gates, a link gate per builder | synthesis | met |
 | Video in to out constant, at most 6 cycles, equal on all links | 6 cycles on all four links, 3G and 1.5G | both, own netlist simulation; bench workload | met |
 | Ingress one beat per fabric cycle, a video word per cycle | 1000 per mille accepted, 1000 per mille passed | both, sign-off bench and goals | met |
 | 64 channels, 8 flows | 64 channels, 8 flows | both, sign-off bench and goals | met |
-| Port budgets (west 2.7, east 3.4, north 3.6, south 2.8 ns) | port registers within 0.333 ns (A, `clk_video`) of the mean arrival at the slow corner (bar 0.5); B: within 0.334 ns | both, sign-off clocks and slack | met |
-| Rectangle 1.3 to 1 | 2,668.32 x 2,052.54 um, 1.300; die area 5.477 mm2 against the goal of at most 5.48 | revision_a_diodes, own layout check, sign-off goals | met |
-| 50% utilization on the final database | A: 49.81% (cells 1.700 mm2 and macros 0.938 mm2 over a core of 5.295 mm2), checked as 49.5 to 50.5% | revision_a_diodes, own layout check | met |
+| Port budgets (west 2.7, east 3.4, north 3.6, south 2.8 ns) | port registers within 0.333 ns (A, `clk_video`) and 0.339 ns (B, `clk_video`) of the mean arrival at the slow corner (bar 0.5) | both, sign-off clocks and slack | met |
+| Rectangle 1.3 to 1 | 2,668.32 x 2,052.54 um, 1.300; die area 5.477 mm2 against the goal of at most 5.48 | release_1_0_a, own layout check, sign-off goals | met |
+| 50% utilization on the final database | A: 49.82% (cells 1.700 mm2 and macros 0.938 mm2 over a core of 5.295 mm2), checked as 49.5 to 50.5% | release_1_0_a, own layout check | met |
 | Signals on Metal1 to Metal5, no TopMetal2 | no wire above Metal5, 0 TopMetal2 shapes in the GDS | both, sign-off routing, own TopMetal2 check | met |
-| Static IR drop within 3% per rail | A: 0.068% on VDD (0.81 mV) and 0.098% on VSS (1.18 mV) at 90.4 mW; B: 0.055% on VDD (0.66 mV) and 0.062% on VSS (0.75 mV) at 87.8 mW (typical corner, workload) | both, sign-off ir and power | met |
+| Static IR drop within 3% per rail | A: 0.068% on VDD (0.81 mV) and 0.098% on VSS (1.18 mV) at 90.4 mW; B: 0.053% on VDD (0.63 mV) and 0.062% on VSS (0.74 mV) at 87.8 mW (typical corner, workload) | both, sign-off ir and power | met |
 | Routing, antennas | 0 opens, 0 shorts, 0 rule violations; sign-off antenna check clean | both, sign-off routing and antenna | met |
-| Stricter antenna deck (`signoff help closing`; a ratio up to 220 may stand against 200) | no marker over 220; A: 16 markers on 4 gates at 200.9 and 200.8 (scan inputs on nets from bank 6 write registers); B: 8 markers on 2 gates at 200.3; the SRAM inputs' 247.7 and 261.0 gone with a diode beside each SRAM input 200 um or more from its net's other pins | both, own antenna check | met, markers under 220 listed |
+| Stricter antenna deck (`signoff help closing`; a ratio up to 220 may stand against 200) | no marker over 220; A: 16 markers on 4 gates at 200.9 and 200.8 (scan inputs on nets from bank 6 write registers); B: 26 markers on 6 gates at 200.4 to 200.8; the SRAM inputs' 247.7 and 261.0 of earlier runs gone with a diode beside each SRAM input 200 um or more from its net's other pins | both, own antenna check | met, markers under 220 listed |
 | Slew, capacitance, fanout | no pin over a limit; every port buffered | both, sign-off electrical | met |
-| Clock slew 150 ps at the typical corner (sign-off bar) | A: at most 134.7 ps; B: at most 117.4 ps | both, sign-off clocks | met |
-| DRC and LVS with the kit's decks | DRC: the kit's main rule sets found no marker; extra rule sets and density rules not run in sign-off (see Open items); LVS clean (SRAMs as black boxes) | both, sign-off drc and lvs | met for the main rules; extra sets open |
-| Bench, coverage, mutants | the twelve runs pass; 98.6% of lines and 97.2% of branches; mutants 90% of the main draw and 80% in control logic (7 survivors, each explained in the verification note) | revision_a_diodes, sign-off bench, coverage and mutants | met |
+| Clock slew 150 ps at the typical corner (sign-off bar) | A: at most 134.7 ps; B: at most 116.5 ps | both, sign-off clocks | met |
+| DRC and LVS with the kit's decks | DRC: the kit's main rule sets found no marker; extra rule sets and density rules not run (see Open items); LVS clean (SRAMs as black boxes) | both, sign-off drc and lvs | met for the main rules; extra sets open |
+| Bench, coverage, mutants | the twelve runs pass; 98.6% of lines and 97.2% of branches; mutants 90% of the main draw and 80% in control logic (7 survivors, each explained in the verification note) | release_1_0_a, sign-off bench, coverage and mutants | met |
 | Gate-level simulation | the bench passes on the synthesized and the final netlist | both, sign-off gatesim | met |
 | Equivalence, structure, crossings | final netlist equal to the synthesized one; structure and crossings clean | both, sign-off equiv, structure, crossings | met |
 | Final netlist against the RTL | 32 of 45,713 compare points rest on 20,000 random cycles, the rest proved | both, sign-off rtl | met |
 | About 32,000 cells (estimate) | 58,190 cells synthesized without ABC buffers; the plan's size is corrected to that count, with a table per unit and the reasons (see the plan, Size) | synthesis | corrected in the plan |
-| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.21% (cells 1.681 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; no shape of B on any layer outside its die, so nothing in the strip (see the integration notes); netlist logic as A's scan netlist (sign-off frozen) | revision_b_diodes, sign-off placement, frozen and goals, own layout and outline checks | met |
+| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.21% (cells 1.681 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; no shape of B on any layer outside its die, so nothing in the strip (see the integration notes); netlist logic as A's scan netlist (sign-off frozen) | release_1_0_b, sign-off placement, frozen and goals, own layout and outline checks | met |
+
+## Release 1.0
+
+Release 1.0 is commit d40b855. Its runs are `release_1_0_a` and
+`release_1_0_b`, made from a fresh clone of that commit beside the project
+checkout, with an empty work area and 8 threads; the record is
+`runs/release_1_0.rst`, with the commands, the time of each stage, the
+verdicts, the view manifests and what failed or was not run.
+
+| Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
+|---|---|---|
+| A | SIGNOFF PASS, 29 checks passed (lock, design, size, structure, equiv, crossings, bench, antenna, placement, coverage, grid, electrical, parasitics, slack, corners, lvs, exceptions, clocks, constrained, sdc, power, macros, gatesim, drc, routing, ir, mutants, rtl, goals); every own check passed | SIGNOFF PASS, 30 checks passed (record compared the figures, 20 of 20); not applicable: frozen, rebuilt, levels, faults |
+| B | SIGNOFF PASS, 30 checks passed (those of A and frozen); every own check passed | SIGNOFF PASS, 31 checks passed (record compared the figures, 20 of 20); not applicable: rebuilt, levels, faults |
+
+Closed by the release: both revisions at the 50% outline sign off from a
+clean clone, with their hand-off views (`make views`: GDS, LEF, Liberty per
+corner, netlist, SPEF at maximum and minimum RC, a stand-alone SDC per mode,
+pin list, manifest), whose SDCs pass their own check at both corners
+(`make check-views`). The integration notes give the chip what it needs,
+revision B's outline for the frame-sync block included.
+
+Open at the release: the items below.
 
 ## Open items
 
 `signoff/pending` lists every open target with its figure; it is empty.
 
-- Release 1.0 is not made. Its runs (`make signoff SIGNOFF_ARGS=--record`
-  for each revision from a clean clone of one commit, then
-  `signoff run ... --release`) had not finished when these results were
-  committed, so no figure here comes from them.
-- DRC's extra rule sets. `signoff/margam_a.toml` and `margam_b.toml` set
+- DRC's extra rule sets and the kit's density rules were not run on the
+  release GDS. `signoff/margam_a.toml` and `margam_b.toml` set
   `[decks] extra_rules = false`, which the sign-off command allows above
-  10,000 cells and which its release bars apply too; every run prints it as
-  a note. The reason is time: the command runs the extra sets as one flat
-  KLayout job, and on run `revision_a_clean`'s GDS, run set by set, sets 1,
-  2, 3 and 5 ended clean in under 45 minutes each, set 0 after 3 hours 24
-  minutes, and set 4 (latch-up) had not ended after about 6 hours.
-  `make drc-extra` on run `revision_a_outline`'s GDS, on one core, was
-  ended by a memory guard after 1 hour 14 minutes, when free memory fell to
-  2 GB under two layout runs and a sign-off run. It was started again at
-  17:57 on run `revision_a_diodes`'s GDS and had not ended when these
-  results were committed, so no extra rule set has a result on either
-  revision's current GDS. The kit's density rules were not run.
-- Revision A's hold margin is +0.0023 ns (run `revision_a_diodes`), because
-  its ECO took a round at +0.002 ns as met. The ECO now repairs such a round
-  again (commit f536524), which no run here has used.
+  10,000 cells and which its `--release` applies too; every run prints it
+  as a note. The reason is time: the command runs the extra sets as one
+  flat KLayout job, and on run `revision_a_clean`'s GDS, run set by set,
+  sets 1, 2, 3 and 5 ended clean in under 45 minutes each, set 0 after 3
+  hours 24 minutes, and set 4 (latch-up) had not ended after about 6
+  hours. `make drc-extra` runs them on one core; on the later GDS of runs
+  `revision_a_outline` and `revision_a_diodes` it was stopped before
+  any set reported, once by a memory guard when free memory fell to 2 GB
+  and once when every job on the machine was stopped. No extra rule set has a result on either revision's current
+  GDS.
 - Each clock pin drives a long wire to the first buffer of its tree: in
   revision A, 0.19 pF on `clk_video` and 0.18 pF on `clk_fabric`, which
   gives 0.32 and 0.30 ns of slew at the pin from the `sg13g2_buf_4` the
   constraints assume. The integration notes give the chip these figures.
   A buffer beside each clock pin was not tried.
 - The stricter antenna deck still marks scan inputs on nets from bank 6
-  write registers in A (200.9 and 200.8) and a buffer input in B (200.3),
-  under the 220 that may stand. The plan puts the bank 6 and 7 arbiters in
-  channel CS, while the placer puts their write registers in the central
-  band. A fence for them stopped global placement, and moving them after it
-  failed the placed-timing bar (`runs/bank_fence_trial.rst`).
+  write registers in A (200.9 and 200.8) and six gates in B (200.4 to
+  200.8, not traced), under the 220 that may stand. The plan puts the bank
+  6 and 7 arbiters in channel CS, while the placer puts their write
+  registers in the central band. A fence for them stopped global placement,
+  and moving them after it failed the placed-timing bar
+  (`runs/bank_fence_trial.rst`).
+- Revision B's global route leaves one scan path at -0.363 ns of hold
+  after repair (`runs/release_1_0.rst`), which only the ECO mends; why the
+  repairer leaves it was not traced.
+- The library-reading lines of the views' Liberty writer and of their check
+  (`scripts/views/abstract.tcl`, `scripts/views/check.tcl`) repeat.
 - Seven mutants survive, each explained in the verification note.
 
 ## Repository
