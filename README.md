@@ -150,8 +150,10 @@ function of 14.5 MB; coverage and mutants build the bench too. With a block
 per test it compiles in about a minute. The flow through placement is now
 the longest path, and most of it is timing-driven global placement at 8
 threads. The first column had one 8-thread layout run beside it, the
-second two, and the third only a one-core DRC run, so the third, 12.7
-minutes, is the nearest to a machine of its own.
+second two, and the third only a one-core DRC run. On commit 0e8c1fc, in
+a fresh clone with an empty `HOME` and no other job on the machine, the
+whole `make ci` took 856 s (mutants 296 s); the steps were not timed one by
+one.
 
 ## Tools
 
