@@ -5,9 +5,8 @@ A_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/a
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/margam_aemb/$(REVISION)
 VIEWS = build/views/$(REVISION)
 SIGNOFF_CONFIG = signoff/margam_$(REVISION).toml
-# Revision B keeps the chains of revision A's scan netlist, so only A stitches them.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_WORK) REVISION=$(REVISION) $(if $(filter b,$(REVISION)),POST_GLOBAL_PLACE_TCL=)
+  WORK_HOME=$(CURDIR)/$(FLOW_WORK) REVISION=$(REVISION)
 OPENROAD = openroad -no_init -exit -threads 4
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 # make signoff SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -53,16 +52,17 @@ synth:
 endif
 
 floorplan: synth
-	$(call stage,floorplan,synth,$(CONSTRAINTS) flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl \
+	$(call stage,floorplan,synth,$(CONSTRAINTS) flow/scripts/spares.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl \
 	  flow/scripts/fastroute.tcl flow/scripts/pdn.tcl \
 	  flow/scripts/check_supplies.tcl,2_floorplan.odb,do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,$(CONSTRAINTS) flow/scripts/scan_stitch.tcl \
+	$(call stage,place,floorplan,$(CONSTRAINTS) flow/scripts/global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl \
 	  flow/scripts/scan_ports.tcl flow/scripts/place_repair.tcl,3_place.odb,do-place)
 
 cts: place
-	$(call stage,cts,place,$(CONSTRAINTS) flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl,4_cts.odb,do-cts)
+	$(call stage,cts,place,$(CONSTRAINTS) flow/scripts/spares.tcl flow/scripts/cts_prepare.tcl \
+	  flow/scripts/cts_repair.tcl,4_cts.odb,do-cts)
 
 grt: cts
 	$(call stage,grt,cts,$(CONSTRAINTS) flow/scripts/fastroute.tcl \

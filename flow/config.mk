@@ -70,7 +70,10 @@ export POST_PDN_TCL = $(FLOW_ROOT)/flow/scripts/check_supplies.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl
+# Spare cells: made dont_touch ahead of the floorplan's pruning where the netlist has them, then
+# created (revision A) and placed after global placement, ahead of the scan stitch.
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 
 # CLOCK TREE

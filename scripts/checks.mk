@@ -18,7 +18,7 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2 \
-  check-clock-tree check-antenna check-outline
+  check-clock-tree check-antenna check-outline check-spares check-clock-pins
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-views-bad
 
@@ -112,6 +112,26 @@ check-clock-tree:
 	    || exit 1; \
 	done
 
+# SPARE CELLS
+# The clusters of the plan ("Spare cells and clock entry") on the final database: one on each of
+# the 79 grid points, and every functional logic cell within 250 um (Manhattan) of a spare flop.
+SPARE_CLUSTERS = 79
+SPARE_REACH = 250
+
+check-spares:
+	MARGAM_ODB=$(CHECK_ODB) MARGAM_SPARE_CLUSTERS=$(SPARE_CLUSTERS) MARGAM_SPARE_REACH=$(SPARE_REACH) \
+	  timeout 900 $(OPENROAD) scripts/checks/spares.tcl
+
+# CLOCK PINS
+# Each clock pin drives one buffer: at most 0.025 pF on the pin's net at maximum RC and 0.1 ns of
+# slew at the pin from a sg13g2_buf_4 at the slow corner, read on the hand-off netlist and SPEF.
+CHECK_VIEW_NETLIST ?= $(VIEWS)/margam_aemb.v
+CHECK_VIEW_SPEF ?= $(VIEWS)/margam_aemb_slow.spef
+
+check-clock-pins:
+	MARGAM_NETLIST=$(CHECK_VIEW_NETLIST) MARGAM_SPEF=$(CHECK_VIEW_SPEF) MARGAM_CORNER=slow \
+	  MARGAM_PIN_CAP=0.025 MARGAM_PIN_SLEW=0.1 timeout 900 sta -no_init -exit scripts/checks/clock_pins.tcl
+
 # TOPMETAL2
 check-topmetal2:
 	timeout 600 $(CHECK_PYTHON) scripts/checks/topmetal2.py $(CHECK_GDS)
@@ -148,6 +168,7 @@ check-antenna: $(CHECKS_WORK)/antenna_strict.drc
 	python3 scripts/checks/antenna_report.py $(CHECKS_DIR)/antenna/report.lyrdb
 
 # DAMAGED INPUTS
+comma := ,
 # A damaged input must fail its check with the message that names the damage, not for another
 # reason such as a missing file.
 define expect_failure
@@ -219,6 +240,21 @@ $(CHECKS_WORK)/bad/antenna.gds: tests/cases/bad_antenna.py
 
 check-antenna-bad: $(CHECKS_WORK)/bad/antenna.gds
 	$(call expect_failure,check-antenna,CHECK_GDS=$<,^FAIL antenna_strict: [0-9]+ markers)
+
+$(CHECKS_WORK)/bad/spares_%.odb: $(CHECK_ODB) tests/cases/bad_spares.tcl
+	@mkdir -p $(@D)
+	MARGAM_ODB=$< MARGAM_DAMAGED=$@ MARGAM_DAMAGE=$* $(OPENROAD) tests/cases/bad_spares.tcl
+
+check-spares-bad: $(CHECKS_WORK)/bad/spares_removed.odb $(CHECKS_WORK)/bad/spares_connected.odb
+	$(call expect_failure,check-spares,CHECK_ODB=$<,^  [0-9]+ spare clusters$(comma) the plan gives $(SPARE_CLUSTERS))
+	$(call expect_failure,check-spares,CHECK_ODB=$(word 2,$^),^  spare output spare_[0-9_]+inv0/Y is connected)
+
+$(CHECKS_WORK)/bad/clock_pins.spef: $(CHECK_VIEW_SPEF) tests/cases/bad_clock_pins.py
+	@mkdir -p $(@D)
+	python3 tests/cases/bad_clock_pins.py $< $@
+
+check-clock-pins-bad: $(CHECKS_WORK)/bad/clock_pins.spef
+	$(call expect_failure,check-clock-pins,CHECK_VIEW_SPEF=$<,^FAIL clock_pins: clk_video net [0-9.]+ pF$(comma) over)
 
 check-topmetal2-bad: $(CHECKS_WORK)/bad/topmetal2.gds
 	$(call expect_failure,check-topmetal2,CHECK_GDS=$<,^FAIL topmetal2: [0-9]+ shapes)

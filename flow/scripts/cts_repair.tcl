@@ -1,3 +1,7 @@
+# SPARE FLOPS
+# The tree is built, so the spare flops, freed for it in cts_prepare.tcl, are dont_touch again.
+utl::info FLW 938 "Spare cells after the tree: [margam_spares_dont_touch 1]."
+
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again before repair.
 set ::clock_tree_built 1

@@ -8,6 +8,10 @@ foreach clock $domains {
   set members($clock) {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    # Spare flops (spares.tcl) stay out of the chains.
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
       lappend members($clock) $inst
     }

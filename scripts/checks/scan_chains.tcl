@@ -46,13 +46,21 @@ foreach {name direction} $::ports {
     dict set scan_outputs [netlist_alias $name] $index
   }
 }
+# Spare flops (instances spare_*) serve no function and stay off the chains, so they are
+# counted apart from the functional scan flops.
 set scan_flops 0
+set spare_flops {}
 foreach instance [array names ::master] {
   if {[string match sg13g2_sdf* $::master($instance)]} {
-    incr scan_flops
+    if {[string match spare_* $instance]} {
+      lappend spare_flops $instance
+    } else {
+      incr scan_flops
+    }
   }
 }
-puts "netlist $netlist_file: $count instances, $scan_flops scan flops"
+puts "netlist $netlist_file: $count instances, $scan_flops functional scan flops, [llength $spare_flops] spare flops"
+
 
 # TRACE
 set errors {}
@@ -79,6 +87,10 @@ for {set index 0} {$index < $chains} {incr index} {
       lassign [lindex $flops 0] kind instance polarity
       if {[dict exists $on_chain $instance]} {
         lappend errors "chain $index reaches $instance a second time"
+        break
+      }
+      if {[string match spare_* $instance]} {
+        lappend errors "chain $index reaches spare flop $instance"
         break
       }
       dict set on_chain $instance $index
@@ -122,12 +134,12 @@ for {set index 0} {$index < $chains} {incr index} {
 # SUMMARY
 set stitched [dict size $on_chain]
 if {$stitched != $scan_flops} {
-  lappend errors "[expr {$scan_flops - $stitched}] of $scan_flops scan flops are on no chain"
+  lappend errors "[expr {$scan_flops - $stitched}] of $scan_flops functional scan flops are on no chain"
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts [format "longest chain over shortest %.3f, %d of %d scan flops stitched, %.1f s" \
-  [expr {$shortest > 0 ? double($longest) / $shortest : 0}] $stitched $scan_flops \
+puts [format "longest chain over shortest %.3f, %d of %d functional scan flops stitched, %d spare flops off the chains, %.1f s" \
+  [expr {$shortest > 0 ? double($longest) / $shortest : 0}] $stitched $scan_flops [llength $spare_flops] \
   [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 set file [open $arguments_file w]

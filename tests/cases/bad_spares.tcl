@@ -1,0 +1,48 @@
+# Damaged copies of the final database for the spare-cell check. MARGAM_DAMAGE names the damage:
+# "removed" deletes the first spare cluster with its tie nets; "connected" joins the output of
+# the first cluster's first inverter to the input net of its first nand gate.
+read_db $::env(MARGAM_ODB)
+set block [ord::get_db_block]
+set first ""
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_inv0$} [$inst getName] -> cluster]} {
+    set first $cluster
+    break
+  }
+}
+if {$first eq ""} {
+  error "no spare cluster to damage"
+}
+switch $::env(MARGAM_DAMAGE) {
+  removed {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match ${first}_* [$inst getName]]} {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          set net [[$inst getFirstOutput] getNet]
+        } else {
+          set net NULL
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+      }
+    }
+    puts "cluster $first removed: $removed cells"
+  }
+  connected {
+    set output [[$block findInst ${first}_inv0] findITerm Y]
+    set input [[$block findInst ${first}_nand0] findITerm A]
+    set net [odb::dbNet_create $block ${first}_damaged]
+    $input disconnect
+    $input connect $net
+    $output connect $net
+    puts "${first}_inv0/Y drives ${first}_nand0/A"
+  }
+  default {
+    error "unknown damage $::env(MARGAM_DAMAGE)"
+  }
+}
+write_db $::env(MARGAM_DAMAGED)
