@@ -128,12 +128,14 @@ proc margam_ungated {clock} {
   return [list $nets $gates]
 }
 
+# The clock entry buffer's net is the wire from the pin to the root of the tree. A buffer hung
+# on it would start at the pin, up to 1 mm from the pins that it serves, so it is no tap.
 proc margam_taps {nets} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set taps {}
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || [string match clock_entry_* [[$driver getInst] getName]]} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
