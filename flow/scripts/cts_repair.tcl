@@ -2,6 +2,59 @@
 # The tree is built, so the spare flops, freed for it in cts_prepare.tcl, are dont_touch again.
 utl::info FLW 938 "Spare cells after the tree: [margam_spares_dont_touch 1]."
 
+# CLOCK ENTRY
+# Each clock pin drives one buffer placed beside it, and the tree hangs from that buffer's output,
+# so that the pin's net is the pin, a short wire and one buffer input. A sg13g2_buf_8 (0.008 pF of
+# input) leaves room in the pin's budget of 0.025 pF at maximum RC for the wire to the nearest
+# free place in the rows. The buffer and the pin's net are dont_touch, so that no repair or
+# buffer removal takes them.
+# The buffer goes in once the tree is built. With it in place before, the tree builder put the
+# first buffer of each gated branch at the branch's registers rather than beside its gate (132 um
+# from the gate on average, against 13 um), and twice as many endpoints missed hold.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set entry_master [[ord::get_db] findMaster sg13g2_buf_8]
+set segments [margam_row_segments]
+foreach clock {clk_video clk_fabric} {
+  set bterm [$block findBTerm $clock]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $entry_master clock_entry_$clock]
+  set tree_net [odb::dbNet_create $block ${clock}_entry]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $tree_net
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The placed cells within 100 um of the pin, with the macros and keep-outs, are in the way.
+  set reach [expr {100 * $dbu}]
+  set obstacles {}
+  foreach obstacle [margam_obstacles 1] {
+    lassign $obstacle x0 y0 x1 y1
+    if {$x1 > $x - $reach && $x0 < $x + $reach && $y1 > $y - $reach && $y0 < $y + $reach} {
+      lappend obstacles $obstacle
+    }
+  }
+  set spot [margam_find_spot $x $y [$entry_master getWidth] 1 $segments $obstacles]
+  if {![llength $spot]} {
+    utl::error FLW 949 "No free place for the clock entry buffer of $clock."
+  }
+  lassign $spot left row_index
+  lassign [lindex $segments $row_index] row_y
+  $buffer setOrient [lindex [lindex $segments $row_index] 3]
+  $buffer setLocation $left $row_y
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  $port_net setDoNotTouch 1
+  utl::info FLW 939 [format "Clock entry buffer of %s at (%.2f, %.2f) um, %.1f um from its pin." $clock \
+    [expr {double($left) / $dbu}] [expr {double($row_y) / $dbu}] \
+    [expr {(abs($left + [$entry_master getWidth] / 2 - $x) + abs($row_y + [$entry_master getHeight] / 2 - $y)) / double($dbu)}]]
+}
+
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again before repair.
 set ::clock_tree_built 1
