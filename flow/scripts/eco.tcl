@@ -102,9 +102,11 @@ proc margam_weak_nets {} {
 # SRAM clock pins that lead the mean register clock arrival by more than 1.15 ns at the slow
 # corner. The tree script sets the lead to 1.0 ns by placement estimates, and the packet FIFO's
 # pins came out at 1.216 to 1.272 ns once routed (run revision_a_signoff), against the plan's
-# window of 0.8 to 1.2 ns.
+# window of 0.8 to 1.2 ns. Pins that lead by less than 0.85 ns go to ::late_sram_pins: bank 5's
+# tap missed its wanted arrival by 0.227 ns in release_1_1_a's tree and read 0.758 ns routed.
 proc margam_early_sram_pins {} {
   set pins {}
+  set ::late_sram_pins {}
   foreach clock {clk_video clk_fabric} {
     set leaves {}
     set macro_pins {}
@@ -126,6 +128,8 @@ proc margam_early_sram_pins {} {
       utl::info FLW 971 [format "%s leads %s by %.3f ns." [get_full_name $pin] $clock $lead]
       if {$lead > 1.15} {
         lappend pins $pin
+      } elseif {$lead < 0.85} {
+        lappend ::late_sram_pins $pin
       }
     }
   }
@@ -177,7 +181,8 @@ utl::info FLW 959 "SRAM inputs more than $::far_sram_input_distance um from ever
 set hold_margin 0.05
 set hold_floor 0.02
 if {$setup_slack >= 0.0 && $hold_slack >= $hold_margin && ![llength $overloaded] && ![dict size $far_pins] && \
-    ![llength $early_sram_pins] && ![llength $far_sram_inputs] && ![check_antennas] && \
+    ![llength $early_sram_pins] && ![llength $::late_sram_pins] && ![llength $far_sram_inputs] && \
+    ![check_antennas] && \
     [$block findInst scan_hold_0] ne "NULL"} {
   utl::info FLW 961 "Nothing to repair, the routed database is kept."
   global_connect
@@ -306,6 +311,55 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   utl::info FLW 972 "SRAM clock pins delayed: $index."
 
+  # An SRAM clock pin that leads by less than 0.85 ns is clocked earlier: the first buffer of the
+  # chain that the tree script hung it from moves from its tap to the net that drives the tap's
+  # buffer, one level up the tree (0.12 to 0.15 ns at the slow corner). Its nets are rerouted
+  # with the new cells' nets.
+  set retapped {}
+  foreach pin $::late_sram_pins {
+    # The chain is followed up while each net has one load besides antenna diodes, so that a tap
+    # shared with other pins stays where it is.
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set first ""
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+          incr loads
+        }
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {$loads != 1 || (![string match early_clock_* [$driver getName]] &&
+                          ![string match eco_sram_clock_* [$driver getName]])} {
+        break
+      }
+      set first $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    set tap_driver [expr {$net eq "NULL" || [$net getFirstOutput] eq "NULL" ? "NULL" : [[$net getFirstOutput] getInst]}]
+    if {$first eq "" || $tap_driver eq "NULL" || ![string match sg13g2_buf_* [[$tap_driver getMaster] getName]] ||
+        [string match clock_entry_* [$tap_driver getName]]} {
+      utl::warn FLW 974 "[get_full_name $pin] leads by too little and has no tap to move up from."
+      continue
+    }
+    set parent [[$tap_driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      utl::warn FLW 975 "[get_full_name $pin] leads by too little, and the net above its tap drives $loads pins."
+      continue
+    }
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect $parent
+    lappend retapped $first
+    utl::info FLW 976 "[get_full_name $pin]: [$first getName] moved from [$net getName] to [$parent getName]."
+  }
+
   margam_sram_input_diodes ${round}_
 
   # Antenna diodes count as loads in the timer but not at sign-off, so a net that is over the
@@ -346,6 +400,7 @@ for {set round 1} {$round <= 3} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
+  lappend changed {*}$retapped
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -408,7 +463,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # round with a bare pass is repaired again: run revision_a_diodes stopped at a round that read
   # +0.002 ns, and sign-off read +0.0023 ns on that database.
   set score [list [expr {$hold_slack >= $hold_floor && ![llength $overloaded] && ![dict size $far_pins] && \
-    ![llength $early_sram_pins]}] $setup_slack $hold_slack]
+    ![llength $early_sram_pins] && ![llength $::late_sram_pins]}] $setup_slack $hold_slack]
   set better 0
   if {$round > 1} {
     foreach this $score best $best_score {
@@ -424,7 +479,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set best_figures [list $setup_slack $hold_slack [llength $overloaded]]
   }
   if {$setup_slack >= 0.0 && $hold_slack >= $hold_floor && ![llength $overloaded] && ![dict size $far_pins] && \
-      ![llength $early_sram_pins]} {
+      ![llength $early_sram_pins] && ![llength $::late_sram_pins]} {
     break
   }
 }
