@@ -136,6 +136,23 @@ proc margam_early_sram_pins {} {
   return $pins
 }
 
+# insert_buffer stops on a net with a dont_touch load, and the spare flops are dont_touch (leaves
+# of the clock trees). They keep their cell and place, so they are freed for the insertion alone.
+proc margam_insert_buffer {net_name args} {
+  set kept {}
+  foreach iterm [[sta::sta_to_db_net [get_nets $net_name]] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  insert_buffer {*}$args
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+}
+
 # EXTRACTED TIMING
 # Worst slacks, overloaded nets and far clock pins of a written database by its own extraction.
 # The tree builder hangs a few registers far from their tree buffer (up to 0.6 mm), while
@@ -261,7 +278,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$driver eq ""} {
       continue
     }
-    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [margam_pin_location $driver] \
+    margam_insert_buffer $name -net $name -buffer_cell sg13g2_buf_8 -location [margam_pin_location $driver] \
       -buffer_name eco_drive_${round}_$index -net_name eco_drive_net_${round}_$index
     incr index
   }
@@ -293,7 +310,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
-    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 \
+    margam_insert_buffer [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins -buffer_cell sg13g2_buf_16 \
       -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
       -buffer_name eco_clock_${round}_$index -net_name eco_clock_net_${round}_$index
     [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
