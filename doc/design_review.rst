@@ -4,7 +4,9 @@ Margam-AEMB design review
 The plan was reviewed against the requirements before design work began, and
 read again later for further cases. Every fault below was shown with a concrete
 case and fixed in the plan or the specification. Rows 1 to 13 come from the
-first review and rows 14 to 19 from the second reading. Bench runs are
+first review and rows 14 to 19 from the second reading. Rows 20 to 24 come
+from a reading of the release 1.1 change (spare cells and clock entry), and
+are covered by the release 1.1 runs ``release_1_1_a`` and ``release_1_1_b``. Bench runs are
 named by their ``test=`` argument. Every bench run named below is part of
 sign-off's bench check, which passed in the release runs
 ``release_1_0_a`` and ``release_1_0_b`` (release 1.0, commit d40b855), as
@@ -203,3 +205,46 @@ did the checks and scripts named for the other rows.
      - The 570 and 571 rules apply only when a TRS with F set has been seen.
        Progressive formats use lines 8 and 9 only.
      - test=switching (1080p and 1080i inputs)
+   * - 20
+     - Spares with open outputs are removed by the floorplan's
+       ``eliminate_dead_logic`` and by ``remove_buffers``. Revision B,
+       rebuilt from revision A's netlist, would lose every spare and fail its
+       frozen check, or ship without spares.
+     - high
+     - Spares and clock entry buffers are ``dont_touch`` through every
+       pruning and tie repair step. Revision B inherits the clusters with
+       revision A's scan netlist.
+     - Own spare check (cluster count and cells) on the final database of
+       both revisions, and revision B's frozen check.
+   * - 21
+     - Spare flops with the clock tied low are registers without a clock,
+       which sign-off's ``constrained`` check fails in both modes.
+     - high
+     - One spare flop of each cluster on each clock's tree, joined before
+       the tree is built; D, SCD and SCE tied; off the chains.
+     - ``signoff run --early`` in CI, the full sign-off of both revisions,
+       and the own scan check, which lists spare flops apart from the chains.
+   * - 22
+     - 75 clusters at a 237 um pitch leave logic 168 um from a cluster
+       against 150 um claimed, and a larger cluster count would push
+       revision A out of its utilization band.
+     - medium
+     - A 290 um2 cluster of drive-1 gates with its ties on a staggered grid
+       (79 clusters, rows 223.86 um apart), every logic cell within 250 um
+       of a spare flop, trimmed if A leaves its band.
+     - Own layout check (utilization 49.5 to 50.5%) and own spare check
+       (distance), each seen failing on a damaged input.
+   * - 23
+     - A metal-only net of about 400 um into a spare's input breaks the
+       strict antenna ratio, and a diode cannot be added in metal.
+     - medium
+     - One ``sg13g2_antennanp`` with its pin open in every cluster.
+     - Own spare check (one diode per cluster, pin open).
+   * - 24
+     - A new scan link or a link across gated branches in release 1.2 can
+       miss hold by 0.02 to 0.1 ns, and a cluster of logic gates gives only
+       tens of picoseconds.
+     - medium
+     - One ``sg13g2_dlygate4sd3_1`` in every cluster.
+     - Release 1.2's hold slack at the fast corner in both modes (not yet
+       run; release 1.2 is the next change).

@@ -218,6 +218,34 @@ ns cycle. Revision B has exactly the chains of revision A, in the same order
 (runs ``release_1_0_a`` and ``release_1_0_b``, own scan chain count and
 scan shift simulation of all eight chains).
 
+Spare cells for metal-only changes
+----------------------------------
+
+From release 1.1 both revisions carry 79 spare clusters in their base
+layers, named ``spare_<row>_<column>_*``, and a fix after the masks of the
+base layers are made can use only these cells and new wiring on Metal1 to
+Metal5. Each cluster holds:
+
+- logic: 2 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``,
+  ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and
+  ``sg13g2_xor2_1``;
+- ``sg13g2_buf_4`` to drive a long new net and ``sg13g2_dlygate4sd3_1`` to
+  add hold on a new link;
+- ``sg13g2_antennanp`` with its pin open, to protect a small gate at the end
+  of a long new net, because no diode can be added in metal;
+- two ``sg13g2_sdfrbpq_1``, ``*_flop_video`` on ``clk_video``'s tree and
+  ``*_flop_fabric`` on ``clk_fabric``'s, with D, SCD and SCE tied low and
+  ``RESET_B`` tied high;
+- four ``sg13g2_tielo`` and one ``sg13g2_tiehi``, which hold every spare
+  input.
+
+A change takes an input off its tie net and onto the new net, and connects
+the spare output that it uses. Every functional logic cell lies within 250
+um (Manhattan) of a spare flop, so a new register can stand near the logic
+that it serves. The spare flops are on no scan chain, so a register built
+from one is not scanned. The spare cells are ``dont_touch`` in the final
+databases, and a metal-only change clears that only on the cells it uses.
+
 Sign-off status
 ---------------
 

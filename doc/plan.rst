@@ -341,8 +341,9 @@ inside the area estimate.
 Clock tree
 ----------
 
-Each clock is one tree built by the tool from the clock pin, with every
-register and every clock gate as a sink. We set it up as follows:
+Each clock is one tree built by the tool from the output of the clock entry
+buffer beside its pin (see below), with every register and every clock gate
+as a sink. We set it up as follows:
 
 - Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8
   binds clock nets too.
@@ -374,6 +375,110 @@ round.
 The tool in this release does not balance gated branches against ungated
 ones, so the ungated registers arrive about 0.6 ns (slow) before the gated
 ones. Hold repair covers that difference with delay cells after the tree.
+
+Spare cells and clock entry
+---------------------------
+
+The base layers go to the mask shop with the chip, so a functional fix after
+that must be made in metal alone. From release 1.1 both revisions carry
+clusters of unused cells for such a fix, and each clock pin drives a buffer
+of its own. Neither changes the RTL or the function.
+
+Each cluster holds the cells below, in three rows of at most 26.88 um. The
+cells are named ``spare_<row>_<column>_<role>`` after the cluster's grid
+point.
+
+======================== ===== ==========================================
+Cell                     Qty   Use in a metal-only change
+======================== ===== ==========================================
+``sg13g2_inv_1``         2     Logic
+``sg13g2_nand2_1``       2     Logic
+``sg13g2_nor2_1``        2     Logic
+``sg13g2_a21oi_1``       1     Logic
+``sg13g2_o21ai_1``       1     Logic
+``sg13g2_mux2_1``        1     Logic
+``sg13g2_xor2_1``        1     Logic
+``sg13g2_buf_4``         1     Driver for a long new net
+``sg13g2_dlygate4sd3_1`` 1     Hold on a new link
+``sg13g2_antennanp``     1     Diode for a long net into a small gate
+``sg13g2_sdfrbpq_1``     2     Register, one on each clock
+``sg13g2_tielo``         4     Holds 29 inputs low (8, 8, 8, 5)
+``sg13g2_tiehi``         1     Holds both flops' ``RESET_B`` high
+Total                    20    290.3 um2 (76.80 x 3.78 um)
+======================== ===== ==========================================
+
+Every gate input and each flop's D, SCD and SCE is tied low, every output is
+open, and the diode's pin is open. A tie cell drives at most 8 inputs, the
+kit's fanout limit. One flop of each cluster is a leaf of ``clk_video``'s
+tree and the other of ``clk_fabric``'s. They join the clock nets before the
+tree is built, so the tool balances them as ordinary sinks, and a register
+without a clock would fail sign-off's ``constrained`` check. They stay off
+the scan chains.
+
+Count and pitch. Every functional logic cell must lie within 250 um
+(Manhattan) of a spare flop. On a square grid of pitch p, the corner of a
+grid cell lies p from its point, so a 250 um grid meets the reach only if no
+cluster moves off its point, and clusters must move where a point falls on a
+macro or keep-out. A staggered grid serves the reach with fewer points: with
+rows b apart and points a apart in a row, every other row shifted by a/2,
+the farthest place lies a/4 + b/2 from a point. We cut revision A's core
+height (2,014.74 um) into 9 rows, b = 223.86 um, and take a = 358.18 um, so
+the farthest place lies 201.5 um from a point and 48.5 um are left for the
+moves. The north and south rows have no row beyond them, so they take a
+square pitch of 238.91 um (11 points across the core's 2,628.00 um), whose
+farthest place lies 231.4 um away. The inner rows hold 9 and 7 points in
+turn, the 9-point rows ending on both core edges.
+
+===== ================== ======
+Rows  Points a row       Pitch
+===== ================== ======
+0, 8  11                 238.91
+odd   9 (on both edges)  358.18
+2-6   7                  358.18
+===== ================== ======
+
+Every one of the 79 points has a legal place within 111.9 um of it, so there
+are 79 clusters: 1,580 cells and 0.0229 mm2, 0.43% of revision A's core. On
+release 1.0's placement of revision A the clusters leave every logic cell
+within 240 um of a spare flop. A square grid at the same reach takes 99
+points (0.54%), and a staggered grid with full 358 um rows at the edges
+left cells 288 um from a spare flop.
+
+Placement. The grid is anchored at the core's north-west corner, as the
+macros are, so both revisions give a cluster the same name and the same
+offset from that corner. After global placement a flow script creates the
+clusters (revision A) and places each one FIRM on the legal sites nearest
+its point, clear of macros, keep-outs and other clusters. Revision B
+inherits them with revision A's scan netlist and places them the same way
+on its own outline. Its lowest grid row lies 6.1 um above its core edge, so
+those clusters take its lowest three rows.
+
+Pruning. The floorplan's ``eliminate_dead_logic`` and ``remove_buffers``
+and the tie repair would remove or split cells whose outputs are open. Every
+spare cell and tie net is therefore ``dont_touch`` from the floorplan of
+revision B and from creation in revision A. The tree builder cannot move a
+``dont_touch`` sink (ODB-0370), so the spare flops are freed just before the
+tree is built and made ``dont_touch`` again after it.
+
+Utilization. Release 1.0 ended revision A at 49.82%. The spares add 0.43%,
+so A should end near 50.3%, inside its band of 49.5 to 50.5%. If it does
+not, the cluster is trimmed, drive strengths first and flops last.
+
+Clock entry. Each clock pin (``clk_video`` west, ``clk_fabric`` south)
+drives one ``sg13g2_buf_8`` placed on the free site nearest the pin, and the
+whole tree hangs from the buffer's output. The buffer and the pin's net are
+``dont_touch``, so no repair or buffer removal takes them. The buffer is
+inserted as soon as the tool has built the tree, before the early clock
+pins are moved. With the buffer in place before the tree was built, the
+tool put the first buffer of each gated branch beside the branch's
+registers instead of beside its gate (132 um from the gate on average,
+against 13 um), and hold repair after the tree needed 2,561 delay cells
+instead of 1,705. The entry buffer's net is no tap for the early clock pins,
+because a buffer hung on it would start at the pin. The pin's net is
+then the pin, a wire of about 20 um and 0.008 pF of buffer input, within its
+budget of 0.025 pF at maximum RC. Release 1.0 had 0.19 and 0.18 pF of wire on
+these nets, and 0.32 and 0.30 ns of slew at the pins from the
+``sg13g2_buf_4`` that the constraints assume, against 0.1 ns now allowed.
 
 Placement rule and HANC
 -----------------------

@@ -114,7 +114,7 @@ names the damage.
      - What it holds
      - Damaged input
    * - ``check-scan-shift``
-     - Every chain of the final netlist shifts a pattern through, at its stitched length
+     - Every chain of the final netlist shifts a pattern through, at its stitched length, every functional scan flop is on a chain and no spare flop is
      - One scan flop's scan enable tied low
    * - ``check-reset-state``
      - No control output unknown during or after either reset (Icarus, four-state)
@@ -137,6 +137,12 @@ names the damage.
    * - ``check-outline``
      - Every shape on every layer inside the die
      - A TopMetal1 strap below the south edge
+   * - ``check-spares``
+     - 79 spare clusters, each with the plan's 20 cells; every spare output open, every input held by a tie cell of its cluster (at most 8 a tie), the diode's pin open; each spare flop clocked through buffers alone from its own clock pin and below the entry buffer; every functional logic cell within 250 um (Manhattan) of a spare flop
+     - The first cluster removed; the first cluster's inverter driving its nand gate's input
+   * - ``check-clock-pins``
+     - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, its net is at most 0.025 pF and the slew at the pin from a ``sg13g2_buf_4`` is at most 0.1 ns at the slow corner
+     - 0.2 pF added to ``clk_video``'s net in the SPEF
    * - ``check-views``
      - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained and has no violation
      - A renamed crossing pin, ``scan_in[0]`` without an arrival, a 4 ns video period

@@ -74,3 +74,6 @@ release_1_0_a,a,ECO (round 3 kept),0.045,,0.050,0,0,1699616,49.8
 release_1_0_b,b,global route,0.056,0.000,-0.363,0,,,
 release_1_0_b,b,detailed route,-0.521,,-0.096,0,0,,
 release_1_0_b,b,ECO (round 2 kept),0.052,,0.050,0,0,1681210,52.2
+clock_entry_trial,a,global route,-0.143,-0.289,0.050,0,,,
+clock_entry_trial (no_entry_tap),a,global route,0.040,0.000,0.050,0,,,
+clock_entry_trial (entry_after_tree),a,global route,0.042,0.000,0.050,0,,,

@@ -13,6 +13,16 @@ foreach inst [$block getInsts] {
 if {$first eq ""} {
   error "no spare cluster to damage"
 }
+foreach inst [$block getInsts] {
+  if {[string match ${first}_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
 switch $::env(MARGAM_DAMAGE) {
   removed {
     set removed 0

@@ -99,11 +99,6 @@ Open at the release: the items below.
   any set reported, once by a memory guard when free memory fell to 2 GB
   and once when every job on the machine was stopped. No extra rule set has a result on either revision's current
   GDS.
-- Each clock pin drives a long wire to the first buffer of its tree: in
-  revision A, 0.19 pF on `clk_video` and 0.18 pF on `clk_fabric`, which
-  gives 0.32 and 0.30 ns of slew at the pin from the `sg13g2_buf_4` the
-  constraints assume. The integration notes give the chip these figures.
-  A buffer beside each clock pin was not tried.
 - The stricter antenna deck still marks scan inputs on nets from bank 6
   write registers in A (200.9 and 200.8) and six gates in B (200.4 to
   200.8, not traced), under the 220 that may stand. The plan puts the bank
@@ -111,11 +106,21 @@ Open at the release: the items below.
   registers in the central band. A fence for them stopped global placement,
   and moving them after it failed the placed-timing bar
   (`runs/bank_fence_trial.rst`).
-- Revision B's global route leaves one scan path at -0.363 ns of hold
-  after repair (`runs/release_1_0.rst`), which only the ECO mends; why the
-  repairer leaves it was not traced.
-- The library-reading lines of the views' Liberty writer and of their check
-  (`scripts/views/abstract.tcl`, `scripts/views/check.tcl`) repeat.
+- Revision B's global route left one scan path at -0.363 ns of hold after
+  repair in release 1.0 (`u_jitter_buffer.bank_capture[7][63]` to the scan
+  input of `bank_data[7][2]`), which only the ECO mends. Traced on a rebuild
+  of that stage (`runs/grt_hold_trace.rst`): the capture clock runs through a clock gate whose output
+  net crosses bank 7 (0.145 pF, 1.02 ns of slew at global route), so the
+  path misses hold by 0.605 ns at the slow corner, and OpenROAD's hold
+  repair puts a delay cell on it on every pass and takes it back out again.
+  Our margins and step order do not cause this; with
+  `-allow_setup_violations` the cell stays and setup does not move. A
+  fallback in `global_route_repair.tcl` (up to three delay cells beside each
+  endpoint still under the hold margin with 2 ns of setup to spare) mended
+  the path on that rebuild (+0.595 ns slow, +0.157 ns fast, setup
+  unchanged), but it is not in the flow, since the release 1.1 runs had
+  passed global route. Our global-route summary lines print hold at the
+  fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
 
 ## Repository
