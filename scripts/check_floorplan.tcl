@@ -319,16 +319,22 @@ for {set index 0} {$index < 8} {incr index} {
     }
   }
 }
+# Spare flops stay off the chains and are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 result scan_chains [expr {[llength $chain_errors] == 0 && $shortest > 0 && $stitched == $scan_flops}] \
-  "lengths $lengths, $stitched of $scan_flops scan flops stitched[expr {[llength $chain_errors] ? "; [join $chain_errors "; "]" : ""}]"
+  "lengths $lengths, $stitched of $scan_flops functional scan flops stitched, $spare_flops spare flops apart[expr {[llength $chain_errors] ? "; [join $chain_errors "; "]" : ""}]"
 
 # Five chains on clk_video and three on clk_fabric, equal within a domain to one flop
 set balance_errors {}

@@ -22,6 +22,23 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 966 "Nets renamed apart from instances: $renamed."
+
+# SUPPLIES OF DONT_TOUCH CELLS
+# global_connect leaves dont_touch cells alone, so the spare cells and the clock entry buffers
+# reached the routed database with their supply pins on no net (3,164 pins in run
+# release_1_1_a). They are freed for one global_connect.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {^(spare_|clock_entry_)} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 977 "Supply pins connected on [llength $kept] dont_touch cells."
 set routed $::env(RESULTS_DIR)/5_3_fillcell.odb
 if {$renamed} {
   set routed $::env(OBJECTS_DIR)/5_4_eco_renamed.odb
