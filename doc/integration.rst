@@ -212,7 +212,7 @@ Chains Inputs                  Outputs                   Clock       Flops a cha
 ====== ======================= ========================= =========== ==============
 
 Chains 0, 2 hold 1,850 flops and chains 1, 3 and 4 hold 1,851, so a load
-takes 1,851 shift cycles. Each scan input and output is timed in shift mode
+takes 1,851 shift cycles. The 158 spare flops (see below) are on no chain. Each scan input and output is timed in shift mode
 against the clock of its chain, with 8 ns of budget on either side of the 20
 ns cycle. Revision B has exactly the chains of revision A, in the same order
 (runs ``release_1_0_a`` and ``release_1_0_b``, own scan chain count and

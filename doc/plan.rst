@@ -438,11 +438,11 @@ odd   9 (on both edges)  358.18
 ===== ================== ======
 
 Every one of the 79 points has a legal place within 111.9 um of it, so there
-are 79 clusters: 1,580 cells and 0.0229 mm2, 0.43% of revision A's core. On
-release 1.0's placement of revision A the clusters leave every logic cell
-within 240 um of a spare flop. A square grid at the same reach takes 99
-points (0.54%), and a staggered grid with full 358 um rows at the edges
-left cells 288 um from a spare flop.
+are 79 clusters: 1,580 cells and 0.0229 mm2, 0.43% of revision A's core.
+Placed on run ``release_1_0_a``'s global placement, the clusters leave every
+logic cell of that run's final database within 240 um of a spare flop. A
+square grid at the same reach takes 99 points (0.54%), and a staggered grid
+with full 358 um rows at the edges left cells 288 um from a spare flop.
 
 Placement. The grid is anchored at the core's north-west corner, as the
 macros are, so both revisions give a cluster the same name and the same
@@ -473,7 +473,7 @@ pins are moved. With the buffer in place before the tree was built, the
 tool put the first buffer of each gated branch beside the branch's
 registers instead of beside its gate (132 um from the gate on average,
 against 13 um), and hold repair after the tree needed 2,561 delay cells
-instead of 1,705. The entry buffer's net is no tap for the early clock pins,
+instead of 1,705 (run ``clock_entry_trial``). The entry buffer's net is no tap for the early clock pins,
 because a buffer hung on it would start at the pin. The pin's net is
 then the pin, a wire of about 20 um and 0.008 pF of buffer input, within its
 budget of 0.025 pF at maximum RC. Release 1.0 had 0.19 and 0.18 pF of wire on
