@@ -103,41 +103,44 @@ North-west  (0, 2,052.54)           (0, 2,052.54)
   one.
 - B puts nothing in the strip on any layer, supply straps on TopMetal1
   included. The own check ``check-outline`` holds every layer of B's final
-  GDS, macros included, inside B's die (run ``release_1_0_b``: shapes
-  from (0, 0) to (2,668.32, 1,946.70) um).
+  GDS, macros included, inside B's die (runs ``release_1_0_b`` and
+  ``release_1_1_b``: every shape inside (0, 0) to (2,668.32, 1,946.70) um).
 
 .. figure:: images/routed_b.png
    :width: 60%
 
-   Revision B as routed in run ``release_1_0_b``, with the north edge up.
+   Revision B as routed in run ``release_1_1_b``, with the north edge up.
 
 Clocks, resets and budgets
 --------------------------
 
 ``clk_video`` (148.5 MHz) and ``clk_fabric`` (125 MHz) are asynchronous, and
-the block builds its own clock trees from the pins. Every input, the clock
-pins included, is timed as driven by an ``sg13g2_buf_4``. Each clock pin
-drives a wire to the first buffer of its tree, so that driver gives the
-slews below at the pin at the slow corner, and the chip must deliver each
-clock with no more (runs ``release_1_0_a`` and ``release_1_0_b``,
-read in OpenSTA with the functional view SDC and the slow SPEF):
+the block builds its own clock trees. Each clock pin drives one
+``sg13g2_buf_8`` beside it, and the tree hangs from that buffer. Every input,
+the clock pins included, is timed as driven by an ``sg13g2_buf_4``, which
+gives the loads and slews below at the pin at the slow corner with maximum
+RC (runs ``release_1_1_a`` and ``release_1_1_b``, own clock pin check on the
+views). The chip must deliver each clock with no more slew. In release 1.0
+the pins drove the tree's first wire directly, 0.19 and 0.18 pF in revision A
+with 0.32 and 0.30 ns of slew.
 
 ============== ============================ ============================
 Clock pin      Revision A                   Revision B
 ============== ============================ ============================
-``clk_video``  0.32 ns rise, 0.19 pF on pin 0.18 ns rise, 0.10 pF on pin
-``clk_fabric`` 0.30 ns rise, 0.18 pF on pin 0.25 ns rise, 0.15 pF on pin
+``clk_video``  0.043 ns, 0.0101 pF on pin   0.042 ns, 0.0100 pF on pin
+``clk_fabric`` 0.043 ns, 0.0104 pF on pin   0.043 ns, 0.0103 pF on pin
 ============== ============================ ============================
 
 Port budgets count from the mean clock arrival at the block's registers,
 which the view SDCs name as a register clock pin near that mean. The mean
-arrivals were, in ns at the slow, typical and fast corners:
+arrivals were, in ns at the slow, typical and fast corners (sign-off's
+clocks check):
 
 ============== ==================== ====================
 Clock          Revision A           Revision B
 ============== ==================== ====================
-``clk_video``  2.518, 1.605, 1.095  2.470, 1.575, 1.072
-``clk_fabric`` 2.278, 1.464, 1.011  2.060, 1.322, 0.911
+``clk_video``  2.463, 1.591, 1.100  2.547, 1.645, 1.139
+``clk_fabric`` 2.423, 1.564, 1.087  2.372, 1.541, 1.077
 ============== ==================== ====================
 
 ================= ============ =========== ============================
@@ -180,11 +183,11 @@ chip's straps land elsewhere, the feed points in the sign-off configuration
 are moved to match and the check is run again.
 
 ================= =============================== ===============================
-Figure            Revision A (release_1_0_a)      Revision B (release_1_0_b)
+Figure            Revision A (release_1_1_a)      Revision B (release_1_1_b)
 ================= =============================== ===============================
-Power, workload   90.4 mW                         87.8 mW
-Drop on VDD       0.068% (0.81 mV)                0.053% (0.63 mV)
-Drop on VSS       0.098% (1.18 mV)                0.062% (0.74 mV)
+Power, workload   94.4 mW                         92.8 mW
+Drop on VDD       0.075% (0.90 mV)                0.083% (1.00 mV)
+Drop on VSS       0.084% (1.01 mV)                0.077% (0.93 mV)
 ================= =============================== ===============================
 
 Power is the sign-off command's figure at the typical corner with the
@@ -215,7 +218,7 @@ Chains 0, 2 hold 1,850 flops and chains 1, 3 and 4 hold 1,851, so a load
 takes 1,851 shift cycles. The 158 spare flops (see below) are on no chain. Each scan input and output is timed in shift mode
 against the clock of its chain, with 8 ns of budget on either side of the 20
 ns cycle. Revision B has exactly the chains of revision A, in the same order
-(runs ``release_1_0_a`` and ``release_1_0_b``, own scan chain count and
+(runs ``release_1_1_a`` and ``release_1_1_b``, own scan chain count and
 scan shift simulation of all eight chains).
 
 Spare cells for metal-only changes
@@ -249,33 +252,28 @@ databases, and a metal-only change clears that only on the cells it uses.
 Sign-off status
 ---------------
 
-Release 1.0 is commit d40b855. Both revisions ended in SIGNOFF PASS in the
-release runs ``release_1_0_a`` (29 checks) and ``release_1_0_b`` (30), made
-from a fresh clone of that commit with an empty work area, and every own
-check of ``make signoff`` passed (see the run record Release 1.0). The
-views of both runs pass their own check at both corners:
+Release 1.1 is commit 8ae89ff. Revision A ended in SIGNOFF PASS in run
+``release_1_1_a`` (29 checks, then 30 with ``--release``) and revision B in
+run ``release_1_1_b`` (30 checks), made from a fresh clone with an empty
+work area, and every own check of ``make signoff`` passed (see the run
+record Release 1.1). Revision B's ``--release`` run had not ended when the
+record was written. The views of both runs pass their own check at both
+corners:
 
 ========== ===================== ===================== =====================
 Revision   Mode                  Slow: setup, hold     Fast: setup, hold
 ========== ===================== ===================== =====================
-A          func                  +0.0451, +0.2086 ns   +2.3973, +0.0502 ns
-A          shift                 +0.1887, +0.2087 ns   +4.5297, +0.0501 ns
-B          func                  +0.0516, +0.1836 ns   +2.2359, +0.0501 ns
-B          shift                 +1.2792, +0.1837 ns   +4.7763, +0.0501 ns
+A          func                  +0.0787, +0.0826 ns   +2.3832, +0.0499 ns
+A          shift                 +0.1564, +0.0826 ns   +4.5211, +0.0499 ns
+B          func                  +0.0146, +0.1394 ns   +2.4439, +0.0500 ns
+B          shift                 +1.6908, +0.1394 ns   +4.7808, +0.0501 ns
 ========== ===================== ===================== =====================
 
-Every object in each SDC matched and no endpoint was unconstrained. Setup
-and hold at the slow corner and hold at the fast corner equal sign-off's to
-0.1 ps, as does shift setup at the fast corner. Functional setup at the
-fast corner reads 0.9 ps above sign-off's in A and 2.4 ps below it in B,
-with over 2.2 ns of margin; the cause was not traced.
-
-``signoff run ... --release`` then ended in SIGNOFF PASS for both
-revisions (30 checks in A, 31 in B), its record check comparing each run's
-figures with the recorded ones.
+Every object in each SDC matched and no endpoint was unconstrained.
 
 Not run: the kit's extra DRC rule sets and its density rules. The sign-off
 configurations leave the extra sets out, as the command's release bars do
 above 10,000 cells, because one flat run of them takes many hours at this
-size. They run on their own by ``make drc-extra``, which was not run on the
-release GDS of either revision. LVS treats the SRAMs as black boxes.
+size. They run on their own by ``make drc-extra``. On revision A's release 1.1
+GDS set 1 ended with no error and the others had not ended when the release
+was recorded; revision B's were not run. LVS treats the SRAMs as black boxes.

@@ -77,3 +77,9 @@ release_1_0_b,b,ECO (round 2 kept),0.052,,0.050,0,0,1681210,52.2
 clock_entry_trial,a,global route,-0.143,-0.289,0.050,0,,,
 clock_entry_trial (no_entry_tap),a,global route,0.040,0.000,0.050,0,,,
 clock_entry_trial (entry_after_tree),a,global route,0.042,0.000,0.050,0,,,
+release_1_1_a,a,global route,0.043,0.000,0.032,0,,,
+release_1_1_a,a,detailed route,-0.484,,-0.022,0,0,,
+release_1_1_a,a,ECO (round 2 kept),0.079,,0.050,0,0,1723696,50.3
+release_1_1_b,b,global route,0.026,0.000,-0.070,0,,,
+release_1_1_b,b,detailed route,-0.071,,0.009,0,0,,
+release_1_1_b,b,ECO (round 2 kept),0.015,,0.050,0,0,1715776,52.9

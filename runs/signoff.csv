@@ -4,34 +4,34 @@ margam_a,bench_ingress_accept_permille,1000
 margam_a,bench_rtp_flows,8
 margam_a,bench_video_latency_cycles,6
 margam_a,bench_video_pass_permille,1000
-margam_a,cell_area_um2,1.69962e+06
+margam_a,cell_area_um2,1.7237e+06
 margam_a,core_area_um2,5.29474e+06
 margam_a,die_area_um2,5.47683e+06
-margam_a,excepted_endpoints,6442
+margam_a,excepted_endpoints,6440
 margam_a,exceptions,19
-margam_a,hold_slack_ns,0.050137
+margam_a,hold_slack_ns,0.049884
 margam_a,max_delays_ns,6.734
 margam_a,period_ns,6.734
-margam_a,power_mw,90.3668
-margam_a,setup_slack_ns,0.045119
+margam_a,power_mw,94.4102
+margam_a,setup_slack_ns,0.078662
 margam_a,synth_cells,120906
-margam_a,timed_endpoints,66797
-margam_a,wire_length_um,5.81307e+06
+margam_a,timed_endpoints,66796
+margam_a,wire_length_um,5.87701e+06
 margam_b,bench_embedded_channels,64
 margam_b,bench_ingress_accept_permille,1000
 margam_b,bench_rtp_flows,8
 margam_b,bench_video_latency_cycles,6
 margam_b,bench_video_pass_permille,1000
-margam_b,cell_area_um2,1.68121e+06
+margam_b,cell_area_um2,1.71578e+06
 margam_b,core_area_um2,5.01659e+06
 margam_b,die_area_um2,5.19442e+06
-margam_b,excepted_endpoints,6438
+margam_b,excepted_endpoints,6448
 margam_b,exceptions,19
-margam_b,hold_slack_ns,0.050089
+margam_b,hold_slack_ns,0.050038
 margam_b,max_delays_ns,6.734
 margam_b,period_ns,6.734
-margam_b,power_mw,87.82
-margam_b,setup_slack_ns,0.051633
+margam_b,power_mw,92.7805
+margam_b,setup_slack_ns,0.014606
 margam_b,synth_cells,120906
-margam_b,timed_endpoints,66795
-margam_b,wire_length_um,5.75303e+06
+margam_b,timed_endpoints,66800
+margam_b,wire_length_um,5.85067e+06

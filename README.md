@@ -11,54 +11,79 @@ single-port banks), timed at 148.5 MHz on `clk_video` and 125 MHz on
 scan netlist placed and routed again in an outline 5% shorter, which gives
 the south strip to the frame-sync block.
 
-![Routed layout of revision A, run release_1_0_a](doc/images/routed.png)
+![Routed layout of revision A, run release_1_1_a](doc/images/routed.png)
 
 The RTL is frozen (see the plan, RTL freeze), with one change after the
 freeze that sign-off's rtl check called for. Revision A is 2,668.32 x
-2,052.54 um and revision B 2,668.32 x 1,946.70 um. Both release runs ended
-in **SIGNOFF PASS** with the die-area goals of the locked limits met, and
-every own check of `make signoff` passed (see Release 1.0). Sign-off ran the
-kit's main DRC rule sets, not its extra ones, which the sign-off
-configurations leave out, as the command's release bars do above 10,000
-cells.
+2,052.54 um and revision B 2,668.32 x 1,946.70 um. From release 1.1 both
+revisions carry 79 clusters of spare cells in their base layers for a later
+fix in metal alone, and each clock pin drives a buffer of its own (see the
+plan, Spare cells and clock entry). Sign-off ran the kit's main DRC rule
+sets, not its extra ones, which the sign-off configurations leave out, as
+the command's release bars do above 10,000 cells.
 
 ## Targets and results
 
-The figures come from the release runs `release_1_0_a` and
-`release_1_0_b`: `make signoff SIGNOFF_ARGS=--record` for each revision in a
-fresh clone of commit d40b855 with an empty work area, at 8 threads (record
-`runs/release_1_0.rst`). Their sign-off figures are in `runs/signoff.csv`,
-which `signoff run ... --record` writes.
+The figures come from the release runs `release_1_1_a` and
+`release_1_1_b`: `make signoff SIGNOFF_ARGS=--record` for each revision in a
+fresh clone with an empty work area, at 8 threads, on release commit
+8ae89ff (record `runs/release_1_1.rst`). Their sign-off figures are in
+`runs/signoff.csv`, which `signoff run ... --record` writes. Release 1.0's
+figures are in `runs/release_1_0.rst`.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
-| `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | A: setup +0.045 ns; B: +0.052 ns (functional mode, slow corner) | both, sign-off slack | met |
+| `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | A: setup +0.079 ns; B: +0.015 ns (functional mode, slow corner) | both, sign-off slack | met |
 | Hold 50 ps uncertainty, slow and fast corners | A: +0.050 ns; B: +0.050 ns (fast corner, both modes) | both, sign-off slack | met |
-| Placed timing within 5% of the period, slow corner, ideal clocks | `clk_video` +0.011 ns (bar -0.337), `clk_fabric` +0.028 ns (bar -0.400) | release_1_0_a, `make placed-timing` in the release clone | met |
-| Scan shift mode at 50 MHz | A: shift setup +0.189 ns slow, hold +0.050 ns fast; B: +1.279 ns and +0.050 ns | both, sign-off slack | met |
-| Full scan, eight chains, each in one domain, equal within a domain (plan: five on `clk_video`, three on `clk_fabric`) | 13,939 of 13,939 flops on chains of 1,850 to 1,851 (video) and 1,562 (fabric), 1.185 longest to shortest; all eight chains shift | both, own layout check and scan shift simulation | met |
-| SRAM clock pins lead the registers by about 1.0 ns at the slow corner (plan) | A: 0.840 to 1.136 ns; B: 0.917 to 1.137 ns, checked against 0.8 to 1.2 ns | both, own clock-tree check | met |
+| Placed timing within 5% of the period, slow corner, ideal clocks | `clk_video` +0.020 ns (bar -0.337), `clk_fabric` +0.006 ns (bar -0.400) | release_1_1_a, `make placed-timing` in the release clone | met |
+| Scan shift mode at 50 MHz | A: shift setup +0.156 ns slow, hold +0.050 ns fast; B: +1.691 ns and +0.050 ns | both, sign-off slack | met |
+| Full scan, eight chains, each in one domain, equal within a domain (plan: five on `clk_video`, three on `clk_fabric`) | 13,939 of 13,939 functional flops on chains of 1,850 to 1,851 (video) and 1,562 (fabric), 1.185 longest to shortest; all eight chains shift; the 158 spare flops on no chain | both, own layout check and scan shift simulation | met |
+| SRAM clock pins lead the registers by about 1.0 ns at the slow corner (plan) | A: 0.906 to 1.138 ns; B: 0.860 to 1.071 ns, checked against 0.8 to 1.2 ns | both, own clock-tree check | met |
 | No control output unknown after reset (four-state simulation) | none unknown during or after both resets | both, own reset-state check | met |
 | Idle link's builder behind clock gates | 366 gates, a link gate per builder | synthesis | met |
 | Video in to out constant, at most 6 cycles, equal on all links | 6 cycles on all four links, 3G and 1.5G | both, own netlist simulation; bench workload | met |
 | Ingress one beat per fabric cycle, a video word per cycle | 1000 per mille accepted, 1000 per mille passed | both, sign-off bench and goals | met |
 | 64 channels, 8 flows | 64 channels, 8 flows | both, sign-off bench and goals | met |
-| Port budgets (west 2.7, east 3.4, north 3.6, south 2.8 ns) | port registers within 0.333 ns (A, `clk_video`) and 0.339 ns (B, `clk_video`) of the mean arrival at the slow corner (bar 0.5) | both, sign-off clocks and slack | met |
-| Rectangle 1.3 to 1 | 2,668.32 x 2,052.54 um, 1.300; die area 5.477 mm2 against the goal of at most 5.48 | release_1_0_a, own layout check, sign-off goals | met |
-| 50% utilization on the final database | A: 49.82% (cells 1.700 mm2 and macros 0.938 mm2 over a core of 5.295 mm2), checked as 49.5 to 50.5% | release_1_0_a, own layout check | met |
+| Port budgets (west 2.7, east 3.4, north 3.6, south 2.8 ns) | port registers within 0.278 ns (A, `clk_video`) and 0.264 ns (B, `clk_video`) of the mean arrival at the slow corner (bar 0.5) | both, sign-off clocks and slack | met |
+| Rectangle 1.3 to 1 | 2,668.32 x 2,052.54 um, 1.300; die area 5.477 mm2 against the goal of at most 5.48 | release_1_1_a, own layout check, sign-off goals | met |
+| 50% utilization on the final database | A: 50.27% with the spares (cells 1.724 mm2 and macros 0.938 mm2 over a core of 5.295 mm2), checked as 49.5 to 50.5% | release_1_1_a, own layout check | met |
 | Signals on Metal1 to Metal5, no TopMetal2 | no wire above Metal5, 0 TopMetal2 shapes in the GDS | both, sign-off routing, own TopMetal2 check | met |
-| Static IR drop within 3% per rail | A: 0.068% on VDD (0.81 mV) and 0.098% on VSS (1.18 mV) at 90.4 mW; B: 0.053% on VDD (0.63 mV) and 0.062% on VSS (0.74 mV) at 87.8 mW (typical corner, workload) | both, sign-off ir and power | met |
+| Static IR drop within 3% per rail | A: 0.075% on VDD (0.90 mV) and 0.084% on VSS (1.01 mV) at 94.4 mW; B: 0.083% on VDD (1.00 mV) and 0.077% on VSS (0.93 mV) at 92.8 mW (typical corner, workload) | both, sign-off ir and power | met |
 | Routing, antennas | 0 opens, 0 shorts, 0 rule violations; sign-off antenna check clean | both, sign-off routing and antenna | met |
-| Stricter antenna deck (`signoff help closing`; a ratio up to 220 may stand against 200) | no marker over 220; A: 16 markers on 4 gates at 200.9 and 200.8 (scan inputs on nets from bank 6 write registers); B: 26 markers on 6 gates at 200.4 to 200.8; the SRAM inputs' 247.7 and 261.0 of earlier runs gone with a diode beside each SRAM input 200 um or more from its net's other pins | both, own antenna check | met, markers under 220 listed |
+| Stricter antenna deck (`signoff help closing`; a ratio up to 220 may stand against 200) | no marker over 220; A: 8 markers on 2 gates at 200.1; B: no marker | both, own antenna check | met, markers under 220 listed |
 | Slew, capacitance, fanout | no pin over a limit; every port buffered | both, sign-off electrical | met |
-| Clock slew 150 ps at the typical corner (sign-off bar) | A: at most 134.7 ps; B: at most 116.5 ps | both, sign-off clocks | met |
+| Clock slew 150 ps at the typical corner (sign-off bar) | A: at most 117.3 ps; B: at most 120.8 ps | both, sign-off clocks | met |
 | DRC and LVS with the kit's decks | DRC: the kit's main rule sets found no marker; extra rule sets and density rules not run (see Open items); LVS clean (SRAMs as black boxes) | both, sign-off drc and lvs | met for the main rules; extra sets open |
-| Bench, coverage, mutants | the twelve runs pass; 98.6% of lines and 97.2% of branches; mutants 90% of the main draw and 80% in control logic (7 survivors, each explained in the verification note) | release_1_0_a, sign-off bench, coverage and mutants | met |
+| Bench, coverage, mutants | the twelve runs pass; 98.6% of lines and 97.2% of branches; mutants 90% of the main draw and 80% in control logic (7 survivors, each explained in the verification note) | release_1_1_a, sign-off bench, coverage and mutants | met |
 | Gate-level simulation | the bench passes on the synthesized and the final netlist | both, sign-off gatesim | met |
 | Equivalence, structure, crossings | final netlist equal to the synthesized one; structure and crossings clean | both, sign-off equiv, structure, crossings | met |
 | Final netlist against the RTL | 32 of 45,713 compare points rest on 20,000 random cycles, the rest proved | both, sign-off rtl | met |
 | About 32,000 cells (estimate) | 58,190 cells synthesized without ABC buffers; the plan's size is corrected to that count, with a table per unit and the reasons (see the plan, Size) | synthesis | corrected in the plan |
-| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.21% (cells 1.681 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; no shape of B on any layer outside its die, so nothing in the strip (see the integration notes); netlist logic as A's scan netlist (sign-off frozen) | release_1_0_b, sign-off placement, frozen and goals, own layout and outline checks | met |
+| Revision B: 5% shorter, utilization at most 56%, three edges' pins as in A | 2,668.32 x 1,946.70 um (94.8% of A's height, die area 5.194 mm2 against the goal of at most 5.20); 52.90% (cells 1.716 mm2 and macros 0.938 mm2 over 5.017 mm2); north, west and east pins at A's distances from the north-west corner, south pins in A's order; no shape of B on any layer outside its die, so nothing in the strip (see the integration notes); netlist logic as A's scan netlist, spares included (sign-off frozen) | release_1_1_b, sign-off placement, frozen and goals, own layout and outline checks | met |
+| Spare cells in the base layers (plan: cluster of 20 cells, grid of about 250 um, every logic cell within 250 um of a spare flop) | 79 clusters (1,580 cells, 0.43% of A's core) in both revisions, each with the plan's cells, outputs open, inputs tied, one flop on each clock's tree; farthest logic cell 239.3 um (A) and 246.5 um (B) from a spare flop | both, own spare check; B's frozen check | met |
+| Each clock pin drives one buffer: at most 0.025 pF on the pin's net at maximum RC, at most 0.1 ns of slew at the pin from `sg13g2_buf_4`, slow corner | A: 0.0101 pF and 0.043 ns (`clk_video`), 0.0104 pF and 0.043 ns (`clk_fabric`); B: 0.0100 pF and 0.042 ns, 0.0103 pF and 0.043 ns | both, own clock pin check on the views | met |
+
+## Release 1.1
+
+Release 1.1 adds spare cells and clock entry buffers to both revisions;
+the RTL is unchanged. It is commit 8ae89ff. Its runs are `release_1_1_a`
+and `release_1_1_b`, made from a fresh clone beside the project checkout,
+with an empty work area and 8 threads; the record is `runs/release_1_1.rst`.
+The clone started at commit 384130d, and three fixes to the ECO script
+reached it before the ECO stage that was kept, each without changing the
+inputs of the earlier stages (see the record).
+
+| Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
+|---|---|---|
+| A | SIGNOFF PASS, 29 checks passed; every own check passed, the spare and clock pin checks among them | SIGNOFF PASS, 30 checks passed (record compared the figures, 20 of 20); not applicable: frozen, rebuilt, levels, faults |
+| B | `signoff run` killed for lack of memory after 23 minutes, while every own check passed; the same `signoff run --record` again on its own: SIGNOFF PASS, 30 checks passed (those of A and frozen) | started once the `--record` run had ended; not ended when this was written, so its verdict is not recorded |
+
+Closed by the release: 79 spare clusters in both base layers with every
+logic cell within 250 um of a spare flop, a buffer beside each clock pin
+(0.010 pF and 0.043 ns at the pin, against 0.19 pF and 0.32 ns in release
+1.0), revision A at 50.27% and B at 52.90% with the spares, and the views
+of both revisions passing their own check. Revision B's setup margin fell
+to +0.015 ns (release 1.0: +0.052 ns).
 
 ## Release 1.0
 
@@ -86,31 +111,30 @@ Open at the release: the items below.
 
 `signoff/pending` lists every open target with its figure; it is empty.
 
-- DRC's extra rule sets and the kit's density rules were not run on the
-  release GDS. `signoff/margam_a.toml` and `margam_b.toml` set
+- DRC's extra rule sets and the kit's density rules are not part of the
+  sign-off runs. `signoff/margam_a.toml` and `margam_b.toml` set
   `[decks] extra_rules = false`, which the sign-off command allows above
   10,000 cells and which its `--release` applies too; every run prints it
-  as a note. The reason is time: the command runs the extra sets as one
-  flat KLayout job, and on run `revision_a_clean`'s GDS, run set by set,
-  sets 1, 2, 3 and 5 ended clean in under 45 minutes each, set 0 after 3
-  hours 24 minutes, and set 4 (latch-up) had not ended after about 6
-  hours. `make drc-extra` runs them on one core; on the later GDS of runs
-  `revision_a_outline` and `revision_a_diodes` it was stopped before
-  any set reported, once by a memory guard when free memory fell to 2 GB
-  and once when every job on the machine was stopped. No extra rule set has a result on either revision's current
-  GDS.
-- The stricter antenna deck still marks scan inputs on nets from bank 6
-  write registers in A (200.9 and 200.8) and six gates in B (200.4 to
-  200.8, not traced), under the 220 that may stand. The plan puts the bank
-  6 and 7 arbiters in channel CS, while the placer puts their write
-  registers in the central band. A fence for them stopped global placement,
-  and moving them after it failed the placed-timing bar
-  (`runs/bank_fence_trial.rst`).
+  as a note. The command runs each extra set as one flat KLayout job, and
+  on an earlier GDS set 0 took 3 hours 24 minutes and set 4 (latch-up)
+  more than 6 hours. On revision A's release 1.1 GDS, `make drc-extra`
+  ended set 1 with no error in 25 minutes; set 0 was ended by the kernel's
+  out-of-memory killer, and sets 2 to 5 had not ended when the release was
+  recorded (`runs/release_1_1.rst`). The density rules and revision B's
+  extra sets were not run.
+- Revision B's setup margin at sign-off is +0.0146 ns (release 1.0:
+  +0.0516 ns), and its farthest logic cell lies 246.5 um from a spare flop
+  against the 250 um reach; neither was traced further.
+- The worst clock slew in both revisions is at a spare flop's clock pin
+  (117.3 and 120.8 ps against 150 ps); why a spare flop is the worst was not
+  traced.
+- The stricter antenna deck marks two gates in A at 200.1, at (1,590.7,
+  65 to 66) um, not traced, under the 220 that may stand; B has no marker.
 - Revision B's global route left one scan path at -0.363 ns of hold after
   repair in release 1.0 (`u_jitter_buffer.bank_capture[7][63]` to the scan
   input of `bank_data[7][2]`), which only the ECO mends. Traced on a rebuild
-  of that stage (`runs/grt_hold_trace.rst`): the capture clock runs through a clock gate whose output
-  net crosses bank 7 (0.145 pF, 1.02 ns of slew at global route), so the
+  of that stage (`runs/grt_hold_trace.rst`): the capture clock runs
+  through a clock gate whose output net crosses bank 7 (0.145 pF, 1.02 ns of slew at global route), so the
   path misses hold by 0.605 ns at the slow corner, and OpenROAD's hold
   repair puts a delay cell on it on every pass and takes it back out again.
   Our margins and step order do not cause this; with
