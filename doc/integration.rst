@@ -256,8 +256,9 @@ Release 1.1 is commit 8ae89ff. Revision A ended in SIGNOFF PASS in run
 ``release_1_1_a`` (29 checks, then 30 with ``--release``) and revision B in
 run ``release_1_1_b`` (30 checks), made from a fresh clone with an empty
 work area, and every own check of ``make signoff`` passed (see the run
-record Release 1.1). Revision B's ``--release`` run had not ended when the
-record was written. The views of both runs pass their own check at both
+record Release 1.1). ``signoff run ... --release`` then printed, for
+revision B, SIGNOFF PASS with 31 checks. The views of both runs pass their
+own check at both
 corners:
 
 ========== ===================== ===================== =====================
@@ -275,5 +276,6 @@ Not run: the kit's extra DRC rule sets and its density rules. The sign-off
 configurations leave the extra sets out, as the command's release bars do
 above 10,000 cells, because one flat run of them takes many hours at this
 size. They run on their own by ``make drc-extra``. On revision A's release 1.1
-GDS set 1 ended with no error and the others had not ended when the release
-was recorded; revision B's were not run. LVS treats the SRAMs as black boxes.
+GDS sets 1, 2, 3 and 5 ended with no error, set 0 was killed for lack of
+memory and set 4 had not ended when the release was recorded; revision B's
+were not run. LVS treats the SRAMs as black boxes.

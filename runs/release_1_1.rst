@@ -339,7 +339,11 @@ Record compared the run's figures with ``runs/signoff.csv`` (20 of 20
 passed). DRC printed that the kit's extra rules were not run, since this is
 a release of over 10,000 cells. Revision B's ``--release`` run started at
 14:09, after its ``--record`` run had written the figures it compares, and
-had not ended when this record was written; its verdict is not part of it.
+printed::
+
+    SIGNOFF PASS margam_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record check compared 20 of 20 figures with ``runs/signoff.csv``.
 
 Extra DRC rule sets
 -------------------
@@ -353,16 +357,17 @@ KLayout job on one thread, four at a time:
 Set      Result                                         Time
 ======== ============================================== ========================
 1        ended, 0 errors (rule LU.a)                    1,499 s (25 min)
+2        ended, 0 errors (rule LU.d)                    1,598 s (27 min)
+3        ended, 0 errors (rule LU.d1)                   1,602 s (27 min)
+5        ended, 0 errors (metal, fill and slot rules)   918 s (15 min)
 0        killed by the kernel's out-of-memory killer    about 4 min
          at 13:47, with revision B's sign-off running
-2, 3, 4  had not ended when this record was written     over 25 min
-5        started at 14:08, had not ended                under 5 min
+4        had not ended when this record was written     over 69 min
 ======== ============================================== ========================
 
 The out-of-memory score of the extra sets had been raised so that the
 kernel would end one of them, not revision B's sign-off. Set 0 took 3 h 24
-min alone on an earlier GDS, so it was not started again. Sets 0, 2, 3, 4
-and 5 stay not run on the release GDS.
+min alone on an earlier GDS, so it was not started again. Sets 0 and 4 stay not run on the release GDS.
 
 What failed, and what was not run
 ---------------------------------

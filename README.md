@@ -76,7 +76,7 @@ inputs of the earlier stages (see the record).
 | Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
 |---|---|---|
 | A | SIGNOFF PASS, 29 checks passed; every own check passed, the spare and clock pin checks among them | SIGNOFF PASS, 30 checks passed (record compared the figures, 20 of 20); not applicable: frozen, rebuilt, levels, faults |
-| B | `signoff run` killed for lack of memory after 23 minutes, while every own check passed; the same `signoff run --record` again on its own: SIGNOFF PASS, 30 checks passed (those of A and frozen) | started once the `--record` run had ended; not ended when this was written, so its verdict is not recorded |
+| B | `signoff run` killed for lack of memory after 23 minutes, while every own check passed; the same `signoff run --record` again on its own: SIGNOFF PASS, 30 checks passed (those of A and frozen) | SIGNOFF PASS, 31 checks passed (record compared the figures, 20 of 20); not applicable: rebuilt, levels, faults |
 
 Closed by the release: 79 spare clusters in both base layers with every
 logic cell within 250 um of a spare flop, a buffer beside each clock pin
@@ -118,10 +118,11 @@ Open at the release: the items below.
   as a note. The command runs each extra set as one flat KLayout job, and
   on an earlier GDS set 0 took 3 hours 24 minutes and set 4 (latch-up)
   more than 6 hours. On revision A's release 1.1 GDS, `make drc-extra`
-  ended set 1 with no error in 25 minutes; set 0 was ended by the kernel's
-  out-of-memory killer, and sets 2 to 5 had not ended when the release was
-  recorded (`runs/release_1_1.rst`). The density rules and revision B's
-  extra sets were not run.
+  ended sets 1, 2, 3 and 5 with no error in 15 to 27 minutes each; set 0
+  was ended by the kernel's out-of-memory killer, and set 4 had not ended
+  after 69 minutes when the release was recorded
+  (`runs/release_1_1.rst`). The density rules and revision B's extra sets
+  were not run.
 - Revision B's setup margin at sign-off is +0.0146 ns (release 1.0:
   +0.0516 ns), and its farthest logic cell lies 246.5 um from a spare flop
   against the 250 um reach; neither was traced further.
