@@ -258,8 +258,7 @@ run ``release_1_1_b`` (30 checks), made from a fresh clone with an empty
 work area, and every own check of ``make signoff`` passed (see the run
 record Release 1.1). ``signoff run ... --release`` then printed, for
 revision B, SIGNOFF PASS with 31 checks. The views of both runs pass their
-own check at both
-corners:
+own check at both corners:
 
 ========== ===================== ===================== =====================
 Revision   Mode                  Slow: setup, hold     Fast: setup, hold
