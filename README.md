@@ -71,7 +71,10 @@ and `release_1_1_b`, made from a fresh clone beside the project checkout,
 with an empty work area and 8 threads; the record is `runs/release_1_1.rst`.
 The clone started at commit 384130d, and three fixes to the ECO script
 reached it before the ECO stage that was kept, each without changing the
-inputs of the earlier stages (see the record).
+inputs of the earlier stages (see the record). Commit d57eda4, after the
+release, connects the supply pins of the spare cells and entry buffers at
+placement instead of in the ECO, so the flow at later commits differs from
+the release commit from placement on.
 
 | Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
 |---|---|---|
