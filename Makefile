@@ -12,6 +12,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # make signoff SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+rparen = )
 RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
 CONSTRAINTS = flow/config.mk flow/constraints/margam_func.sdc flow/constraints/margam_shift.sdc
 
@@ -22,6 +23,26 @@ CONSTRAINTS = flow/config.mk flow/constraints/margam_func.sdc flow/constraints/m
 all: final
 
 # STAGES
+# Each stage's inputs, besides the stage before it.
+ifeq ($(REVISION),b)
+synth_INPUTS = $(RESULTS)/1_2_yosys.v $(CONSTRAINTS)
+else
+synth_INPUTS = design.json $(RTL) $(CONSTRAINTS) flow/scripts/synth.tcl flow/scripts/synth_report.tcl \
+  flow/scripts/scan_replace.tcl
+endif
+floorplan_INPUTS = $(CONSTRAINTS) flow/scripts/spares.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl \
+  flow/scripts/fastroute.tcl flow/scripts/pdn.tcl flow/scripts/check_supplies.tcl
+place_INPUTS = $(CONSTRAINTS) flow/scripts/global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/scan_ports.tcl flow/scripts/place_repair.tcl
+cts_INPUTS = $(CONSTRAINTS) flow/scripts/spares.tcl flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
+grt_INPUTS = $(CONSTRAINTS) flow/scripts/fastroute.tcl flow/scripts/global_route_repair.tcl \
+  flow/scripts/electrical_repair.tcl
+route_INPUTS = $(CONSTRAINTS)
+eco_INPUTS = $(CONSTRAINTS) flow/scripts/eco.tcl flow/scripts/scan_ports.tcl flow/scripts/electrical_repair.tcl \
+  flow/scripts/antenna_diodes.tcl flow/scripts/extract.tcl
+final_INPUTS = $(CONSTRAINTS)
+STAGES = synth floorplan place cts grt route eco final
+
 # A stage runs again only when the content of its inputs changes. Each stage keeps the hash of
 # its own inputs and of the stage before it beside its results, and compares it before running.
 define stage
@@ -34,6 +55,20 @@ define stage
 	fi
 endef
 
+# Prints the hash that each stage would compute from this checkout against the one kept in the
+# work area, and fails on the first difference. A work area is reused for a release only where
+# every stage is equal.
+check-stages:
+	@prev=""; \
+	for stage in $(STAGES); do \
+	  case $$stage in $(foreach s,$(STAGES),$(s)$(rparen) files="$($(s)_INPUTS)";;) esac; \
+	  hash=$$( ( [ -z "$$prev" ] || echo $$prev; sha1sum $$files) | sha1sum | cut -c1-40); \
+	  kept=$$(cat $(RESULTS)/$$stage.inputs 2>/dev/null); \
+	  if [ "$$hash" != "$$kept" ]; then echo "$$stage: $$hash differs from the work area's $${kept:-(none)}"; exit 1; fi; \
+	  echo "$$stage: $$hash equal"; \
+	  prev=$$hash; \
+	done
+
 ifeq ($(REVISION),b)
 # Revision B starts from the scan netlist of revision A, taken from A's global placement after
 # the chains were stitched. Neither synthesis nor scan insertion runs again.
@@ -43,43 +78,36 @@ synth:
 	MARGAM_ODB=$(A_RESULTS)/3_3_place_gp.odb MARGAM_NETLIST=$(RESULTS)/1_2_yosys.v \
 	  $(OPENROAD) scripts/checks/write_netlist.tcl
 	cp $(A_RESULTS)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc
-	$(call stage,synth,none,$(RESULTS)/1_2_yosys.v $(CONSTRAINTS),1_synth.odb,do-1_synth)
+	$(call stage,synth,none,$(synth_INPUTS),1_synth.odb,do-1_synth)
 else
 synth:
-	$(call stage,synth,none,design.json $(RTL) $(CONSTRAINTS) flow/scripts/synth.tcl \
-	  flow/scripts/synth_report.tcl flow/scripts/scan_replace.tcl,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth run \
+	$(call stage,synth,none,$(synth_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace)
 endif
 
 floorplan: synth
-	$(call stage,floorplan,synth,$(CONSTRAINTS) flow/scripts/spares.tcl flow/scripts/floorplan.tcl flow/scripts/make_tracks.tcl \
-	  flow/scripts/fastroute.tcl flow/scripts/pdn.tcl \
-	  flow/scripts/check_supplies.tcl,2_floorplan.odb,do-floorplan)
+	$(call stage,floorplan,synth,$(floorplan_INPUTS),2_floorplan.odb,do-floorplan)
 
 place: floorplan
-	$(call stage,place,floorplan,$(CONSTRAINTS) flow/scripts/global_place.tcl flow/scripts/spares.tcl flow/scripts/scan_stitch.tcl \
-	  flow/scripts/scan_ports.tcl flow/scripts/place_repair.tcl,3_place.odb,do-place)
+	$(call stage,place,floorplan,$(place_INPUTS),3_place.odb,do-place)
 
 cts: place
-	$(call stage,cts,place,$(CONSTRAINTS) flow/scripts/spares.tcl flow/scripts/cts_prepare.tcl \
-	  flow/scripts/cts_repair.tcl,4_cts.odb,do-cts)
+	$(call stage,cts,place,$(cts_INPUTS),4_cts.odb,do-cts)
 
 grt: cts
-	$(call stage,grt,cts,$(CONSTRAINTS) flow/scripts/fastroute.tcl \
-	  flow/scripts/global_route_repair.tcl flow/scripts/electrical_repair.tcl,5_1_grt.odb,do-grt)
+	$(call stage,grt,cts,$(grt_INPUTS),5_1_grt.odb,do-grt)
 
 route: grt
-	$(call stage,route,grt,$(CONSTRAINTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+	$(call stage,route,grt,$(route_INPUTS),5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
 
 # The ECO reads the routed database with extracted parasitics, repairs what is left and writes
 # 5_route.odb, which the flow's final stage reads.
 eco: route
-	$(call stage,eco,route,$(CONSTRAINTS) flow/scripts/eco.tcl flow/scripts/scan_ports.tcl \
-	  flow/scripts/electrical_repair.tcl flow/scripts/antenna_diodes.tcl flow/scripts/extract.tcl,5_route.odb, \
+	$(call stage,eco,route,$(eco_INPUTS),5_route.odb, \
 	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: eco
-	$(call stage,final,eco,$(CONSTRAINTS),6_final.gds,do-finish do-gds)
+	$(call stage,final,eco,$(final_INPUTS),6_final.gds,do-finish do-gds)
 
 # VIEWS
 # The hand-off netlist keeps the antenna diodes, so that it names every instance of the SPEF. The

@@ -221,15 +221,24 @@ result south_strip [expr {[llength $in_strip] == 0}] \
   [format "%d west or east pins below %.1f um" [llength $in_strip] $strip]
 
 # SUPPLIES
+# global_connect leaves dont_touch cells alone, so the spare cells and clock entry buffers get
+# their supply pins in the ECO stage. Before the final database their open pins are counted apart.
 set unconnected {}
+set kept_open 0
 foreach inst [$block getInsts] {
+  set kept [expr {!$final && [$inst isDoNotTouch] && [regexp {^(spare_|clock_entry_)} [$inst getName]]}]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unconnected [$iterm getName]
+      if {$kept} {
+        incr kept_open
+      } else {
+        lappend unconnected [$iterm getName]
+      }
     }
   }
 }
-result supply_pins [expr {[llength $unconnected] == 0}] "[llength $unconnected] supply pins without a net"
+result supply_pins [expr {[llength $unconnected] == 0}] \
+  "[llength $unconnected] supply pins without a net[expr {$final ? "" : ", $kept_open of spare cells and clock entry buffers apart"}]"
 set top_metal2 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {

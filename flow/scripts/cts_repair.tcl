@@ -55,8 +55,6 @@ foreach clock {clk_video clk_fabric} {
     [expr {(abs($left + [$entry_master getWidth] / 2 - $x) + abs($row_y + [$entry_master getHeight] / 2 - $y)) / double($dbu)}]]
 }
 
-margam_connect_kept_supplies
-
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again before repair.
 set ::clock_tree_built 1

@@ -63,22 +63,6 @@ proc margam_spares_dont_touch {{flops 1}} {
   return $count
 }
 
-# global_connect leaves dont_touch cells alone, so the spare cells and the clock entry buffers
-# are freed for it.
-proc margam_connect_kept_supplies {} {
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch] && [regexp {^(spare_|clock_entry_)} [$inst getName]]} {
-      $inst setDoNotTouch 0
-      lappend kept $inst
-    }
-  }
-  global_connect
-  foreach inst $kept {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Row segments of the core as {y x0 x1 orient} in DBU, sorted by y and x.
 proc margam_row_segments {} {
   set segments {}
@@ -365,7 +349,6 @@ proc margam_spares_place_all {} {
     incr placed
   }
   set cells [margam_spares_dont_touch]
-  margam_connect_kept_supplies
   utl::info FLW 982 [format "Spare clusters placed %d (%d cells), largest move from the grid point %.1f um; grid points left without a cluster %d: %s" \
     $placed $cells $worst [llength $dropped] $dropped]
 }
