@@ -507,7 +507,9 @@ Audio control packet
 
 One audio control packet per group carries fixed contents, laid out as in
 SMPTE ST 299-1 section 7 and ITU-R BT.1365 Annex 1 section 5. It is 18 words
-of the Y stream. Words 3 to 16 carry parity in b8 and b9 as above.
+of the Y stream. Words 3 to 16 carry parity in b8 and b9 as above, and CS is
+the checksum over words 3 to 16 as for the data packet. The table gives the
+words that release 1.2 sends.
 
 =====  ========  =========================================================
 Word   Name      Contents
@@ -519,18 +521,25 @@ Word   Name      Contents
 4      DBN       0x200 (block numbering not used)
 5      DC        0x10B (11 user data words)
 6      AF        0x200 (audio frame numbering not used)
-7      RATE      0x101 (48 kHz, asx = 1)
+7      RATE      0x211 (48 kHz, asx = 1, asy = 1)
 8      ACT       0x20F (all four channels active)
 9-11   DEL1-2    0x200 each (no delay given)
 12-14  DEL3-4    0x200 each (no delay given)
 15-16  RSRV      0x200 each
-17     CS        Checksum over words 3 to 16 as for the data packet
+17     CS        Group 1 0x10E, group 2 0x20D, group 3 0x20C, group 4 0x10B
 =====  ========  =========================================================
 
-The asynchronous flag is set because the block cannot know whether the SDI
-input is locked to PTP, and without a lock the 48 kHz media clock has no
-fixed relation to the video frame. Frame numbering is not used for the same
-reason.
+RATE holds a rate code and an asynchronous flag for each channel pair of the
+group, X and asx for channels 1 and 2 in b3 to b0, and Y and asy for channels
+3 and 4 in b7 to b4. Both rate codes are 48 kHz (000). Both asynchronous
+flags are set because the block cannot know whether the SDI input is locked
+to PTP, and without a lock the 48 kHz media clock has no fixed relation to
+the video frame. Frame numbering is not used for the same reason.
+
+Releases 1.0 and 1.1 send RATE 0x101, with asy clear, so they declare
+channels 3 and 4 of every group synchronous. Their CS words are 0x1FE, 0x2FD,
+0x2FC and 0x1FB for groups 1 to 4. No other word on the ports differs
+between the releases.
 
 Placement
 ---------
