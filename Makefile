@@ -115,21 +115,26 @@ final: eco
 # capacitance as sign-off does: 1.12 for maximum RC with the slow Liberty, 0.88 for minimum RC
 # with the fast one. Each mode's SDC is the flow's, read with that netlist and both corners'
 # parasitics and written out by OpenSTA with every port budget as a number, then given the
-# reason of each exception. The Liberty and LEF views come from functional mode.
+# reason of each exception. The Liberty and LEF views come from functional mode. The GDS header
+# dates and the SPEF's *DATE are fixed, so that two builds of one database give equal SHA-256 sums.
 VIEWS_WORK = build/views_work/$(REVISION)
 VIEW_MODES = func shift
 VIEW_CORNERS = slow fast
+VIEW_SPEF_DATE = *DATE "00:00:00 Saturday January 1, 2000"
 
 views: final
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	rm -f $(VIEWS)/* $(VIEWS_WORK)/*
-	cp $(RESULTS)/6_final.gds $(VIEWS)/margam_aemb.gds
+	python3 scripts/views/gds_dates.py $(RESULTS)/6_final.gds $(VIEWS)/margam_aemb.gds
 	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_NETLIST=$(VIEWS)/margam_aemb.v $(OPENROAD) scripts/views/netlist.tcl
 	MARGAM_ODB=$(RESULTS)/6_final.odb MARGAM_SPEF=$(VIEWS_WORK)/nominal.spef \
 	  TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(OPENROAD) flow/scripts/extract.tcl
 	grep -q '^\*C_UNIT 1 PF' $(VIEWS_WORK)/nominal.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(VIEWS_WORK)/nominal.spef > $(VIEWS)/margam_aemb_slow.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(VIEWS_WORK)/nominal.spef > $(VIEWS)/margam_aemb_fast.spef
+	test $$(grep -c '^\*DATE ' $(VIEWS_WORK)/nominal.spef) -eq 1
+	sed -e 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' -e 's/^\*DATE .*/$(VIEW_SPEF_DATE)/' $(VIEWS_WORK)/nominal.spef \
+	  > $(VIEWS)/margam_aemb_slow.spef
+	sed -e 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' -e 's/^\*DATE .*/$(VIEW_SPEF_DATE)/' $(VIEWS_WORK)/nominal.spef \
+	  > $(VIEWS)/margam_aemb_fast.spef
 	rm $(VIEWS_WORK)/nominal.spef
 	for mode in $(VIEW_MODES); do \
 	  MARGAM_NETLIST=$(VIEWS)/margam_aemb.v MARGAM_SPEF_SLOW=$(VIEWS)/margam_aemb_slow.spef \
@@ -254,12 +259,15 @@ drc-extra:
 	signoff run build/drc_extra/margam_$(REVISION).toml -D results=$(RESULTS) --only drc \
 	  -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_$(REVISION)
 
-# The RTL checks run beside the flow, since neither needs the other, and each signoff run
-# writes to a folder of its own.
+# The RTL checks and the release 1.2 bench on its patched copy run beside the flow, since none
+# needs another, and each signoff run writes to a folder of its own.
 ci:
 	@mkdir -p build/ci
 	@signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/ci/function > build/ci/function.log 2>&1 & \
 	function_pid=$$!; \
+	{ $(MAKE) --no-print-directory eco-copy && \
+	  signoff run signoff/margam_a_eco.toml --only lock,design,bench --out build/ci/eco; } > build/ci/eco.log 2>&1 & \
+	eco_pid=$$!; \
 	passed=0; failed=0; \
 	for step in "$(MAKE) --no-print-directory ci-flow" \
 	            "signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early" \
@@ -271,6 +279,9 @@ ci:
 	echo "== signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)"; \
 	if wait $$function_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	cat build/ci/function.log; \
+	echo "== signoff run signoff/margam_a_eco.toml --only lock,design,bench"; \
+	if wait $$eco_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat build/ci/eco.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -305,3 +316,6 @@ clean:
 
 # OWN CHECKS
 include scripts/checks.mk
+
+# RELEASE 1.2
+include eco/eco.mk

@@ -1,9 +1,30 @@
-# Environment: MARGAM_ODB, MARGAM_SPARE_CLUSTERS (the plan's count), MARGAM_SPARE_REACH (um).
+# Environment: MARGAM_ODB, MARGAM_SPARE_CLUSTERS (the plan's count), MARGAM_SPARE_REACH (um),
+# MARGAM_USED_SPARES (a file whose spare_* words name the spares that an ECO uses, or empty).
 read_db $::env(MARGAM_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set expected_clusters $::env(MARGAM_SPARE_CLUSTERS)
 set reach $::env(MARGAM_SPARE_REACH)
+
+# USED SPARES
+# A spare that the ECO script names is exempt from the rules for unused cells below. Words that
+# name no instance, such as tie nets, are left out.
+set used {}
+if {[info exists ::env(MARGAM_USED_SPARES)] && $::env(MARGAM_USED_SPARES) ne ""} {
+  set file [open $::env(MARGAM_USED_SPARES)]
+  set text [read $file]
+  close $file
+  foreach word [lsort -unique [regexp -all -inline {\mspare_\d+_\d+_\w+} $text]] {
+    if {[$block findInst $word] ne "NULL"} {
+      dict set used $word 1
+    }
+  }
+}
+set used_clusters {}
+foreach name [dict keys $used] {
+  regexp {^(spare_\d+_\d+)_} $name -> cluster
+  dict set used_clusters $cluster 1
+}
 
 # CLUSTER CELLS
 set plan {
@@ -59,6 +80,12 @@ dict for {cluster insts} $clusters {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED PLACED}} {
       fail "$name is not placed"
     }
+    if {[dict exists $used $name]} {
+      if {[string match sg13g2_sdf* $master]} {
+        lappend flops [list $inst $cluster]
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
@@ -67,9 +94,12 @@ dict for {cluster insts} $clusters {
       }
       if {[$iterm isOutputSignal]} {
         if {[string match sg13g2_tie* $master]} {
-          # A tie output feeds inputs of its own cluster only, at most fanout_limit of them.
+          # A tie output feeds inputs of its own cluster only, at most fanout_limit of them. In
+          # a cluster that the ECO uses, a tie may have lost all its loads.
           if {$net eq "NULL"} {
-            fail "$name/$pin drives nothing"
+            if {![dict exists $used_clusters $cluster]} {
+              fail "$name/$pin drives nothing"
+            }
             continue
           }
           set loads 0
@@ -216,9 +246,12 @@ if {$far} {
 
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-set summary [format "%d clusters, %d cells, %d spare flops, %.0f um2 (%.2f%% of the core); %d functional logic cells, farthest from a spare flop %.1f um (%s)" \
+set summary [format "%d clusters, %d cells, %d spare flops, %.0f um2 (%.2f%% of the core), %d used by the ECO; %d functional logic cells, farthest from a spare flop %.1f um (%s)" \
   [dict size $clusters] $cells [llength $flops] $spare_area [expr {100.0 * $spare_area / $core_area}] \
-  $logic $worst $worst_name]
+  [dict size $used] $logic $worst $worst_name]
+if {[dict size $used]} {
+  puts "used spares ([dict size $used]): [lsort -dictionary [dict keys $used]]"
+}
 if {[llength $errors]} {
   foreach message [lrange $errors 0 19] {
     puts "  $message"

@@ -1,6 +1,8 @@
 # Damaged copies of the final database for the spare-cell check. MARGAM_DAMAGE names the damage:
 # "removed" deletes the first spare cluster with its tie nets; "connected" joins the output of
-# the first cluster's first inverter to the input net of its first nand gate.
+# the first cluster's first inverter to the input net of its first nand gate; "unlisted" makes
+# the same connection and writes MARGAM_USED_LIST, which names the nand gate as used by an ECO
+# but not the inverter.
 read_db $::env(MARGAM_ODB)
 set block [ord::get_db_block]
 set first ""
@@ -42,7 +44,8 @@ switch $::env(MARGAM_DAMAGE) {
     }
     puts "cluster $first removed: $removed cells"
   }
-  connected {
+  connected -
+  unlisted {
     set output [[$block findInst ${first}_inv0] findITerm Y]
     set input [[$block findInst ${first}_nand0] findITerm A]
     set net [odb::dbNet_create $block ${first}_damaged]
@@ -50,6 +53,12 @@ switch $::env(MARGAM_DAMAGE) {
     $input connect $net
     $output connect $net
     puts "${first}_inv0/Y drives ${first}_nand0/A"
+    if {$::env(MARGAM_DAMAGE) eq "unlisted"} {
+      set file [open $::env(MARGAM_USED_LIST) w]
+      puts $file "${first}_nand0"
+      close $file
+      puts "$::env(MARGAM_USED_LIST) names ${first}_nand0 alone"
+    }
   }
   default {
     error "unknown damage $::env(MARGAM_DAMAGE)"
