@@ -480,6 +480,120 @@ budget of 0.025 pF at maximum RC. Release 1.0 had 0.19 and 0.18 pF of wire on
 these nets, and 0.32 and 0.30 ns of slew at the pins from the
 ``sg13g2_buf_4`` that the constraints assume, against 0.1 ns now allowed.
 
+Metal-only change (release 1.2)
+-------------------------------
+
+Release 1.2 sends RATE 0x211 in word 7 of every audio control packet, so
+that both channel pairs of a group are flagged asynchronous, and moves the
+checksum word 17 of each group by +0x110 (the interface note gives the
+words). The change is made on release 1.1's final databases of both
+revisions in metal alone: every cell keeps its master and place, fill
+included, and the base layers are those of release 1.1.
+
+Function. The word register of ``margam_builder_control`` loads
+``packet_word(group, next_index)`` when ``step`` is high and ``next_index``
+is not 18, and ``step`` is never high together with ``prime``. Against
+release 1.1 the loaded value changes at two indices only, the same for every
+group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Bits that change
+     - Patch at the register's D input
+   * - 7
+     - b4 0 to 1, b8 1 to 0, b9 0 to 1
+     - b4 and b9 flip, b8 clears
+   * - 17
+     - b4 1 to 0, b5 to b7 1 to 0
+     - b4 flips, b5 to b7 clear
+
+Synthesis merged b5, b6 and b7 into one register (``word[7]``), so four
+registers a builder change. Each gets a gate at its D input that passes the
+old next state on, except when ``step`` is high at index 7 or 17. The next
+state then equals the patched RTL's from every start state, which the
+equivalence check needs.
+
+Decode. A decode of ``step`` and the index from the registers takes about
+20 gates a builder, more than a cluster holds, and the trial below showed
+that every hop between clusters costs about 1 ns on a drive-1 gate. Release
+1.1 already has the terms in each builder, found by simulating its netlist
+for every index value with random values elsewhere (160 runs an index) and
+named by the cell that drives them:
+
+========== ================================== ========= ========= ========= =========
+Net        Function                           Builder 0 Builder 1 Builder 2 Builder 3
+========== ================================== ========= ========= ========= =========
+prime_n    !(y_cut | !y_streaming & !y_open)  _116622_  _114084_  _109025_  _111562_
+index_57   next_index is 5 or 7               _132742_  _129673_  _126541_  _171285_
+index_x7   next_index[2:0] is 7               _131368_  _128234_  _125190_  _169840_
+index_17   next_index is 17                   _132727_  _129659_  _126530_  _171273_
+========== ================================== ========= ========= ========= =========
+
+With ``step = word_step & prime_n`` the patch is ten gates a builder:
+
+============ ========== ==============================================
+Net          Cell       Function
+============ ========== ==============================================
+step_n       nand2      !(word_step & prime_n)
+index_7_n    nand2      !(index_57 & index_x7)
+index_17_n   inv        !index_17
+change       a21oi      step at index 7 or 17
+rate         nor2       step at index 7
+word4        xor2       old D of ``word[4]`` xor change
+word7        mux2       change ? step_n (0 there) : old D of ``word[7]``
+word8_n      inv        !old D of ``word[8]``
+word8        nor2       !word8_n & !rate
+word9        xor2       old D of ``word[9]`` xor rate
+============ ========== ==============================================
+
+The spares are named in ``eco/rate_word.tcl``, the same for both revisions,
+chosen by the worse of the two revisions' wire length along each new path
+among the gates whose pins the release 1.1 wiring leaves reachable. Release
+1.1 ran Metal2 over the pins of many unused spares, where no via can land
+now: 28 pins in A and 25 in B by our count, and six more that the router
+could not reach. A builder uses two clusters.
+
+Wiring. The router moves neighbouring wires and clock trunks of a routed
+block whatever their wire type, and release 1.1's detailed routing moved
+setup by 0.1 to 0.5 ns, which no sizing may now repair. So the patch is
+routed in a scratch database read from the patched DEF, in which every other
+net is made special with its wiring as fixed shapes. Every net is routed
+globally first, while all are ordinary, so that the patch nets get guides
+that avoid the full channels. Three kinds of patch net are routed
+differently, so that no pin that keeps its net is reached again:
+
+- New nets between spares are routed in full.
+- A net that only gains spare inputs (the decode inputs) keeps its wiring.
+  Its spares move to a branch net that ends on a pin drawn over the net's
+  own wiring, away from cell pins where it can, and the branch is added to
+  the net's wiring.
+- A register's D pin keeps its release 1.1 via stack, which goes to the
+  gate's output net, and the gate's output joins the top of the stack by a
+  branch. The old next-state net and the tie nets of the used inputs are
+  routed again from their drivers.
+
+The router reports a short between each branch pin and the wiring under it,
+which the splice joins. Every other violation fails the stage. The patch
+nets' wiring is then encoded into the patched database, and the flow's final
+report and GDS steps run on it as a flow variant of its own.
+
+Base. The flow's scripts stay as release 1.1's, so make rebuilds release
+1.1's databases, and ``make check-stages`` shows every stage input hash equal
+to those kept in a work area. Before the patch, the rebuilt base's views are
+compared with release 1.1's (``check-base``), and the run stops if they
+differ. The views write fixed dates into the GDS header and the SPEF, so two
+builds of one database give equal sums.
+
+Sign-off. Each revision's ECO configuration (``margam_a_eco``,
+``margam_b_eco``) includes that revision's locked limits, runs bench,
+mutants, coverage and gate simulation on the patched copy of the sources,
+compares the final netlist with the patched RTL resynthesized by the frozen
+script, and holds base layers, clock tree, pins, outline and ports against
+the rebuilt release 1.1 database. Our own checks add the mask comparison
+and, for revision B, the comparison of its patch with A's.
+
 Placement rule and HANC
 -----------------------
 

@@ -138,14 +138,40 @@ names the damage.
      - Every shape on every layer inside the die
      - A TopMetal1 strap below the south edge
    * - ``check-spares``
-     - 79 spare clusters, each with the plan's 20 cells; every spare output open, every input held by a tie cell of its cluster (at most 8 a tie), the diode's pin open; each spare flop clocked through buffers alone from its own clock pin and below the entry buffer; every functional logic cell within 250 um (Manhattan) of a spare flop
-     - The first cluster removed; the first cluster's inverter driving its nand gate's input
+     - 79 spare clusters, each with the plan's 20 cells; every spare output open, every input held by a tie cell of its cluster (at most 8 a tie), the diode's pin open; each spare flop clocked through buffers alone from its own clock pin and below the entry buffer; every functional logic cell within 250 um (Manhattan) of a spare flop. On an ECO database the spares that the ECO script names are counted as used and the rest are held as before
+     - The first cluster removed; the first cluster's inverter driving its nand gate's input; a connected inverter that the list of used spares leaves out
    * - ``check-clock-pins``
      - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, its net is at most 0.025 pF and the slew at the pin from a ``sg13g2_buf_4`` is at most 0.1 ns at the slow corner
      - 0.2 pF added to ``clk_video``'s net in the SPEF
    * - ``check-views``
      - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained and has no violation
      - A renamed crossing pin, ``scan_in[0]`` without an arrival, a 4 ns video period
+
+Release 1.2 adds checks on the metal-only change. ``make signoff`` runs the
+base comparison before the ECO and the other two after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - What it holds
+     - Damaged input
+   * - ``check-base``
+     - The rebuilt release 1.1 views equal release 1.1's manifest: netlist, LEF, Liberty, SDC and pins to the byte, GDS and SPEF with their write dates masked
+     - One standard cell of the GDS moved one site
+   * - ``check-masks``
+     - Every layer below Metal1 of the release 1.2 GDS equal to release 1.1's by XOR, every cell in its place, and the metal and via layers that differ listed; in the DEF, every net outside the patch, clock nets included, with its release 1.1 wiring
+     - A GatPoly box added; a cell moved; one clock net's wire moved
+   * - ``check-patch``
+     - Revision B's final netlist carries revision A's patch: the same spares, each pin on the same functional net (traced through buffers and delay cells)
+     - One spare of B's patch swapped for another of the same cell
+
+The patched copy of the sources has two checks of its own in ``eco/eco.mk``.
+``make eco-copy`` requires the patched model to write exactly the vectors
+that the patches carry (``make eco-copy-bad`` gives it release 1.1's control
+packet vectors), and ``make eco-bench-bad`` runs the patched bench on release
+1.1's RTL, which must fail on the RATE word.
 
 CI runs the floorplan check on the placed database and the placed-timing
 check, each with a damaged input of its own as well.

@@ -299,8 +299,11 @@ object matched and no endpoint was unconstrained:
      - +4.7808, +0.0501 ns
 
 The manifests (``build/views/REVISION/manifest.txt``: SHA-256, size in
-bytes, file). The GDS sums are the reference that a rebuild of this commit
-must give again:
+bytes, file). The GDS and SPEF of this commit carry their write times (the
+GDS header dates, the SPEF ``*DATE``), so a rebuild cannot give their sums
+again. They are compared with the dates masked, against the masked sums in
+``eco/release_1_1_a.manifest`` and ``eco/release_1_1_b.manifest``, which were
+written from these views; the other files compare to the byte:
 
 Revision A::
 

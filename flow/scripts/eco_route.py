@@ -1,0 +1,196 @@
+# Routes only the patch nets. In a scratch database read from the patched DEF, every other net
+# becomes a special net whose shapes the router must keep, because the router otherwise moves
+# neighbouring wires and clock trunks of a routed block, whatever their wire type.
+# Environment: MARGAM_EDIT (prefix of the patched DEF and its net list), MARGAM_ROUTED (DEF out),
+# MARGAM_LEFS, MARGAM_THREADS.
+import os
+import re
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+for lef in os.environ["MARGAM_LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(os.environ["MARGAM_EDIT"] + ".def")
+block = design.getBlock()
+patch = set(open(os.environ["MARGAM_EDIT"] + ".nets").read().split())
+threads = os.environ.get("MARGAM_THREADS", "8")
+design.evalTclString(f"set_thread_count {threads}")
+
+# BRANCHES
+# A net that only gained spare inputs keeps its wiring and is held like the others. Its spare
+# inputs move to a branch net that ends on a pin drawn over the held wiring where it comes
+# nearest, and the branch is added to the net's wiring afterwards.
+taps = [line for line in open(os.environ["MARGAM_EDIT"] + ".taps").read().split("\n") if line]
+routed = set(patch) - set(taps)
+for name in taps:
+    net = block.findNet(name)
+    spares = [iterm for iterm in net.getITerms() if iterm.getInst().getName().startswith("spare_")]
+    if not spares:
+        raise SystemExit(f"tap {name} has no spare input")
+    boxes = [iterm.getBBox() for iterm in spares]
+    cx = sum((b.xMin() + b.xMax()) // 2 for b in boxes) // len(boxes)
+    cy = sum((b.yMin() + b.yMax()) // 2 for b in boxes) // len(boxes)
+    # The branch ends on the net's own wiring where it comes nearest the spares, on Metal3 or
+    # above and away from the cell pins, where the held neighbours leave the most room.
+    pins = [iterm.getBBox() for iterm in net.getITerms() if iterm not in spares]
+    candidates = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia() or shape.getTechLayer().getName() not in ("Metal2", "Metal3", "Metal4", "Metal5"):
+                continue
+            # a point at least 0.6 um inside the segment's ends where the segment allows
+            if shape.xMax() - shape.xMin() > shape.yMax() - shape.yMin():
+                margin = min(600, (shape.xMax() - shape.xMin()) // 2)
+                x = min(max(cx, shape.xMin() + margin), shape.xMax() - margin)
+                y = (shape.yMin() + shape.yMax()) // 2
+            else:
+                margin = min(600, (shape.yMax() - shape.yMin()) // 2)
+                x = (shape.xMin() + shape.xMax()) // 2
+                y = min(max(cy, shape.yMin() + margin), shape.yMax() - margin)
+            clearance = min((max(b.xMin() - x, x - b.xMax(), 0) + max(b.yMin() - y, y - b.yMax(), 0) for b in pins), default=10**9)
+            cost = abs(x - cx) + abs(y - cy) + (20000 if shape.getTechLayer().getName() == "Metal2" else 0)
+            candidates.append((clearance, cost, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), x, y))
+    best = None
+    for needed in (3000, 1500, 600, 0):
+        fitting = [c[1:] for c in candidates if c[0] >= needed]
+        if fitting:
+            best = min(fitting, key=lambda c: c[0])
+            break
+    if best is None:
+        raise SystemExit(f"tap {name} has no wiring for a branch")
+    d, layer, x0, y0, x1, y1, x, y = best
+    half = 500
+    if x1 - x0 > y1 - y0:
+        x0, x1 = max(x0, x - half), min(x1, x + half)
+    else:
+        y0, y1 = max(y0, y - half), min(y1, y + half)
+    # the pin on the manufacturing grid, inside the segment
+    grid = tech.getDB().getTech().getManufacturingGrid()
+    x0, y0 = -(-x0 // grid) * grid, -(-y0 // grid) * grid
+    x1, y1 = x1 // grid * grid, y1 // grid * grid
+    branch = odb.dbNet_create(block, name + "_branch")
+    branch.setSigType("SIGNAL")
+    for iterm in spares:
+        iterm.disconnect()
+        iterm.connect(branch)
+    term = odb.dbBTerm_create(branch, name + "_branch")
+    term.setIoType("INOUT")
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, x0, y0, x1, y1)
+    pin.setPlacementStatus("FIRM")
+    routed.add(branch.getName())
+# REGISTER PINS
+# A register's D pin moves to the patch gate's net. Its release 1.1 via stack stays where it is
+# and goes to the new net, held like the others, so the router never reaches the pin again. The
+# gate's output joins the top of the stack by a branch.
+base = odb.dbDatabase.create()
+odb.read_db(base, os.environ["MARGAM_BASE_ODB"])
+stacks = {}
+for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
+    if not line:
+        continue
+    instance, pin_name, old_name, new_name = line.split("\t")
+    pin_box = base.getChip().getBlock().findInst(instance).findITerm(pin_name).getBBox()
+    vias = []
+    paths = odb.dbWirePathItr()
+    paths.begin(base.getChip().getBlock().findNet(old_name).getWire())
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia() and shape.getType() == odb.dbShape.TECH_VIA:
+                x, y = shape.getViaXY()
+                vias.append((x, y, shape.getTechVia().getName()))
+    landing = [v for v in vias if pin_box.xMin() <= v[0] <= pin_box.xMax() and pin_box.yMin() <= v[1] <= pin_box.yMax()
+               and v[2].startswith("Via1")]
+    if len(landing) != 1:
+        raise SystemExit(f"{instance}/{pin_name}: {len(landing)} Via1 on the pin in {old_name}")
+    x, y = landing[0][:2]
+    stack = [v for v in vias if (v[0], v[1]) == (x, y)]
+    net = block.findNet(new_name)
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for vx, vy, via_name in stack:
+        odb.dbSBox_create(swire, tech.getDB().getTech().findVia(via_name), vx, vy, "NONE")
+    net.setSpecial()
+    top = max(stack, key=lambda v: v[2])
+    top_via = tech.getDB().getTech().findVia(top[2])
+    layer = top_via.getTopLayer()
+    box = [b for b in top_via.getBoxes() if b.getTechLayer().getName() == layer.getName()][0]
+    spares = [iterm for iterm in net.getITerms() if iterm.getInst().getName().startswith("spare_")]
+    branch = odb.dbNet_create(block, new_name + "_branch")
+    branch.setSigType("SIGNAL")
+    for iterm in spares:
+        iterm.disconnect()
+        iterm.connect(branch)
+    term = odb.dbBTerm_create(branch, new_name + "_branch")
+    term.setIoType("INOUT")
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+    pin.setPlacementStatus("FIRM")
+    routed.discard(new_name)
+    routed.add(branch.getName())
+    taps.append(new_name)
+    stacks[new_name] = [(tech.getDB().getTech().findVia(v[2]).getBottomLayer().getName(), v[0], v[1], v[2]) for v in stack]
+with open(os.environ["MARGAM_ROUTED"] + ".stacks", "w") as out:
+    for name, stack in stacks.items():
+        out.write("{%s} {%s}\n" % (name, " ".join("{%s {point %d %d} {via %s}}" % v for v in stack)))
+
+# GUIDES
+# The global router does not count special wiring as used, so it would lead the patch nets
+# through full channels. Every net is routed globally while all are still ordinary nets, and the
+# patch nets keep the guides found among the others.
+design.evalTclString(f"source {os.environ['MARGAM_SCRIPTS']}/fastroute.tcl")
+design.evalTclString("global_route -allow_congestion")
+
+# HELD NETS
+held = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in routed:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"held nets {held}, patch nets {len(patch)}, branches {len(taps)}")
+
+# ROUTE
+end_iteration = os.environ.get("MARGAM_DRT_ITERATIONS", "64")
+extra = os.environ.get("MARGAM_DRT_ARGS", "")
+design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} -output_drc {os.environ['MARGAM_ROUTED']}.drc")
+design.evalTclString(f"write_def {os.environ['MARGAM_ROUTED']}")
+
+# A branch pin lies on its own net's held wiring, so the router reports a short between the two,
+# which the splice joins. Every other violation stays.
+kept = []
+for report in open(os.environ["MARGAM_ROUTED"] + ".drc").read().split("violation type:")[1:]:
+    nets = sorted(set(re.findall(r"net:(\S+)", report)))
+    if len(nets) == 2 and nets[1] == nets[0] + "_branch":
+        continue
+    kept.append("violation type:" + report)
+open(os.environ["MARGAM_ROUTED"] + ".violations", "w").write("".join(kept))
+print(f"violations {len(kept)}")
