@@ -363,12 +363,12 @@ eco-layout-run:
 	MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_PATCH=eco/rate_word.tcl MARGAM_EDIT=$(ECO_WORK)/edit \
 	  $(OPENROAD) flow/scripts/eco_patch.tcl 2>&1 | tee $(ECO_WORK)/patch.log
 	MARGAM_EDIT=$(ECO_WORK)/edit MARGAM_ROUTED=$(ECO_WORK)/routed.def MARGAM_LEFS="$(ECO_LEFS)" \
-	  MARGAM_THREADS=$(ECO_THREADS) MARGAM_SCRIPTS=$(CURDIR)/flow/scripts \
+	  MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_THREADS=$(ECO_THREADS) MARGAM_SCRIPTS=$(CURDIR)/flow/scripts \
 	  openroad -python -no_init -exit flow/scripts/eco_route.py > $(ECO_WORK)/route.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/route.log; exit 1; }
-	grep "held nets\|DRT-0199" $(ECO_WORK)/route.log | tail -2
-	@if grep -q "violation type" $(ECO_WORK)/routed.def.drc; then \
-	  grep -c "violation type" $(ECO_WORK)/routed.def.drc; echo "FAIL eco-layout: the patch nets route with violations"; exit 1; \
+	grep "held nets\|^violations" $(ECO_WORK)/route.log
+	@if [ ! -f $(ECO_WORK)/routed.def.violations ] || grep -q "violation type" $(ECO_WORK)/routed.def.violations; then \
+	  cat $(ECO_WORK)/routed.def.violations; echo "FAIL eco-layout: the patch nets route with violations"; exit 1; \
 	fi
 	python3 flow/scripts/eco_splice.py $(ECO_WORK)/routed.def $(ECO_WORK)/edit.nets $(ECO_WORK)/wires.txt
 	MARGAM_EDIT=$(ECO_WORK)/edit MARGAM_WIRES=$(ECO_WORK)/wires.txt MARGAM_ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb \

@@ -246,5 +246,68 @@ did the checks and scripts named for the other rows.
        tens of picoseconds.
      - medium
      - One ``sg13g2_dlygate4sd3_1`` in every cluster.
-     - Release 1.2's hold slack at the fast corner in both modes (not yet
-       run; release 1.2 is the next change).
+     - Release 1.2's hold slack at the fast corner in both modes (trial
+       ``rate_eco_trial``; the patch needed no delay cell).
+
+The release 1.2 change was reviewed in the same way. Row 25 is the fault
+that the change fixes, found by reading the interface note's audio control
+packet against SMPTE ST 299-1 section 7. Rows 26 to 29 are faults found in
+the plan of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 25
+     - Every control packet of every group and link carries RATE 0x101, so
+       channels 3 and 4 are declared synchronous while the reason for asx
+       (no known lock of the SDI input to PTP) holds for both pairs.
+     - high
+     - RATE 0x211 and the checksum word moved by +0x110, made in metal on
+       release 1.1 of both revisions.
+     - The patched bench compares RATE and checksum of every control packet
+       (FIGURE ``control_packets_checked``, goal in both ECO configurations)
+       and fails on release 1.1's RTL (``make eco-bench-bad``).
+   * - 26
+     - The flow at the head differed from release 1.1 from the floorplan on,
+       so make would rebuild a base that was never released and the frozen
+       base layers would pass against it.
+     - high
+     - The flow part of that change reverted; the placed-database check
+       counts the kept cells' supply pins apart; each rebuilt base is
+       compared with release 1.1's views before the ECO starts.
+     - ``make check-stages`` (every stage input equal to release 1.1's
+       work area) and ``check-base``, which fails on a GDS with one cell
+       moved.
+   * - 27
+     - Detailed routing on a routed database moves neighbouring nets and
+       clock trunks, which no sizing may repair in a metal-only change.
+     - high
+     - Every net outside the patch held as special wiring in a scratch
+       database; nets that keep a pin keep their wiring and get branches;
+       only the patch is routed and spliced in.
+     - ECO goals on added, removed and moved cells and on nets rerouted;
+       ``check-masks`` (wiring of every net outside the patch, clock nets
+       included), which fails on one moved clock wire.
+   * - 28
+     - An exact load condition costs about 20 gates a builder over two or
+       three clusters, and each hop on a drive-1 gate costs 0.3 to 0.6 ns.
+     - medium
+     - The decode takes four nets that release 1.1 already has in each
+       builder, so the patch is ten gates over two clusters; slack read
+       at every tapped net and register before the spares were chosen.
+     - Trial ``rate_eco_trial``: a first decode of 15 gates over up to five
+       clusters missed setup by 1.9 ns; the ten-gate patch met setup and
+       hold at both corners with extracted parasitics.
+   * - 29
+     - Choosing the nearest spare per revision gives B other instances
+       than A, so B's netlist stops being A's.
+     - medium
+     - One table of spare instances in ``eco/rate_word.tcl`` for both
+       revisions, chosen by the worse revision.
+     - ``check-patch``, which fails on one swapped spare.

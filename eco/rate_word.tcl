@@ -135,6 +135,17 @@ proc margam_rate_patch {builder sources gates} {
     margam_patch_register $register($bit) $net(word$bit)
   }
 
+  # DIODES
+  # A long new net into a small gate takes its cluster's diode (diode_NET, NET a patch net or
+  # oldBIT, the old next state of word BIT).
+  dict for {key diode} $gates {
+    if {[regexp {^diode_old(\d)$} $key -> bit]} {
+      margam_patch_gate $diode [list A $old($bit)]
+    } elseif {[regexp {^diode_(\w+)$} $key -> name]} {
+      margam_patch_gate $diode [list A $net($name)]
+    }
+  }
+
   foreach source [list $word_step $prime_n $index_57 $index_x7 $index_17] {
     margam_patch_note $source
   }
@@ -172,4 +183,5 @@ margam_rate_patch 3 {
   change spare_6_3_a21oi0  rate spare_7_3_nor1  word4 spare_6_3_xor0
   word7 spare_6_3_mux0  word8_n spare_7_3_inv0  word8 spare_7_3_nor0
   word9 spare_7_3_xor0
+  diode_old7 spare_6_3_diode0  diode_word9 spare_7_3_diode0
 }

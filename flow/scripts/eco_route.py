@@ -32,8 +32,8 @@ for name in taps:
     boxes = [iterm.getBBox() for iterm in spares]
     cx = sum((b.xMin() + b.xMax()) // 2 for b in boxes) // len(boxes)
     cy = sum((b.yMin() + b.yMax()) // 2 for b in boxes) // len(boxes)
-    # The branch ends on the net's own wiring where it comes nearest the spares, on Metal3 or
-    # above and away from the cell pins, where the held neighbours leave the most room.
+    # The branch ends on the net's own wiring where it comes nearest the spares, on the upper
+    # layers and away from the cell pins, where the held neighbours leave the most room.
     pins = [iterm.getBBox() for iterm in net.getITerms() if iterm not in spares]
     candidates = []
     paths = odb.dbWirePathItr()
@@ -55,18 +55,22 @@ for name in taps:
                 x = (shape.xMin() + shape.xMax()) // 2
                 y = min(max(cy, shape.yMin() + margin), shape.yMax() - margin)
             clearance = min((max(b.xMin() - x, x - b.xMax(), 0) + max(b.yMin() - y, y - b.yMax(), 0) for b in pins), default=10**9)
-            cost = abs(x - cx) + abs(y - cy) + (20000 if shape.getTechLayer().getName() == "Metal2" else 0)
+            length = max(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin())
+            cost = abs(x - cx) + abs(y - cy) + {"Metal2": 20000, "Metal3": 5000}.get(shape.getTechLayer().getName(), 0) \
+                + (50000 if length < 2000 else 0)
             candidates.append((clearance, cost, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), x, y))
     best = None
     for needed in (3000, 1500, 600, 0):
-        fitting = [c[1:] for c in candidates if c[0] >= needed]
+        fitting = [c for c in candidates if c[0] >= needed]
         if fitting:
-            best = min(fitting, key=lambda c: c[0])
+            clearance, *best = min(fitting, key=lambda c: c[1])
             break
     if best is None:
         raise SystemExit(f"tap {name} has no wiring for a branch")
+    print(f"branch {name}: {best[1].getName()} at ({best[6] / 1000:.2f}, {best[7] / 1000:.2f}) um, "
+          f"{clearance / 1000:.2f} um from the nearest pin")
     d, layer, x0, y0, x1, y1, x, y = best
-    half = 500
+    half = 2000
     if x1 - x0 > y1 - y0:
         x0, x1 = max(x0, x - half), min(x1, x + half)
     else:
@@ -148,6 +152,9 @@ with open(os.environ["MARGAM_ROUTED"] + ".stacks", "w") as out:
 # through full channels. Every net is routed globally while all are still ordinary nets, and the
 # patch nets keep the guides found among the others.
 design.evalTclString(f"source {os.environ['MARGAM_SCRIPTS']}/fastroute.tcl")
+# The patch stays below Metal5, so that at every layer's etch a new net is still joined to its
+# cluster's diode.
+design.evalTclString("set_routing_layers -signal Metal2-Metal4")
 design.evalTclString("global_route -allow_congestion")
 
 # HELD NETS
