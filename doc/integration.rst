@@ -249,6 +249,28 @@ that it serves. The spare flops are on no scan chain, so a register built
 from one is not scanned. The spare cells are ``dont_touch`` in the final
 databases, and a metal-only change clears that only on the cells it uses.
 
+Release 1.2: the RATE word in metal
+-----------------------------------
+
+Release 1.2 changes one word of the audio control packets: RATE is 0x211
+and the checksum word of groups 1 to 4 is 0x10E, 0x20D, 0x20C and 0x10B.
+Releases 1.0 and 1.1 send RATE 0x101 (checksums 0x1FE, 0x2FD, 0x2FC,
+0x1FB), which flags channels 3 and 4 of every group as synchronous. Software
+or a de-embedder that reads the flags per channel pair sees both pairs
+asynchronous from release 1.2 on; nothing else on any port changes, and no
+register was added.
+
+The change is made in metal on release 1.1's databases. Every cell keeps its
+master and place, so the base layers are release 1.1's and only the metal
+and via masks from Metal1 to Metal4 and Via1 to Via3 are made again (the
+mask comparison lists them for each revision). The chip takes again the
+netlist, the GDS and both SPEF files. Pins, outline and ports are
+release 1.1's; the LEF and Liberty views are expected to be equal to
+release 1.1's because no port or timing arc changes, and the release run's
+view manifest will show whether they are.
+
+Release 1.2 has not been signed off yet (see the README).
+
 Sign-off status
 ---------------
 

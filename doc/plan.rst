@@ -526,8 +526,8 @@ named by the cell that drives them:
 Net        Function                           Builder 0 Builder 1 Builder 2 Builder 3
 ========== ================================== ========= ========= ========= =========
 prime_n    !(y_cut | !y_streaming & !y_open)  _116622_  _114084_  _109025_  _111562_
-index_57   next_index is 5 or 7               _132742_  _129673_  _126541_  _171285_
-index_x7   next_index[2:0] is 7               _131368_  _128234_  _125190_  _169840_
+index_a    next_index 5 or 7 (builder 0: 4-7) _132740_  _129673_  _126541_  _171285_
+index_b    next_index[2:0] is 7               _131368_  _128234_  _125190_  _169840_
 index_17   next_index is 17                   _132727_  _129659_  _126530_  _171273_
 ========== ================================== ========= ========= ========= =========
 
@@ -537,7 +537,7 @@ With ``step = word_step & prime_n`` the patch is ten gates a builder:
 Net          Cell       Function
 ============ ========== ==============================================
 step_n       nand2      !(word_step & prime_n)
-index_7_n    nand2      !(index_57 & index_x7)
+index_7_n    nand2      !(index_a & index_b), next_index is not 7
 index_17_n   inv        !index_17
 change       a21oi      step at index 7 or 17
 rate         nor2       step at index 7

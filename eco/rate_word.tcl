@@ -13,8 +13,8 @@
 # The decode takes nets that release 1.1 already has in each builder, found by their function
 # and named by the cell that drives them (the same cells in both revisions):
 #   prime_n    !prime = !(y_cut | !y_streaming & !y_open), so step = word_step & prime_n
-#   index_57   next_index is 5 or 7
-#   index_x7   next_index[2:0] is 7
+#   index_a    next_index is 5 or 7 (builder 0: next_index is 4 to 7)
+#   index_b    next_index[2:0] is 7, so next_index is 7 where index_a and index_b are high
 #   index_17   next_index is 17
 # The spare gates were chosen once for both revisions, by the worse of the two revisions' wire
 # lengths along each new path, among the gates whose pins the release 1.1 wiring leaves
@@ -114,7 +114,7 @@ proc margam_rate_patch {builder sources gates} {
 
   # DECODE
   margam_patch_gate [dict get $gates step_n] [list A $word_step B $prime_n Y $net(step_n)]
-  margam_patch_gate [dict get $gates index_7_n] [list A $index_57 B $index_x7 Y $net(index_7_n)]
+  margam_patch_gate [dict get $gates index_7_n] [list A $index_a B $index_b Y $net(index_7_n)]
   margam_patch_gate [dict get $gates index_17_n] [list A $index_17 Y $net(index_17_n)]
   # step at index 7 or 17
   margam_patch_gate [dict get $gates change] [list A1 $net(index_7_n) A2 $net(index_17_n) B1 $net(step_n) Y $net(change)]
@@ -146,14 +146,14 @@ proc margam_rate_patch {builder sources gates} {
     }
   }
 
-  foreach source [list $word_step $prime_n $index_57 $index_x7 $index_17] {
+  foreach source [list $word_step $prime_n $index_a $index_b $index_17] {
     margam_patch_note $source
   }
 }
 
 # BUILDERS
 margam_rate_patch 0 {
-  prime_n _116622_/Y  index_57 _132742_/X  index_x7 _131368_/Y  index_17 _132727_/Y
+  prime_n _116622_/Y  index_a _132740_/Y  index_b _131368_/Y  index_17 _132727_/Y
 } {
   step_n spare_3_4_nand1  index_7_n spare_4_4_nand1  index_17_n spare_3_4_inv0
   change spare_3_4_a21oi0  rate spare_3_4_nor0  word4 spare_3_4_xor0
@@ -161,7 +161,7 @@ margam_rate_patch 0 {
   word9 spare_4_4_xor0
 }
 margam_rate_patch 1 {
-  prime_n _114084_/Y  index_57 _129673_/X  index_x7 _128234_/X  index_17 _129659_/Y
+  prime_n _114084_/Y  index_a _129673_/X  index_b _128234_/X  index_17 _129659_/Y
 } {
   step_n spare_4_2_nand0  index_7_n spare_4_2_nand1  index_17_n spare_4_2_inv0
   change spare_4_2_a21oi0  rate spare_4_2_nor1  word4 spare_4_2_xor0
@@ -169,7 +169,7 @@ margam_rate_patch 1 {
   word9 spare_4_3_xor0
 }
 margam_rate_patch 2 {
-  prime_n _109025_/Y  index_57 _126541_/Y  index_x7 _125190_/Y  index_17 _126530_/Y
+  prime_n _109025_/Y  index_a _126541_/Y  index_b _125190_/Y  index_17 _126530_/Y
 } {
   step_n spare_5_4_nand0  index_7_n spare_5_3_nand1  index_17_n spare_5_3_inv0
   change spare_5_4_a21oi0  rate spare_5_4_nor1  word4 spare_5_4_xor0
@@ -177,7 +177,7 @@ margam_rate_patch 2 {
   word9 spare_5_3_xor0
 }
 margam_rate_patch 3 {
-  prime_n _111562_/Y  index_57 _171285_/Y  index_x7 _169840_/Y  index_17 _171273_/Y
+  prime_n _111562_/Y  index_a _171285_/Y  index_b _169840_/Y  index_17 _171273_/Y
 } {
   step_n spare_7_3_nand1  index_7_n spare_7_3_nand0  index_17_n spare_6_3_inv1
   change spare_6_3_a21oi0  rate spare_7_3_nor1  word4 spare_6_3_xor0

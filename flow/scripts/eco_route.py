@@ -45,20 +45,18 @@ for name in taps:
             shape = piece.shape
             if shape.isVia() or shape.getTechLayer().getName() not in ("Metal2", "Metal3", "Metal4", "Metal5"):
                 continue
-            # a point at least 0.6 um inside the segment's ends where the segment allows
-            if shape.xMax() - shape.xMin() > shape.yMax() - shape.yMin():
-                margin = min(600, (shape.xMax() - shape.xMin()) // 2)
-                x = min(max(cx, shape.xMin() + margin), shape.xMax() - margin)
-                y = (shape.yMin() + shape.yMax()) // 2
-            else:
-                margin = min(600, (shape.yMax() - shape.yMin()) // 2)
-                x = (shape.xMin() + shape.xMax()) // 2
-                y = min(max(cy, shape.yMin() + margin), shape.yMax() - margin)
-            clearance = min((max(b.xMin() - x, x - b.xMax(), 0) + max(b.yMin() - y, y - b.yMax(), 0) for b in pins), default=10**9)
+            # points along the segment, at least 0.6 um inside its ends where it allows
             length = max(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin())
-            cost = abs(x - cx) + abs(y - cy) + {"Metal2": 20000, "Metal3": 5000}.get(shape.getTechLayer().getName(), 0) \
-                + (50000 if length < 2000 else 0)
-            candidates.append((clearance, cost, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), x, y))
+            horizontal = shape.xMax() - shape.xMin() > shape.yMax() - shape.yMin()
+            low, high = (shape.xMin(), shape.xMax()) if horizontal else (shape.yMin(), shape.yMax())
+            margin = min(600, (high - low) // 2)
+            nearest = min(max(cx if horizontal else cy, low + margin), high - margin)
+            for along in sorted({nearest, *range(low + margin, high - margin + 1, 1000)}):
+                x, y = (along, (shape.yMin() + shape.yMax()) // 2) if horizontal else ((shape.xMin() + shape.xMax()) // 2, along)
+                clearance = min((max(b.xMin() - x, x - b.xMax(), 0) + max(b.yMin() - y, y - b.yMax(), 0) for b in pins), default=10**9)
+                cost = abs(x - cx) + abs(y - cy) + {"Metal2": 80000, "Metal3": 40000}.get(shape.getTechLayer().getName(), 0) \
+                    + (50000 if length < 2000 else 0)
+                candidates.append((clearance, cost, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), x, y))
     best = None
     for needed in (3000, 1500, 600, 0):
         fitting = [c for c in candidates if c[0] >= needed]
@@ -154,7 +152,7 @@ with open(os.environ["MARGAM_ROUTED"] + ".stacks", "w") as out:
 design.evalTclString(f"source {os.environ['MARGAM_SCRIPTS']}/fastroute.tcl")
 # The patch stays below Metal5, so that at every layer's etch a new net is still joined to its
 # cluster's diode.
-design.evalTclString("set_routing_layers -signal Metal2-Metal4")
+design.evalTclString("set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4")
 design.evalTclString("global_route -allow_congestion")
 
 # HELD NETS

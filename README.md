@@ -63,6 +63,33 @@ figures are in `runs/release_1_0.rst`.
 | Spare cells in the base layers (plan: cluster of 20 cells, grid of about 250 um, every logic cell within 250 um of a spare flop) | 79 clusters (1,580 cells, 0.43% of A's core) in both revisions, each with the plan's cells, outputs open, inputs tied, one flop on each clock's tree; farthest logic cell 239.3 um (A) and 246.5 um (B) from a spare flop | both, own spare check; B's frozen check | met |
 | Each clock pin drives one buffer: at most 0.025 pF on the pin's net at maximum RC, at most 0.1 ns of slew at the pin from `sg13g2_buf_4`, slow corner | A: 0.0101 pF and 0.043 ns (`clk_video`), 0.0104 pF and 0.043 ns (`clk_fabric`); B: 0.0100 pF and 0.042 ns, 0.0103 pF and 0.043 ns | both, own clock pin check on the views | met |
 
+## Release 1.2 (in progress)
+
+Release 1.2 sends RATE 0x211 in every audio control packet, so that both
+channel pairs of a group are flagged asynchronous, and moves the checksum
+word by +0x110 (interface note, audio control packet). It is made in metal
+alone on release 1.1's databases of both revisions, as a chip would after
+its base masks: ten spare gates a builder at the D inputs of the four
+changed word registers, new wiring on Metal1 to Metal4, and every other net
+with its release 1.1 wiring (plan, Metal-only change). `rtl/`, `tb/`,
+`model/` and `tests/cases/` stay as released; the change to them is a set
+of patches in `eco/` that make applies to a copy.
+
+Release 1.2 is not signed off and has no release run yet. Done so far:
+
+- The patched copy passes lock, design and bench in both ECO
+  configurations, and mutants (90% and 80%) and coverage in A's; the
+  patched bench fails on release 1.1's RTL with `RATE word is 0x101,
+  expected 0x211`.
+- The flow is release 1.1's again from the floorplan on, views are written
+  with fixed dates (two builds of release 1.1's A database gave equal
+  sums), and `check-base` passes on release 1.1's own views.
+- Trial `rate_eco_trial` (`runs/rate_eco_trial.rst`) on copies of release
+  1.1's databases: the patch paths meet setup by +0.86 ns (A) and +1.04 ns
+  (B) and hold by +0.40 ns with extracted parasitics; on B every net outside
+  the patch kept its wiring, clock nets included, and sign-off's frozen
+  check passed for base layers, clock tree, pins, outline and ports.
+
 ## Release 1.1
 
 Release 1.1 adds spare cells and clock entry buffers to both revisions;
@@ -72,9 +99,10 @@ with an empty work area and 8 threads; the record is `runs/release_1_1.rst`.
 The clone started at commit 384130d, and three fixes to the ECO script
 reached it before the ECO stage that was kept, each without changing the
 inputs of the earlier stages (see the record). Commit d57eda4, after the
-release, connects the supply pins of the spare cells and entry buffers at
-placement instead of in the ECO, so the flow at later commits differs from
-the release commit from placement on.
+release, connected the supply pins of the spare cells and entry buffers at
+placement instead of in the ECO; its flow part was reverted for release
+1.2, so that make rebuilds release 1.1 again (`make check-stages` on the
+release work area: every stage input equal).
 
 | Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
 |---|---|---|
@@ -150,6 +178,24 @@ Open at the release: the items below.
   passed global route. Our global-route summary lines print hold at the
   fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
+- Release 1.2 has no release run: neither ECO configuration has had a whole
+  `signoff run`, the base has not been rebuilt and compared in a fresh
+  clone, the second view build of a patched database and the mask and patch
+  comparisons of release databases were not made, and `make drc-extra` was
+  not run on a release 1.2 GDS.
+- The patch is routed by the detailed router among held wiring. On the
+  trial databases it ended with no violation on B and with one or two on A
+  at branch pins in builder 0's dense logic (`runs/rate_eco_trial.rst`);
+  the stage fails on any violation that touches a patch net, and the last
+  change of the branch pins has not yet been seen on both revisions.
+- The router's own checks report shorts between each branch pin and the
+  wiring under it, which the stage does not count because the splice joins
+  them; a real same-net fault at a join would be hidden there too and is
+  left to sign-off's DRC and routing checks.
+- The decode's four input nets were found by simulating release 1.1's
+  netlist with random values (160 runs for each index value), not proved;
+  sign-off's equivalence check on the patched database is the proof, and it
+  has not run yet.
 
 ## Repository
 
@@ -176,6 +222,10 @@ layout runs of this work sharing the machine:
 | Floorplan and placed-timing checks | 38 s | 45 s | 39 s |
 | Sign-off lock, design, bench, coverage, mutants (beside the flow) | 949 s (bench 760, coverage 902, mutants 948) | 412 s (bench 142, coverage 205, mutants 412) | 258 s (bench 85, coverage 105, mutants 258) |
 | Whole `make ci` | 949 s | 1,111 s | 760 s |
+
+On commit acacc71, which adds the release 1.2 bench on its patched copy beside
+the other steps, a fresh clone with an empty `HOME` passed `make ci` in
+810 s, with two 6-thread layout runs on the machine.
 
 Before commit 7dce0fe Verilator spent about 12 minutes compiling the bench,
 because one initial block dispatched every test and became a single C++
@@ -206,7 +256,10 @@ SIGNOFF PASS signs the design off.
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, a stand-alone SDC per mode, pin list, and a manifest of their SHA-256 sums and sizes; fails when `make check-views` does |
 | `make check-views` | Each view SDC in a fresh OpenSTA session at each corner with the view netlist and SPEF; fails on an unmatched object, an unconstrained endpoint or a violation |
-| `make signoff` | Everything to the final database and the views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | Release 1.2: release 1.1's database, its views compared with release 1.1's (`check-base`), the metal-only patch (`eco-layout`), the patched copy of the sources and its resynthesis (`eco-copy`, `eco-synth`), the views of the patched database, `signoff run` of the revision's ECO configuration, every own check on the patched database, the mask comparison and, for B, the patch comparison with A; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make signoff-base` | Release 1.1's sign-off: the final database, its views, `signoff run` of the revision's configuration and the own checks |
+| `make check-stages` | Each stage's input hash from this checkout against the one kept in the work area; fails on the first difference |
+| `make eco-bench-bad` | The patched bench on release 1.1's RTL, which must fail on the RATE word |
 | `make drc-extra` | DRC with the kit's extra rule sets, which sign-off leaves out, on the current GDS, on one core; several hours |
 | `make REVISION=b ...` | The same for revision B, which first builds revision A through placement for its scan netlist |
 | `make unit-cells` | The plan's table of cells per unit, from the synthesized netlist |
