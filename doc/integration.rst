@@ -261,9 +261,12 @@ asynchronous from release 1.2 on; nothing else on any port changes, and no
 register was added.
 
 The change is made in metal on release 1.1's databases. Every cell keeps its
-master and place, so the base layers are release 1.1's and only the metal
-and via masks from Metal1 to Metal4 and Via1 to Via3 are made again (the
-mask comparison lists them for each revision). The chip takes again the
+master and place, so the base layers are release 1.1's and only metal and
+via masks are made again. On the trial databases (run ``rate_eco_trial``)
+the mask comparison listed Metal1 to Metal4 and Via1 to Via3 for revision A
+(patch routed on Metal2 to Metal4), and Metal1 to Metal5 and Via1 to Via4
+for revision B (routed up to Metal5); the release runs will give the final
+list. The chip takes again the
 netlist, the GDS and both SPEF files. Pins, outline and ports are
 release 1.1's; the LEF and Liberty views are expected to be equal to
 release 1.1's because no port or timing arc changes, and the release run's

@@ -49,21 +49,24 @@ Ten-gate patch
 
 A simulation of release 1.1's synthesized netlist (every index value, 160
 random runs each, all other inputs random) found in every builder a net
-equal to ``!prime`` and nets for index 5 or 7, index bits 2 to 0 all set,
-and index 17. With them the patch is ten gates over two clusters a builder.
-With every net outside the patch held, A's patch paths read:
+equal to ``!prime`` and nets for index 5 or 7 (builder 0: 4 to 7), index
+bits 2 to 0 all set, and index 17. With them the patch is ten gates over
+two clusters a builder. With every net outside the patch held:
 
-================================== ========== ==========
-Figure                             Slow, max  Fast, min
-================================== ========== ==========
-Worst patch path (A)               +0.855 ns  +0.401 ns
-Worst patch path (B)               +1.041 ns  +0.401 ns
-Whole design, A (flow SDC)         +0.3225 ns +0.0477 ns
-Whole design, B (flow SDC)         +0.3271 ns +0.0462 ns
-================================== ========== ==========
+================================== =========== ===========
+Figure                             Slow, max   Fast, min
+================================== =========== ===========
+Worst patch path, A                +0.930 ns   +0.389 ns
+Worst patch path, B (Metal2-5)     +1.041 ns   +0.401 ns
+Whole design, A release 1.1        +0.3241 ns  +0.0476 ns
+Whole design, A patched            +0.3240 ns  +0.0482 ns
+Whole design, B release 1.1        +0.3271 ns  +0.0462 ns
+Whole design, B patched (Metal2-5) +0.3271 ns  +0.0462 ns
+================================== =========== ===========
 
-B's whole-design setup equals the release database's in the same session
-(+0.3271 ns), so the patch moved no other path. No delay cell was needed.
+The whole-design figures are those of the release databases in the same
+sessions, so the patch moved no other path by more than 0.1 ps. No delay
+cell was needed.
 
 Wiring
 ------
@@ -74,23 +77,62 @@ decode input's driver). Keeping such a net's wiring as a regular net made it
 worse (98 and 113 violations), because the router moved it. The wiring now
 works in three ways (plan, Metal-only change): new nets in full, nets that
 only gain inputs keep their wiring and get a branch to a pin drawn on it,
-and each moved register pin keeps its via stack for the new net. B then
-routed with no violation. A kept one or two short violations where a branch
-pin lay on a short jog beside another net's via; branch pins now prefer long
-segments on the upper layers.
+and each moved register pin keeps its via stack for the new net. Branch pins
+on short jogs beside other nets' vias left one or two shorts in builder 0,
+so branch pins are now taken along long segments on the upper layers, 3 um
+or more from cell pins where the net allows.
 
-On B's patched database (route with no violation, 102 patch nets):
+================== ========= ================================================
+Route              Layers    Router's violations on patch nets
+================== ========= ================================================
+B, branches        Metal2-5  0
+A, branches        Metal2-4  0 (last anchor rule)
+B, branches        Metal2-4  1 (same-net spacing of a branch at builder 2's
+                             ``word[9]`` pin stack)
+================== ========= ================================================
 
-- ``check-masks``: 10 layers below Metal1 equal by XOR and 718,945 cell
-  placements equal; 85,434 nets outside the patch, clock nets included,
-  with their release 1.1 wiring. Metal1 to Metal5 and Via1 to Via4 differ.
-- ``signoff run signoff/margam_b_eco.toml --only frozen,routing,antenna``:
-  frozen passed (base layers, clock tree, pins, outline, ports); antenna
-  failed on one net, ``rate_patch_3_word9`` on Metal4 at the D pin of
-  builder 3's ``word[9]`` (ratio 421.65 against 200). A's database failed
-  antenna on two nets at 209.72 and 205.97. A diode in the cluster does not
-  help while the net climbs to Metal5 between the cluster and the gate, so
-  the patch now routes on Metal2 to Metal4 and builder 3 takes two diodes.
+Sign-off's own checks on the patched databases (``signoff run
+signoff/margam_REV_eco.toml --only ...`` on the trial results) read:
 
-Not run in this trial: the sign-off run of either ECO configuration as a
-whole, the own checks other than the mask comparison, and the views.
+======== ================================ ================================
+Check    A (Metal2-4, router clean)       B (Metal2-5, router clean)
+======== ================================ ================================
+equiv    pass, 6 of 6 (against the        not run
+         patched RTL resynthesized)
+frozen   pass: base layers, clock tree,   pass
+         pins, outline, ports
+routing  fail: 5 Metal2 and 1 Metal4      fail: 1 Metal2 spacing, 5 Metal2
+         spacing, 3 Metal2 minimum area   minimum area
+antenna  fail: 5 nets, 204.8 to 312.1     fail: 1 net, 421.7 on Metal4
+         on Metal3
+======== ================================ ================================
+
+The frozen check's figures were the same in both revisions: cells added,
+removed, resized and moved 0, nets rerouted 102, which is the patch's own
+net count (the ECO configurations' goal).
+
+Our mask comparison passed on both: every layer below Metal1 equal by XOR
+with all 793,866 (A) and 718,945 (B) cell placements, and every net outside
+the patch, clock nets included, with its release 1.1 wiring (85,815 nets in
+A, 85,434 in B).
+
+What the failures show:
+
+- Minimum area: every marker sits on a moved register pin's via stack
+  (for example ``rate_patch_3_word4`` at 1,058.880, 738.780 um, the stack
+  of builder 3's ``word[4]``). The stack keeps the vias but not the Metal2
+  patch that release 1.1's route had there, which belonged to the old net's
+  wiring. The stack must carry the old wiring's shapes at that point.
+- Spacing: the router reported these nets clean, so it does not apply the
+  same spacing rules to held special wiring as sign-off's routing check
+  applies to the result. Each marker pairs a patch net with a held one.
+- Antenna: on Metal2 to Metal5, A had 2 nets over 200 and B 1 (421.7 on
+  Metal4 at a flop's D pin); a diode in the driving cluster did not lower
+  the ratio, because the gate's wiring joins the diode only above the
+  failing layer. Keeping the patch on Metal2 to Metal4 gave 5 nets on
+  Metal3 in A. A diode must join near the gate, or the wiring must change
+  layer near it.
+
+Not run in this trial: a whole sign-off run of either ECO configuration,
+DRC and LVS, the own checks other than the mask comparison, the views, and
+any of it after the last change of the branch pins on B.

@@ -83,3 +83,6 @@ release_1_1_a,a,ECO (round 2 kept),0.079,,0.050,0,0,1723696,50.3
 release_1_1_b,b,global route,0.026,0.000,-0.070,0,,,
 release_1_1_b,b,detailed route,-0.071,,0.009,0,0,,
 release_1_1_b,b,ECO (round 2 kept),0.015,,0.050,0,0,1715776,52.9
+rate_eco_trial,a,ECO route (15-gate decode),-1.916,,,,,,
+rate_eco_trial,a,ECO route (ten-gate patch),0.324,0.000,0.048,,9,,
+rate_eco_trial,b,ECO route (ten-gate patch),0.327,0.000,0.046,,6,,

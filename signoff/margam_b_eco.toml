@@ -10,7 +10,7 @@ copy = "build/eco/src"
 results = "build/flow/results/ihp-sg13g2/margam_aemb/b_eco"
 base = "build/flow/results/ihp-sg13g2/margam_aemb/b"
 # Number of nets in the patch, the only ones that may be routed again
-patch_nets = "96"
+patch_nets = "102"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/margam_aemb/eco_synth/1_2_yosys.v"

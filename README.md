@@ -85,10 +85,16 @@ Release 1.2 is not signed off and has no release run yet. Done so far:
   with fixed dates (two builds of release 1.1's A database gave equal
   sums), and `check-base` passes on release 1.1's own views.
 - Trial `rate_eco_trial` (`runs/rate_eco_trial.rst`) on copies of release
-  1.1's databases: the patch paths meet setup by +0.86 ns (A) and +1.04 ns
-  (B) and hold by +0.40 ns with extracted parasitics; on B every net outside
-  the patch kept its wiring, clock nets included, and sign-off's frozen
-  check passed for base layers, clock tree, pins, outline and ports.
+  1.1's databases: sign-off's equivalence check passes on A's patched
+  netlist against the patched RTL; the patch paths meet setup by +0.93 ns
+  (A) and +1.04 ns (B) and hold by +0.39 ns with extracted parasitics, and
+  no other path moved by more than 0.1 ps; every net outside the patch kept
+  its wiring, clock nets included, and sign-off's frozen check passed for
+  base layers, clock tree, pins, outline and ports in both revisions.
+- Still failing in the trial, so release 1.2 stays open: sign-off's routing
+  check (A: 6 spacing and 3 minimum-area markers; B: 1 and 5), all on patch
+  nets, and its antenna check (A: 5 nets at 204.8 to 312.1; B: 1 at
+  421.7). The causes and the fixes to try are in the trial record.
 
 ## Release 1.1
 
@@ -183,11 +189,15 @@ Open at the release: the items below.
   clone, the second view build of a patched database and the mask and patch
   comparisons of release databases were not made, and `make drc-extra` was
   not run on a release 1.2 GDS.
-- The patch is routed by the detailed router among held wiring. On the
-  trial databases it ended with no violation on B and with one or two on A
-  at branch pins in builder 0's dense logic (`runs/rate_eco_trial.rst`);
-  the stage fails on any violation that touches a patch net, and the last
-  change of the branch pins has not yet been seen on both revisions.
+- The patch is routed by the detailed router among held wiring, which the
+  router treats as special nets. It reported A's last trial route clean and
+  left one same-net spacing on B's, yet sign-off's routing check found
+  spacing markers between patch nets and held nets that the router did not
+  report, and minimum-area markers on the kept via stacks of the moved
+  register pins (`runs/rate_eco_trial.rst`). The stage fails only on the
+  router's own violations, so `make signoff` will show these in sign-off.
+- The patch breaks the antenna rule on five nets in A's trial and one in
+  B's; the cluster diodes join the nets too far from the gates.
 - The router's own checks report shorts between each branch pin and the
   wiring under it, which the stage does not count because the splice joins
   them; a real same-net fault at a join would be hidden there too and is
