@@ -363,7 +363,7 @@ eco-layout-run:
 	MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_PATCH=eco/rate_word.tcl MARGAM_EDIT=$(ECO_WORK)/edit \
 	  $(OPENROAD) flow/scripts/eco_patch.tcl 2>&1 | tee $(ECO_WORK)/patch.log
 	MARGAM_EDIT=$(ECO_WORK)/edit MARGAM_ROUTED=$(ECO_WORK)/routed.def MARGAM_LEFS="$(ECO_LEFS)" \
-	  MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_THREADS=$(ECO_THREADS) MARGAM_SCRIPTS=$(CURDIR)/flow/scripts \
+	  MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_BASE_DEF=$(RESULTS)/6_final.def MARGAM_THREADS=$(ECO_THREADS) MARGAM_SCRIPTS=$(CURDIR)/flow/scripts \
 	  openroad -python -no_init -exit flow/scripts/eco_route.py > $(ECO_WORK)/route.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/route.log; exit 1; }
 	grep "held nets\|^violations" $(ECO_WORK)/route.log

@@ -120,12 +120,16 @@ What the failures show:
 
 - Minimum area: every marker sits on a moved register pin's via stack
   (for example ``rate_patch_3_word4`` at 1,058.880, 738.780 um, the stack
-  of builder 3's ``word[4]``). The stack keeps the vias but not the Metal2
-  patch that release 1.1's route had there, which belonged to the old net's
-  wiring. The stack must carry the old wiring's shapes at that point.
-- Spacing: the router reported these nets clean, so it does not apply the
-  same spacing rules to held special wiring as sign-off's routing check
-  applies to the result. Each marker pairs a patch net with a held one.
+  of builder 3's ``word[4]``). Release 1.1's route has a Metal2 patch there
+  (``NEW Metal2 ( 1058880 738780 ) RECT ( -100 -570 100 0 )`` in its DEF),
+  and the wire path iterator that collected the stack leaves RECT patches
+  out.
+- Spacing: each marker pairs a patch net with a held one that the router
+  reported clean. The same iterator built the held nets' special wiring, so
+  the router never saw their patches. The patches are now read from the
+  DEF for both the held wiring and the stacks (commit after this record's
+  figures); the routes with them had not been checked by sign-off when this
+  record was written.
 - Antenna: on Metal2 to Metal5, A had 2 nets over 200 and B 1 (421.7 on
   Metal4 at a flop's D pin); a diode in the driving cluster did not lower
   the ratio, because the gate's wiring joins the diode only above the

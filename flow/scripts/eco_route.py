@@ -8,12 +8,36 @@ import re
 import odb
 from openroad import Design, Tech
 
+
+# The wire path iterator leaves out the router's RECT patches (minimum area), so they are read
+# from the DEF: {net: [(layer, x, y, dx1, dy1, dx2, dy2), ...]}.
+def def_patches(path):
+    patches = {}
+    name = None
+    inside = False
+    rect = re.compile(r"(?:NEW|ROUTED)\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside:
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+            found = rect.search(line)
+            if found:
+                layer, *numbers = found.groups()
+                patches.setdefault(name, []).append((layer, *map(int, numbers)))
+    return patches
+
 tech = Tech()
 for lef in os.environ["MARGAM_LEFS"].split():
     tech.readLef(lef)
 design = Design(tech)
 design.readDef(os.environ["MARGAM_EDIT"] + ".def")
 block = design.getBlock()
+patches = def_patches(os.environ["MARGAM_EDIT"] + ".def")
 patch = set(open(os.environ["MARGAM_EDIT"] + ".nets").read().split())
 threads = os.environ.get("MARGAM_THREADS", "8")
 design.evalTclString(f"set_thread_count {threads}")
@@ -94,6 +118,7 @@ for name in taps:
 # gate's output joins the top of the stack by a branch.
 base = odb.dbDatabase.create()
 odb.read_db(base, os.environ["MARGAM_BASE_ODB"])
+base_patches = def_patches(os.environ["MARGAM_BASE_DEF"])
 stacks = {}
 for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
     if not line:
@@ -117,10 +142,13 @@ for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
         raise SystemExit(f"{instance}/{pin_name}: {len(landing)} Via1 on the pin in {old_name}")
     x, y = landing[0][:2]
     stack = [v for v in vias if (v[0], v[1]) == (x, y)]
+    stack_patches = [p for p in base_patches.get(old_name, []) if (p[1], p[2]) == (x, y)]
     net = block.findNet(new_name)
     swire = odb.dbSWire_create(net, "ROUTED")
     for vx, vy, via_name in stack:
         odb.dbSBox_create(swire, tech.getDB().getTech().findVia(via_name), vx, vy, "NONE")
+    for layer_name, px, py, dx1, dy1, dx2, dy2 in stack_patches:
+        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer_name), px + dx1, py + dy1, px + dx2, py + dy2, "NONE")
     net.setSpecial()
     top = max(stack, key=lambda v: v[2])
     top_via = tech.getDB().getTech().findVia(top[2])
@@ -140,10 +168,11 @@ for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
     routed.discard(new_name)
     routed.add(branch.getName())
     taps.append(new_name)
-    stacks[new_name] = [(tech.getDB().getTech().findVia(v[2]).getBottomLayer().getName(), v[0], v[1], v[2]) for v in stack]
+    stacks[new_name] = ["{%s {point %d %d} {via %s}}" % (tech.getDB().getTech().findVia(v[2]).getBottomLayer().getName(), v[0], v[1], v[2])
+                        for v in stack] + ["{%s {point %d %d} {rect %d %d %d %d}}" % p for p in stack_patches]
 with open(os.environ["MARGAM_ROUTED"] + ".stacks", "w") as out:
     for name, stack in stacks.items():
-        out.write("{%s} {%s}\n" % (name, " ".join("{%s {point %d %d} {via %s}}" % v for v in stack)))
+        out.write("{%s} {%s}\n" % (name, " ".join(stack)))
 
 # GUIDES
 # The global router does not count special wiring as used, so it would lead the patch nets
@@ -178,6 +207,8 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
+    for layer, x, y, dx1, dy1, dx2, dy2 in patches.get(net.getName(), []):
+        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
