@@ -42,6 +42,21 @@ patch = set(open(os.environ["MARGAM_EDIT"] + ".nets").read().split())
 threads = os.environ.get("MARGAM_THREADS", "8")
 design.evalTclString(f"set_thread_count {threads}")
 
+# Moves the spare inputs of a held net to a new net that ends on a pin drawn over the held
+# wiring, and returns the new net's name.
+def make_branch(name, spares, layer, box):
+    branch = odb.dbNet_create(block, name + "_branch")
+    branch.setSigType("SIGNAL")
+    for iterm in spares:
+        iterm.disconnect()
+        iterm.connect(branch)
+    term = odb.dbBTerm_create(branch, name + "_branch")
+    term.setIoType("INOUT")
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, *box)
+    pin.setPlacementStatus("FIRM")
+    return branch.getName()
+
 # BRANCHES
 # A net that only gained spare inputs keeps its wiring and is held like the others. Its spare
 # inputs move to a branch net that ends on a pin drawn over the held wiring where it comes
@@ -101,17 +116,7 @@ for name in taps:
     grid = tech.getDB().getTech().getManufacturingGrid()
     x0, y0 = -(-x0 // grid) * grid, -(-y0 // grid) * grid
     x1, y1 = x1 // grid * grid, y1 // grid * grid
-    branch = odb.dbNet_create(block, name + "_branch")
-    branch.setSigType("SIGNAL")
-    for iterm in spares:
-        iterm.disconnect()
-        iterm.connect(branch)
-    term = odb.dbBTerm_create(branch, name + "_branch")
-    term.setIoType("INOUT")
-    pin = odb.dbBPin_create(term)
-    odb.dbBox_create(pin, layer, x0, y0, x1, y1)
-    pin.setPlacementStatus("FIRM")
-    routed.add(branch.getName())
+    routed.add(make_branch(name, spares, layer, (x0, y0, x1, y1)))
 # REGISTER PINS
 # A register's D pin moves to the patch gate's net. Its release 1.1 via stack stays where it is
 # and goes to the new net, held like the others, so the router never reaches the pin again. The
@@ -155,18 +160,8 @@ for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
     layer = top_via.getTopLayer()
     box = [b for b in top_via.getBoxes() if b.getTechLayer().getName() == layer.getName()][0]
     spares = [iterm for iterm in net.getITerms() if iterm.getInst().getName().startswith("spare_")]
-    branch = odb.dbNet_create(block, new_name + "_branch")
-    branch.setSigType("SIGNAL")
-    for iterm in spares:
-        iterm.disconnect()
-        iterm.connect(branch)
-    term = odb.dbBTerm_create(branch, new_name + "_branch")
-    term.setIoType("INOUT")
-    pin = odb.dbBPin_create(term)
-    odb.dbBox_create(pin, layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
-    pin.setPlacementStatus("FIRM")
     routed.discard(new_name)
-    routed.add(branch.getName())
+    routed.add(make_branch(new_name, spares, layer, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
     taps.append(new_name)
     stacks[new_name] = ["{%s {point %d %d} {via %s}}" % (tech.getDB().getTech().findVia(v[2]).getBottomLayer().getName(), v[0], v[1], v[2])
                         for v in stack] + ["{%s {point %d %d} {rect %d %d %d %d}}" % p for p in stack_patches]
