@@ -126,17 +126,33 @@ What the failures show:
   out.
 - Spacing: each marker pairs a patch net with a held one that the router
   reported clean. The same iterator built the held nets' special wiring, so
-  the router never saw their patches. The patches are now read from the
-  DEF for both the held wiring and the stacks (commit after this record's
-  figures); the routes with them had not been checked by sign-off when this
-  record was written.
-- Antenna: on Metal2 to Metal5, A had 2 nets over 200 and B 1 (421.7 on
-  Metal4 at a flop's D pin); a diode in the driving cluster did not lower
-  the ratio, because the gate's wiring joins the diode only above the
-  failing layer. Keeping the patch on Metal2 to Metal4 gave 5 nets on
-  Metal3 in A. A diode must join near the gate, or the wiring must change
-  layer near it.
+  the router never saw their patches.
+
+The patches are now read from the DEF, for the held wiring and for the
+stacks. Routed again (Metal2 to Metal4, 30 iterations, 7 threads each) and
+checked by sign-off's routing and antenna checks alone:
+
+======== ================================ ================================
+Check    A                                B
+======== ================================ ================================
+router   0 violations on patch nets       1: same-net spacing of the branch
+                                          at builder 2's ``word[9]`` stack
+routing  pass, 6 of 6                     fail: that one Metal2 spacing
+                                          marker (1,104.963, 833.888 um)
+antenna  fail: 6 nets, 201.0 to 405.2     fail: 2 nets, 207.1 and 295.5
+         on Metal3                        on Metal3
+======== ================================ ================================
+
+Antenna: on Metal2 to Metal5, A had 2 nets over 200 and B 1 (421.7 on
+Metal4 at a flop's D pin); a diode in the driving cluster did not lower the
+ratio, because the gate's wiring joins the diode only above the failing
+layer. Keeping the patch on Metal2 to Metal4 gave 5 and then 6 nets on
+Metal3 in A (up to 405.2, ``rate_patch_2_word4`` at a flop's D pin) and 2
+in B. The failing gates are flop D pins and spare inputs at the far end of
+long Metal3 runs. A diode must join near the gate, or the wiring must change
+layer near it; neither is done.
 
 Not run in this trial: a whole sign-off run of either ECO configuration,
 DRC and LVS, the own checks other than the mask comparison, the views, and
-any of it after the last change of the branch pins on B.
+equivalence, frozen and the mask comparison on the last routes (they ran on
+the routes before the patch fix, whose cells and connections are the same).

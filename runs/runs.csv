@@ -86,3 +86,5 @@ release_1_1_b,b,ECO (round 2 kept),0.015,,0.050,0,0,1715776,52.9
 rate_eco_trial,a,ECO route (15-gate decode),-1.916,,,,,,
 rate_eco_trial,a,ECO route (ten-gate patch),0.324,0.000,0.048,,9,,
 rate_eco_trial,b,ECO route (ten-gate patch),0.327,0.000,0.046,,6,,
+rate_eco_trial,a,ECO route (RECT patches held),,,,,0,,
+rate_eco_trial,b,ECO route (RECT patches held),,,,,1,,

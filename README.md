@@ -91,10 +91,12 @@ Release 1.2 is not signed off and has no release run yet. Done so far:
   no other path moved by more than 0.1 ps; every net outside the patch kept
   its wiring, clock nets included, and sign-off's frozen check passed for
   base layers, clock tree, pins, outline and ports in both revisions.
-- Still failing in the trial, so release 1.2 stays open: sign-off's routing
-  check (A: 6 spacing and 3 minimum-area markers; B: 1 and 5), all on patch
-  nets, and its antenna check (A: 5 nets at 204.8 to 312.1; B: 1 at
-  421.7). The causes and the fixes to try are in the trial record.
+- Still failing in the trial, so release 1.2 stays open: sign-off's antenna
+  check (A: 6 nets at 201.0 to 405.2 on Metal3; B: 2 at 207.1 and 295.5),
+  and on B one Metal2 spacing marker at a branch that the router reported
+  as well. The routing check passes on A since the router's minimum-area
+  patches are carried (it failed with 9 markers before). Causes and next
+  steps are in the trial record.
 
 ## Release 1.1
 
@@ -190,13 +192,13 @@ Open at the release: the items below.
   comparisons of release databases were not made, and `make drc-extra` was
   not run on a release 1.2 GDS.
 - The patch is routed by the detailed router among held wiring, which the
-  router treats as special nets. It reported A's last trial route clean and
-  left one same-net spacing on B's, yet sign-off's routing check found
-  spacing markers between patch nets and held nets that the router did not
-  report, and minimum-area markers on the kept via stacks of the moved
-  register pins (`runs/rate_eco_trial.rst`). The stage fails only on the
-  router's own violations, so `make signoff` will show these in sign-off.
-- The patch breaks the antenna rule on five nets in A's trial and one in
+  router treats as special nets. Until the router's RECT patches were read
+  from the DEF, sign-off's routing check found minimum-area markers on the
+  kept via stacks and spacing markers to held nets that the router had not
+  seen; with them, A's route passes it and B's last route keeps one
+  same-net spacing marker at a branch, which the layout stage fails on
+  (`runs/rate_eco_trial.rst`).
+- The patch breaks the antenna rule on six nets in A's trial and two in
   B's; the cluster diodes join the nets too far from the gates.
 - The router's own checks report shorts between each branch pin and the
   wiring under it, which the stage does not count because the splice joins
