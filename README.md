@@ -237,7 +237,8 @@ layout runs of this work sharing the machine:
 
 On commit acacc71, which adds the release 1.2 bench on its patched copy beside
 the other steps, a fresh clone with an empty `HOME` passed `make ci` in
-810 s, with two 6-thread layout runs on the machine.
+810 s, with two 6-thread layout runs on the machine, and on commit 06f7c36
+in 616 s with no other job running.
 
 Before commit 7dce0fe Verilator spent about 12 minutes compiling the bench,
 because one initial block dispatched every test and became a single C++
