@@ -40,6 +40,8 @@ block = design.getBlock()
 patches = def_patches(os.environ["MARGAM_EDIT"] + ".def")
 patch = set(open(os.environ["MARGAM_EDIT"] + ".nets").read().split())
 threads = os.environ.get("MARGAM_THREADS", "8")
+top_layer = os.environ.get("MARGAM_TOP_LAYER", "Metal4")
+patch_layers = ["Metal2", "Metal3", "Metal4", "Metal5"][:["Metal2", "Metal3", "Metal4", "Metal5"].index(top_layer) + 1]
 design.evalTclString(f"set_thread_count {threads}")
 
 # Moves the spare inputs of a held net to a new net that ends on a pin drawn over the held
@@ -82,7 +84,7 @@ for name in taps:
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             shape = piece.shape
-            if shape.isVia() or shape.getTechLayer().getName() not in ("Metal2", "Metal3", "Metal4", "Metal5"):
+            if shape.isVia() or shape.getTechLayer().getName() not in patch_layers:
                 continue
             # points along the segment, at least 0.6 um inside its ends where it allows
             length = max(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin())
@@ -174,19 +176,15 @@ with open(os.environ["MARGAM_ROUTED"] + ".stacks", "w") as out:
 # through full channels. Every net is routed globally while all are still ordinary nets, and the
 # patch nets keep the guides found among the others.
 design.evalTclString(f"source {os.environ['MARGAM_SCRIPTS']}/fastroute.tcl")
-# The patch stays below Metal5, so that at every layer's etch a new net is still joined to its
-# cluster's diode.
-design.evalTclString("set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4")
+# The first pass routes the patch on Metal2 to Metal4 (MARGAM_TOP_LAYER), below the held nets'
+# Metal5; only the antenna passes below go up to Metal5.
+design.evalTclString(f"set_routing_layers -signal Metal2-{top_layer} -clock Metal2-{top_layer}")
 design.evalTclString("global_route -allow_congestion")
 
 # HELD NETS
-held = 0
-for net in block.getNets():
-    if net.isSpecial() or net.getName() in routed:
-        continue
+# A held net's wiring becomes special wiring, RECT patches included.
+def hold(net, patches):
     wire = net.getWire()
-    if wire is None:
-        continue
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -206,22 +204,134 @@ for net in block.getNets():
         odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
     odb.dbWire_destroy(wire)
     net.setSpecial()
+
+held = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in routed or net.getWire() is None:
+        continue
+    hold(net, patches)
     held += 1
 print(f"held nets {held}, patch nets {len(patch)}, branches {len(taps)}")
 
 # ROUTE
 end_iteration = os.environ.get("MARGAM_DRT_ITERATIONS", "64")
 extra = os.environ.get("MARGAM_DRT_ARGS", "")
-design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} -output_drc {os.environ['MARGAM_ROUTED']}.drc")
-design.evalTclString(f"write_def {os.environ['MARGAM_ROUTED']}")
+output = os.environ["MARGAM_ROUTED"]
 
+def route(out, top):
+    design.evalTclString(f"set_routing_layers -signal Metal2-{top} -clock Metal2-{top}")
+    design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} -output_drc {out}.drc")
+    design.evalTclString(f"write_def {out}")
+
+# The patch nets that break an antenna rule on their own wiring in the scratch database (a branch
+# without the held net that it joins), each with the layers where it does.
+def antenna_breaks(out):
+    design.evalTclString(f"check_antennas -report_file {out}.antenna")
+    breaks = {}
+    for entry in open(f"{out}.antenna").read().split("Net: ")[1:]:
+        name = entry.split()[0]
+        layer = None
+        for line in entry.split("\n"):
+            found = re.match(r"\s*Layer: (\S+)", line)
+            if found:
+                layer = found.group(1)
+            elif "VIOLATED" in line:
+                breaks.setdefault(name, set()).add(layer)
+    return breaks
+
+# JUMPERS
+# Where a gate's piece of a patch net on one layer grows too long before the net reaches its
+# driver on a higher layer, the net's guides on that layer are kept only in the global-routing
+# cells at and beside its pins, and where the net comes up from the layer below, and move two
+# layers up (same direction) elsewhere, with the layer between for the vias. The run then leaves the gate's piece as soon as it can, and joins the
+# driver on the top layer. These passes route up to Metal5.
+grid = block.getGCellGrid()
+step_x = grid.getGridX()[1] - grid.getGridX()[0]
+step_y = grid.getGridY()[1] - grid.getGridY()[0]
+lift_to = {"Metal2": ("Metal3", "Metal4"), "Metal3": ("Metal4", "Metal5")}
+
+def lift(net, layers):
+    db_tech = tech.getDB().getTech()
+    near = set()
+    boxes = [iterm.getBBox() for iterm in net.getITerms()]
+    boxes += [box.getBox() for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
+    for box in boxes:
+        for ix in range(box.xMin() // step_x - 1, box.xMax() // step_x + 2):
+            for iy in range(box.yMin() // step_y - 1, box.yMax() // step_y + 2):
+                near.add((ix, iy))
+    old = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isConnectedToTerm(), g.isJumper())
+           for g in net.getGuides()]
+    net.clearGuides()
+    # the cells where the net comes up from the layer below keep the layer for the via
+    below = {"Metal2": "Metal1", "Metal3": "Metal2"}
+    joins = {name: set() for name in below}
+    for layer, _, box, *_ in old:
+        for name, lower in below.items():
+            if layer.getName() == lower:
+                joins[name] |= {(ix, iy) for ix in range(box.xMin() // step_x, (box.xMax() - 1) // step_x + 1)
+                                for iy in range(box.yMin() // step_y, (box.yMax() - 1) // step_y + 1)}
+    lifted = 0
+    for layer, via_layer, box, congested, to_term, jumper in old:
+        name = layer.getName()
+        if name not in layers or name not in lift_to:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+            continue
+        for ix in range(box.xMin() // step_x, (box.xMax() - 1) // step_x + 1):
+            for iy in range(box.yMin() // step_y, (box.yMax() - 1) // step_y + 1):
+                cell = odb.Rect(max(box.xMin(), ix * step_x), max(box.yMin(), iy * step_y),
+                                min(box.xMax(), (ix + 1) * step_x), min(box.yMax(), (iy + 1) * step_y))
+                if (ix, iy) in near or (ix, iy) in joins[name]:
+                    odb.dbGuide_create(net, layer, via_layer, cell, congested).setIsConnectedToTerm(to_term)
+                else:
+                    lifted += 1
+                for upper in lift_to[name]:
+                    upper_layer = db_tech.findLayer(upper)
+                    odb.dbGuide_create(net, upper_layer, upper_layer, cell, congested)
+    return lifted
+
+route(output, top_layer)
+passes = [output]
+for attempt in range(2, 5):
+    breaks = antenna_breaks(passes[-1])
+    print(f"pass {len(passes)}: patch nets over an antenna ratio {len(breaks)}: "
+          + ", ".join(f"{name} ({' '.join(sorted(layers))})" for name, layers in sorted(breaks.items())))
+    liftable = {name: layers for name, layers in breaks.items() if any(layer in lift_to for layer in layers)}
+    if not liftable:
+        break
+    # The other patch nets keep the wiring of this pass, held like the rest.
+    routed_patches = def_patches(passes[-1])
+    for net in block.getNets():
+        if not net.isSpecial() and net.getWire() is not None and net.getName() not in liftable:
+            hold(net, routed_patches)
+    for name, layers in liftable.items():
+        net = block.findNet(name)
+        odb.dbWire_destroy(net.getWire())
+        print(f"  {name}: {lift(net, layers)} guide cells lifted from {' '.join(sorted(layers))}")
+    passes.append(f"{output}.pass{attempt}")
+    route(passes[-1], "Metal5")
+    if attempt == 4:
+        breaks = antenna_breaks(passes[-1])
+        print(f"pass {len(passes)}: patch nets over an antenna ratio {len(breaks)}: {sorted(breaks)}")
+
+# VIOLATIONS
 # A branch pin lies on its own net's held wiring, so the router reports a short between the two,
-# which the splice joins. Every other violation stays.
+# which the splice joins. A violation of an earlier pass on a net routed again later is gone. Every
+# other violation stays.
 kept = []
-for report in open(os.environ["MARGAM_ROUTED"] + ".drc").read().split("violation type:")[1:]:
-    nets = sorted(set(re.findall(r"net:(\S+)", report)))
-    if len(nets) == 2 and nets[1] == nets[0] + "_branch":
-        continue
-    kept.append("violation type:" + report)
-open(os.environ["MARGAM_ROUTED"] + ".violations", "w").write("".join(kept))
+for number, out in enumerate(passes):
+    later = set()
+    for following in passes[number + 1:]:
+        text = open(following).read()
+        nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M).group(1)
+        later |= {entry.split()[1] for entry in re.findall(r"^\s*- .*?;\s*$", nets, re.S | re.M) if "+ ROUTED" in entry}
+    for report in open(out + ".drc").read().split("violation type:")[1:]:
+        nets = sorted(set(re.findall(r"net:(\S+)", report)))
+        if len(nets) == 2 and nets[1] == nets[0] + "_branch":
+            continue
+        if later & set(nets):
+            continue
+        kept.append("violation type:" + report)
+open(output + ".violations", "w").write("".join(kept))
 print(f"violations {len(kept)}")

@@ -1,7 +1,9 @@
 # Reads the wiring of the patch nets from the scratch route's DEF and writes it as one Tcl list
 # per net, {net {layer element ...} ... kind}, for the encoder in eco_splice.tcl. The kind is net
 # for wiring that replaces the net's, or branch for wiring added to a net that kept its own. An element is
-# {point x y}, {via name} or {rect dx1 dy1 dx2 dy2}. Arguments: routed DEF, patch net list, output.
+# {point x y}, {via name} or {rect dx1 dy1 dx2 dy2}. Arguments: routed DEF (its later passes are
+# found beside it), patch net list, output.
+import glob
 import re
 import sys
 
@@ -14,13 +16,17 @@ for line in open(routed + ".stacks").read().split("\n"):
     if line:
         name, paths = re.match(r"\{(.*?)\} \{(.*)\}$", line).groups()
         stacks[name] = paths
-text = open(routed).read()
-match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
-if not match:
-    sys.exit(f"{routed}: no NETS section")
+# The route's later passes (routed.pass2 and on) routed some patch nets again, with the others
+# held: their wiring replaces the first pass's.
 entries = {}
-for entry in re.findall(r"^\s*- .*?;\s*$", match.group(1), re.S | re.M):
-    entries[entry.split()[1]] = entry
+for number, source in enumerate([routed] + sorted(glob.glob(routed + ".pass[0-9]"))):
+    text = open(source).read()
+    match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        sys.exit(f"{source}: no NETS section")
+    for entry in re.findall(r"^\s*- .*?;\s*$", match.group(1), re.S | re.M):
+        if number == 0 or "+ ROUTED" in entry:
+            entries[entry.split()[1]] = entry
 
 token = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|\(\s*(\S+)\s+(\S+)(?:\s+(-?\d+))?\s*\)|(\S+)")
 lines = []

@@ -61,4 +61,20 @@ if {[llength $unwired]} {
   utl::error FLW 997 "Patch nets without wiring after the splice: [lrange $unwired 0 9]"
 }
 utl::info FLW 998 "Patch nets spliced: $spliced."
+
+# ANTENNAS
+# The stage stops on a patch net that breaks an antenna rule of the technology LEF with its
+# spliced wiring, held nets included where a branch joins them.
+set file [open $::env(MARGAM_EDIT).nets]
+set breaking {}
+foreach name [split [string trim [read $file]] "\n"] {
+  if {[check_antennas -net $name] > 0} {
+    lappend breaking $name
+  }
+}
+close $file
+if {[llength $breaking]} {
+  utl::error FLW 987 "Patch nets that break an antenna rule: $breaking"
+}
+utl::info FLW 986 "Patch nets checked for antenna rules: none breaks one."
 write_db $::env(MARGAM_ODB_OUT)
