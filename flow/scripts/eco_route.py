@@ -291,6 +291,23 @@ def lift(net, layers):
                     odb.dbGuide_create(net, upper_layer, upper_layer, cell, congested)
     return lifted
 
+# The router's violations of one pass that stay (see VIOLATIONS below), and the patch nets in them
+# that this pass routed.
+def router_faults(out):
+    reports = []
+    for report in open(out + ".drc").read().split("violation type:")[1:]:
+        nets = sorted(set(re.findall(r"net:(\S+)", report)))
+        if len(nets) == 2 and nets[1] == nets[0] + "_branch":
+            continue
+        reports.append(("violation type:" + report, nets))
+    names = set()
+    for _, nets in reports:
+        for name in nets:
+            net = block.findNet(name)
+            if net is not None and not net.isSpecial():
+                names.add(name)
+    return reports, names
+
 route(output, top_layer)
 passes = [output]
 for attempt in range(2, 5):
@@ -298,17 +315,26 @@ for attempt in range(2, 5):
     print(f"pass {len(passes)}: patch nets over an antenna ratio {len(breaks)}: "
           + ", ".join(f"{name} ({' '.join(sorted(layers))})" for name, layers in sorted(breaks.items())))
     liftable = {name: layers for name, layers in breaks.items() if any(layer in lift_to for layer in layers)}
-    if not liftable:
+    # A patch net in a violation that the router left is routed again beside the others, held.
+    reports, faulty = router_faults(passes[-1])
+    retry = sorted(faulty - set(liftable))
+    print(f"pass {len(passes)}: router violations {len(reports)}, patch nets in them routed again: {retry}")
+    if not liftable and not retry:
         break
     # The other patch nets keep the wiring of this pass, held like the rest.
     routed_patches = def_patches(passes[-1])
     for net in block.getNets():
-        if not net.isSpecial() and net.getWire() is not None and net.getName() not in liftable:
+        if not net.isSpecial() and net.getWire() is not None and net.getName() not in liftable \
+                and net.getName() not in retry:
             hold(net, routed_patches)
     for name, layers in liftable.items():
         net = block.findNet(name)
-        odb.dbWire_destroy(net.getWire())
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
         print(f"  {name}: {lift(net, layers)} guide cells lifted from {' '.join(sorted(layers))}")
+    for name in retry:
+        if block.findNet(name).getWire() is not None:
+            odb.dbWire_destroy(block.findNet(name).getWire())
     passes.append(f"{output}.pass{attempt}")
     route(passes[-1], "Metal5")
     if attempt == 4:
@@ -326,12 +352,8 @@ for number, out in enumerate(passes):
         text = open(following).read()
         nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M).group(1)
         later |= {entry.split()[1] for entry in re.findall(r"^\s*- .*?;\s*$", nets, re.S | re.M) if "+ ROUTED" in entry}
-    for report in open(out + ".drc").read().split("violation type:")[1:]:
-        nets = sorted(set(re.findall(r"net:(\S+)", report)))
-        if len(nets) == 2 and nets[1] == nets[0] + "_branch":
-            continue
-        if later & set(nets):
-            continue
-        kept.append("violation type:" + report)
+    for report, nets in router_faults(out)[0]:
+        if not later & set(nets):
+            kept.append(report)
 open(output + ".violations", "w").write("".join(kept))
 print(f"violations {len(kept)}")
