@@ -382,6 +382,19 @@ eco-views: eco-layout
 	$(MAKE) --no-print-directory write-views RESULTS=$(ECO_RESULTS) VIEWS=build/views/$(ECO_VARIANT) \
 	  VIEWS_WORK=build/views_work/$(ECO_VARIANT)
 
+# Slack of every path through the patch, with the ECO views' parasitics: each mode at each corner
+# in a session of its own. A report for the record, not a check.
+.PHONY: eco-paths
+eco-paths: eco-views
+	@mkdir -p build/eco_paths
+	for corner in slow fast; do for mode in func shift; do \
+	  MARGAM_ODB=$(ECO_RESULTS)/6_final.odb MARGAM_CORNER=$$corner MARGAM_PATCH=eco/rate_word.tcl \
+	    MARGAM_SDC=build/views/$(ECO_VARIANT)/margam_aemb_$$mode.sdc MARGAM_SPEF=build/views/$(ECO_VARIANT)/margam_aemb_$$corner.spef \
+	    $(OPENROAD) scripts/eco_paths.tcl > build/eco_paths/$(REVISION)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 build/eco_paths/$(REVISION)_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^design" build/eco_paths/$(REVISION)_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done; done
+
 # Every own check runs on the ECO database as well, with the spares of the patch in use, and
 # then the ECO checks against the base and between the revisions.
 signoff-eco: eco-layout eco-synth
