@@ -156,3 +156,29 @@ Not run in this trial: a whole sign-off run of either ECO configuration,
 DRC and LVS, the own checks other than the mask comparison, the views, and
 equivalence, frozen and the mask comparison on the last routes (they ran on
 the routes before the patch fix, whose cells and connections are the same).
+
+Antenna repair attempts
+-----------------------
+
+Three ways to keep a sink's piece of a patch net short were started on
+copies of release 1.1's databases, each with the first pass as above:
+
+- Route ``a24``: OpenROAD's global-route antenna repair with jumpers only
+  (``repair_antennas -jumper_only``) between the global route and the
+  holding of the other nets. It reported 8 antenna violations on guides;
+  the first detailed-routing iteration then found 7,828 violations
+  (off-grid wires and shorts on Metal1 to Metal4, against 213 in the route
+  above) and the router stopped with DRT-0206 (checkConnectivity). The
+  cause was not traced; the command was dropped.
+- Routes with the whole patch on Metal2 to Metal3 and on Metal2 to Metal5:
+  the first stopped at once because ``detailed_route`` no longer takes a
+  top layer of its own (DRT-0510; ``set_routing_layers`` sets it), and its
+  global route on two layers had ended congested; both were started again
+  and then stopped to free cores for the release runs, without a result.
+- Route ``a27``: the first pass as above, then the antenna passes that the
+  layout stage now has (the plan, Metal-only change, Antennas). It was
+  stopped in its first pass (60th iteration), slowed by sharing cores with
+  the release runs, without a result.
+
+The antenna passes are therefore first judged on the release runs
+(``runs/release_1_2.rst``).
