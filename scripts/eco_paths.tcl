@@ -34,6 +34,36 @@ foreach inst [$block getInsts] {
 if {[llength $pins] != 40 + 16} {
   error "[llength $pins] patch pins found, expected 40 gate outputs and 16 register D pins"
 }
+# Where each spare of the patch lies, and how far the logic that it serves is (centre to centre,
+# Manhattan): the driver of each input's net and each load of its output's net. Only in the slow
+# session.
+if {$::env(MARGAM_CORNER) eq "slow"} {
+  foreach name $used {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set far 0
+    set across ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set here [$iterm getBBox]
+      foreach other [$net getITerms] {
+        # an input looks at its driver, an output at its loads
+        if {[$other isOutputSignal] == [$iterm isOutputSignal]} continue
+        set there [$other getBBox]
+        set d [expr {abs(([$here xMin] + [$here xMax] - [$there xMin] - [$there xMax]) / 2)
+                     + abs(([$here yMin] + [$here yMax] - [$there yMin] - [$there yMax]) / 2)}]
+        if {$d > $far} {
+          set far $d
+          set across "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
+      }
+    }
+    puts [format "spare %-18s %-18s at (%.2f, %.2f) um, farthest pin served %.1f um (%s)" $name \
+      [[$inst getMaster] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+      [expr {$far / 1000.0}] $across]
+  }
+}
 puts [format "design worst setup %.4f ns, hold %.4f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 foreach pin $pins {
   set found [sta::find_pin $pin]

@@ -214,7 +214,9 @@ for net in block.getNets():
 print(f"held nets {held}, patch nets {len(patch)}, branches {len(taps)}")
 
 # ROUTE
-end_iteration = os.environ.get("MARGAM_DRT_ITERATIONS", "64")
+# 30 iterations, as in the trial routes: the branch pins keep their shorts to the wiring under them
+# to the end, and every iteration after the 30th costs minutes on those alone.
+end_iteration = os.environ.get("MARGAM_DRT_ITERATIONS", "30")
 extra = os.environ.get("MARGAM_DRT_ARGS", "")
 output = os.environ["MARGAM_ROUTED"]
 
