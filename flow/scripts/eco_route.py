@@ -256,7 +256,7 @@ def lift(net, layers):
     db_tech = tech.getDB().getTech()
     near = set()
     boxes = [iterm.getBBox() for iterm in net.getITerms()]
-    boxes += [box.getBox() for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
+    boxes += [box for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
     for box in boxes:
         for ix in range(box.xMin() // step_x - 1, box.xMax() // step_x + 2):
             for iy in range(box.yMin() // step_y - 1, box.yMax() // step_y + 2):
