@@ -220,15 +220,21 @@ end_iteration = os.environ.get("MARGAM_DRT_ITERATIONS", "30")
 extra = os.environ.get("MARGAM_DRT_ARGS", "")
 output = os.environ["MARGAM_ROUTED"]
 
-def route(out, top):
-    design.evalTclString(f"set_routing_layers -signal Metal2-{top} -clock Metal2-{top}")
-    design.evalTclString(f"detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} -output_drc {out}.drc")
+# The detailed router takes its layer range once, at its first run, so it is set to Metal2 to
+# Metal5 for every pass; the first pass's guides keep it on Metal2 to MARGAM_TOP_LAYER. A pass
+# that stops with an error stops the script (the router writes no report without a violation).
+def route(out):
+    open(f"{out}.drc", "w").close()
+    if design.evalTclString(f"catch {{detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} "
+                            f"-output_drc {out}.drc}} margam_error") != "0":
+        raise SystemExit(f"detailed_route stopped: {design.evalTclString('set margam_error')}")
     design.evalTclString(f"write_def {out}")
 
 # The patch nets that break an antenna rule on their own wiring in the scratch database (a branch
 # without the held net that it joins), each with the layers where it does.
 def antenna_breaks(out):
-    design.evalTclString(f"check_antennas -report_file {out}.antenna")
+    if design.evalTclString(f"catch {{check_antennas -report_file {out}.antenna}} margam_error") != "0":
+        raise SystemExit(f"check_antennas stopped: {design.evalTclString('set margam_error')}")
     breaks = {}
     for entry in open(f"{out}.antenna").read().split("Net: ")[1:]:
         name = entry.split()[0]
@@ -310,7 +316,8 @@ def router_faults(out):
                 names.add(name)
     return reports, names
 
-route(output, top_layer)
+design.evalTclString("set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5")
+route(output)
 passes = [output]
 for attempt in range(2, 5):
     breaks = antenna_breaks(passes[-1])
@@ -338,7 +345,7 @@ for attempt in range(2, 5):
         if block.findNet(name).getWire() is not None:
             odb.dbWire_destroy(block.findNet(name).getWire())
     passes.append(f"{output}.pass{attempt}")
-    route(passes[-1], "Metal5")
+    route(passes[-1])
     if attempt == 4:
         breaks = antenna_breaks(passes[-1])
         print(f"pass {len(passes)}: patch nets over an antenna ratio {len(breaks)}: {sorted(breaks)}")
