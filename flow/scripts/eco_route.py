@@ -2,9 +2,11 @@
 # becomes a special net whose shapes the router must keep, because the router otherwise moves
 # neighbouring wires and clock trunks of a routed block, whatever their wire type.
 # Environment: MARGAM_EDIT (prefix of the patched DEF and its net list), MARGAM_ROUTED (DEF out),
-# MARGAM_LEFS, MARGAM_THREADS.
+# MARGAM_LEFS, MARGAM_THREADS, MARGAM_SCRIPTS (flow/scripts, for the splice that the antenna check
+# reads).
 import os
 import re
+import subprocess
 import odb
 from openroad import Design, Tech
 
@@ -37,7 +39,8 @@ for lef in os.environ["MARGAM_LEFS"].split():
 design = Design(tech)
 design.readDef(os.environ["MARGAM_EDIT"] + ".def")
 block = design.getBlock()
-patches = def_patches(os.environ["MARGAM_EDIT"] + ".def")
+edit = os.environ["MARGAM_EDIT"]
+patches = def_patches(edit + ".def")
 patch = set(open(os.environ["MARGAM_EDIT"] + ".nets").read().split())
 threads = os.environ.get("MARGAM_THREADS", "8")
 top_layer = os.environ.get("MARGAM_TOP_LAYER", "Metal4")
@@ -230,11 +233,17 @@ def route(out):
         raise SystemExit(f"detailed_route stopped: {design.evalTclString('set margam_error')}")
     design.evalTclString(f"write_def {out}")
 
-# The patch nets that break an antenna rule on their own wiring in the scratch database (a branch
-# without the held net that it joins), each with the layers where it does.
+# The patch nets that break an antenna rule once the wiring of every pass so far is spliced into
+# the patched database, as the layout stage does (eco_splice.py and eco_splice.tcl, which then
+# checks every net), each with the layers where it does. A net's wiring in the scratch database is
+# the net itself, or its branch where it keeps its wiring or a register's via stack.
 def antenna_breaks(out):
-    if design.evalTclString(f"catch {{check_antennas -report_file {out}.antenna}} margam_error") != "0":
-        raise SystemExit(f"check_antennas stopped: {design.evalTclString('set margam_error')}")
+    scripts = os.environ["MARGAM_SCRIPTS"]
+    subprocess.run(["python3", f"{scripts}/eco_splice.py", output, edit + ".nets", f"{out}.wires"], check=True)
+    subprocess.run(["openroad", "-no_init", "-exit", "-threads", threads, f"{scripts}/eco_splice.tcl"], check=True,
+                   env=dict(os.environ, MARGAM_EDIT=edit, MARGAM_WIRES=f"{out}.wires",
+                            MARGAM_ANTENNA_REPORT=f"{out}.antenna"),
+                   stdout=open(f"{out}.splice.log", "w"), stderr=subprocess.STDOUT)
     breaks = {}
     for entry in open(f"{out}.antenna").read().split("Net: ")[1:]:
         name = entry.split()[0]
@@ -245,7 +254,11 @@ def antenna_breaks(out):
                 layer = found.group(1)
             elif "VIOLATED" in line:
                 breaks.setdefault(name, set()).add(layer)
-    return breaks
+    unknown = sorted(set(breaks) - patch)
+    if unknown:
+        raise SystemExit(f"nets outside the patch break an antenna rule once spliced: {unknown}")
+    return {(name + "_branch" if block.findNet(name + "_branch") is not None else name): layers
+            for name, layers in breaks.items()}
 
 # JUMPERS
 # Where a gate's piece of a patch net on one layer grows too long before the net reaches its

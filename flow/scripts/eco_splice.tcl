@@ -1,6 +1,6 @@
 # Puts the routed patch nets into the patched database, whose other wiring stays release 1.1's.
 # Environment: MARGAM_EDIT (prefix of the patched database), MARGAM_WIRES (from eco_splice.py),
-# MARGAM_ODB_OUT.
+# MARGAM_ODB_OUT, MARGAM_ANTENNA_REPORT (see below).
 read_db $::env(MARGAM_EDIT).odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -63,8 +63,14 @@ if {[llength $unwired]} {
 utl::info FLW 998 "Patch nets spliced: $spliced."
 
 # ANTENNAS
-# The stage stops on a patch net that breaks an antenna rule of the technology LEF with its
-# spliced wiring, held nets included where a branch joins them.
+# With MARGAM_ANTENNA_REPORT set (by the route, between its passes), every net is checked into
+# that report and nothing is written. Otherwise the stage stops on a patch net that breaks an
+# antenna rule of the technology LEF with its spliced wiring, held nets included where a branch
+# joins them.
+if {[info exists ::env(MARGAM_ANTENNA_REPORT)]} {
+  check_antennas -report_file $::env(MARGAM_ANTENNA_REPORT)
+  exit
+}
 set file [open $::env(MARGAM_EDIT).nets]
 set breaking {}
 foreach name [split [string trim [read $file]] "\n"] {
