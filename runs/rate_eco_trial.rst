@@ -180,5 +180,47 @@ copies of release 1.1's databases, each with the first pass as above:
   stopped in its first pass (60th iteration), slowed by sharing cores with
   the release runs, without a result.
 
-The antenna passes are therefore first judged on the release runs
-(``runs/release_1_2.rst``).
+Release run attempts
+--------------------
+
+The release runs were started five times from a clone of main beside the
+project checkout, with release 1.1's work area copied in, 8 threads, A on
+cores 7 to 14 and B on cores 0 to 6. In every attempt ``make
+check-stages`` printed every stage input of both revisions equal to the
+work area's (synthesis to final; that work area was built from commit
+8ae89ff, release 1.1), and ``check-base`` passed in both revisions: the
+netlist, LEF, Liberty, SDCs and pins equal to the byte to release 1.1's
+manifest, GDS and SPEF equal with their dates masked (``PASS base: 10 views
+of build/views/a equal eco/release_1_1_a.manifest``, the same for B). Each
+attempt then stopped in the ECO layout stage, on a fault of the new
+antenna passes, which the next commit fixed:
+
+================ =========================================================
+Commit           Where the layout stage stopped
+================ =========================================================
+3501077          stopped by hand after 31 iterations, to add the retry of
+                 router violations (B's trial had kept one)
+6a49f74          stopped by hand after the 52nd iteration of A's first
+                 pass (3 minutes an iteration from the 45th, on the branch
+                 pins' shorts alone); 30 iterations a pass since
+484cb94          first antenna pass: ``dbBox.getBox`` stopped the script
+                 on a branch pin
+b4616a7          the lifted pass stopped with DRT-0155 (Metal5 guides
+                 outside the router's range, which it keeps from its first
+                 run); the script read the stopped pass as clean
+464c535          A: the passes ended clean on the nets' own wiring (pass 2
+                 lifted ``rate_patch_3_index_7_n`` and a branch, router
+                 violations 0), but the stage's check on the spliced
+                 database stopped on ``_090991_`` and
+                 ``rate_patch_3_word7``: a register's gate sits on the
+                 held via stack and a tap's gates on the held net, which
+                 the check on the nets' own wiring does not see. B was
+                 stopped in its second pass.
+================ =========================================================
+
+In the first passes, B's router left the same one violation as in the
+trial above (same-net Metal2 spacing at builder 2's ``word[9]`` branch),
+which the retry routed again. Since commit bac59e7 the check between passes
+splices the wiring of every pass so far into the patched database and
+checks it there, as the stage's last check does (39 s on the trial
+database, which it found failing on the six nets that sign-off listed).

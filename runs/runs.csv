@@ -88,3 +88,5 @@ rate_eco_trial,a,ECO route (ten-gate patch),0.324,0.000,0.048,,9,,
 rate_eco_trial,b,ECO route (ten-gate patch),0.327,0.000,0.046,,6,,
 rate_eco_trial,a,ECO route (RECT patches held),,,,,0,,
 rate_eco_trial,b,ECO route (RECT patches held),,,,,1,,
+rate_eco_trial,a,ECO route (global-route jumpers; router stopped with DRT-0206),,,,,,,
+rate_eco_trial,a,ECO route with antenna passes (release attempt at 464c535; 2 nets over an antenna ratio once spliced),,,,,0,,

@@ -70,20 +70,25 @@ channel pairs of a group are flagged asynchronous, and moves the checksum
 word by +0x110 (interface note, audio control packet). It is made in metal
 alone on release 1.1's databases of both revisions, as a chip would after
 its base masks: ten spare gates a builder at the D inputs of the four
-changed word registers, new wiring on Metal1 to Metal4, and every other net
+changed word registers, new wiring on Metal1 to Metal5, and every other net
 with its release 1.1 wiring (plan, Metal-only change). `rtl/`, `tb/`,
 `model/` and `tests/cases/` stay as released; the change to them is a set
 of patches in `eco/` that make applies to a copy.
 
-Release 1.2 is not signed off and has no release run yet. Done so far:
+Release 1.2 is not signed off: no release run has got past the ECO layout
+stage yet. Done so far:
 
 - The patched copy passes lock, design and bench in both ECO
   configurations, and mutants (90% and 80%) and coverage in A's; the
   patched bench fails on release 1.1's RTL with `RATE word is 0x101,
   expected 0x211`.
-- The flow is release 1.1's again from the floorplan on, views are written
-  with fixed dates (two builds of release 1.1's A database gave equal
-  sums), and `check-base` passes on release 1.1's own views.
+- The flow is release 1.1's again from the floorplan on, and views are
+  written with fixed dates (two builds of release 1.1's A database gave
+  equal sums). In five release-run attempts from a clone beside the project
+  checkout with release 1.1's work area, `make check-stages` printed every
+  stage input of both revisions equal, and `check-base` passed in both
+  revisions against release 1.1's manifests (`runs/rate_eco_trial.rst`,
+  Release run attempts).
 - Trial `rate_eco_trial` (`runs/rate_eco_trial.rst`) on copies of release
   1.1's databases: sign-off's equivalence check passes on A's patched
   netlist against the patched RTL; the patch paths meet setup by +0.93 ns
@@ -91,12 +96,17 @@ Release 1.2 is not signed off and has no release run yet. Done so far:
   no other path moved by more than 0.1 ps; every net outside the patch kept
   its wiring, clock nets included, and sign-off's frozen check passed for
   base layers, clock tree, pins, outline and ports in both revisions.
-- Still failing in the trial, so release 1.2 stays open: sign-off's antenna
-  check (A: 6 nets at 201.0 to 405.2 on Metal3; B: 2 at 207.1 and 295.5),
-  and on B one Metal2 spacing marker at a branch that the router reported
-  as well. The routing check passes on A since the router's minimum-area
-  patches are carried (it failed with 9 markers before). Causes and next
-  steps are in the trial record.
+- The ECO route now has antenna passes (plan, Metal-only change): a patch
+  net over an antenna ratio once spliced is routed again with its guides on
+  the failing layer lifted two layers up away from its pins (Metal5 allowed
+  there), and a net in a router violation is routed again; the stage stops
+  if any patch net still breaks an antenna rule after the splice. The
+  passes have not yet run to their end: trial routes `a28` and `b28` with
+  them were still in their first pass when this was written, so whether
+  they clear the antenna and spacing faults is not known.
+
+Still open: a release run of either revision, and with it every sign-off
+and own check on a release 1.2 database.
 
 ## Release 1.1
 
@@ -187,19 +197,20 @@ Open at the release: the items below.
   fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
 - Release 1.2 has no release run: neither ECO configuration has had a whole
-  `signoff run`, the base has not been rebuilt and compared in a fresh
-  clone, the second view build of a patched database and the mask and patch
-  comparisons of release databases were not made, and `make drc-extra` was
-  not run on a release 1.2 GDS.
+  `signoff run`; the second view build of a patched database, the mask and
+  patch comparisons of release databases and `make drc-extra` on a release
+  1.2 GDS were not made. Five release-run attempts stopped in the ECO
+  layout stage, each on a fault of the new antenna passes that the next
+  commit fixed (`runs/rate_eco_trial.rst`).
 - The patch is routed by the detailed router among held wiring, which the
-  router treats as special nets. Until the router's RECT patches were read
-  from the DEF, sign-off's routing check found minimum-area markers on the
-  kept via stacks and spacing markers to held nets that the router had not
-  seen; with them, A's route passes it and B's last route keeps one
-  same-net spacing marker at a branch, which the layout stage fails on
-  (`runs/rate_eco_trial.rst`).
-- The patch breaks the antenna rule on six nets in A's trial and two in
-  B's; the cluster diodes join the nets too far from the gates.
+  router treats as special nets. The router's RECT patches are read from
+  the DEF (without them, sign-off's routing check found minimum-area and
+  spacing markers that the router had not seen). B's first pass keeps one
+  same-net Metal2 spacing violation at builder 2's `word[9]` branch in
+  every route so far; the route now routes that net again, and the stage
+  fails on any violation left.
+- Antennas: the patch broke the rule on six nets in A's first trial and two
+  in B's; the antenna passes above are not yet judged.
 - The router's own checks report shorts between each branch pin and the
   wiring under it, which the stage does not count because the splice joins
   them; a real same-net fault at a join would be hidden there too and is
@@ -237,8 +248,10 @@ layout runs of this work sharing the machine:
 
 On commit acacc71, which adds the release 1.2 bench on its patched copy beside
 the other steps, a fresh clone with an empty `HOME` passed `make ci` in
-810 s, with two 6-thread layout runs on the machine, and on commit 06f7c36
-in 616 s with no other job running.
+810 s, with two 6-thread layout runs on the machine, on commit 06f7c36
+in 616 s with no other job running, and on commit bac59e7 in 881 s (6
+passed, 0 failed), at the lowest priority beside two 7-thread layout
+trials.
 
 Before commit 7dce0fe Verilator spent about 12 minutes compiling the bench,
 because one initial block dispatched every test and became a single C++
