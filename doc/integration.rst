@@ -265,8 +265,8 @@ master and place, so the base layers are release 1.1's and only metal and
 via masks are made again. On the trial databases (run ``rate_eco_trial``)
 the mask comparison listed Metal1 to Metal4 and Via1 to Via3 for revision A
 (patch routed on Metal2 to Metal4), and Metal1 to Metal5 and Via1 to Via4
-for revision B (routed up to Metal5); the release runs will give the final
-list. The chip takes again the
+for revision B (routed up to Metal5). The layout stage now lets the router
+use Metal5 in both revisions, so the release runs will give the final list. The chip takes again the
 netlist, the GDS and both SPEF files. Pins, outline and ports are
 release 1.1's; the LEF and Liberty views are expected to be equal to
 release 1.1's because no port or timing arc changes, and the release run's

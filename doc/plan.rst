@@ -578,14 +578,15 @@ Antennas. A patch net that reaches a small gate over a long Metal3 run, and
 its driver only through Metal4, leaves the gate alone with that run when
 Metal3 is etched; the first trial broke the antenna rule so on six nets in
 A and two in B, at flop D pins and spare inputs far from the driving
-cluster. The first pass routes the patch on Metal2 to Metal4. Then every
+cluster. The first pass's guides are on Metal2 to Metal4, and the router's
+range is Metal2 to Metal5 in every pass. Then every
 patch net's antenna ratios are checked on its own wiring in the scratch
 database. A net over the limit on Metal2 or Metal3 is routed again with its
 guides on that layer kept only in the global-routing cells at and beside
 its pins and where it comes up from the layer below, and moved two layers
 up (same direction) elsewhere, with the layer between for the vias: the run
 leaves the gate's piece at once and joins the driver on the upper layer.
-These passes may use Metal5. A patch net in a violation that the router
+A patch net in a violation that the router
 left is routed again in the same pass, with every other net held. At most
 three such passes follow the first.
 
