@@ -579,16 +579,19 @@ its driver only through Metal4, leaves the gate alone with that run when
 Metal3 is etched; the first trial broke the antenna rule so on six nets in
 A and two in B, at flop D pins and spare inputs far from the driving
 cluster. The first pass's guides are on Metal2 to Metal4, and the router's
-range is Metal2 to Metal5 in every pass. Then every
-patch net's antenna ratios are checked on its own wiring in the scratch
-database. A net over the limit on Metal2 or Metal3 is routed again with its
+range is Metal2 to Metal5 in every pass. After each pass, the wiring of
+every pass so far is spliced into the patched database and every net's
+antenna ratios are checked there, as the stage's last check does (a
+register's gate sits on its held via stack, and a tap's gates on the held
+net, which the scratch database does not join). A patch net over the limit
+on Metal2 or Metal3 is routed again (its branch, where it has one) with its
 guides on that layer kept only in the global-routing cells at and beside
 its pins and where it comes up from the layer below, and moved two layers
 up (same direction) elsewhere, with the layer between for the vias: the run
 leaves the gate's piece at once and joins the driver on the upper layer.
-A patch net in a violation that the router
-left is routed again in the same pass, with every other net held. At most
-three such passes follow the first.
+A patch net in a violation that the router left is routed again in the
+same later pass, with every other net held. At most three such passes
+follow the first.
 
 The router reports a short between each branch pin and the wiring under it,
 which the splice joins. Every other violation fails the stage, and so does
