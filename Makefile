@@ -339,7 +339,7 @@ ECO_THREADS ?= 8
 ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
-eco-layout_INPUTS = $(CONSTRAINTS) eco/rate_word.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.py \
+eco-layout_INPUTS = $(CONSTRAINTS) eco/rate_word.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.py flow/scripts/eco_route_pass.tcl \
   flow/scripts/fastroute.tcl flow/scripts/eco_splice.py flow/scripts/eco_splice.tcl
 
 .PHONY: eco-base eco-layout eco-layout-run signoff-eco eco-views

@@ -566,13 +566,25 @@ differently, so that no pin that keeps its net is reached again:
 
 - New nets between spares are routed in full.
 - A net that only gains spare inputs (the decode inputs) keeps its wiring.
-  Its spares move to a branch net that ends on a pin drawn over the net's
-  own wiring, away from cell pins where it can, and the branch is added to
-  the net's wiring.
+  Its spares move to a branch net that ends on a pin, 1.6 um long, drawn
+  on a segment of the net's own wiring, away from cell pins where it can,
+  and the branch is added to the net's wiring. The pin goes on a segment
+  that reaches the net's driver through its own layer and those below, so
+  the held wiring adds nothing to the spare gate's antenna ratio; a branch
+  longer than 100 um ends as low as it can (Metal2 first), so that each of
+  its runs joins the held wiring through its own layer or lower, and a
+  shorter one ends as high as it can (Metal4 first), where the held
+  neighbours leave the most room.
 - A register's D pin keeps its release 1.1 via stack, which goes to the
   gate's output net, and the gate's output joins the top of the stack by a
   branch. The old next-state net and the tie nets of the used inputs are
   routed again from their drivers.
+
+In the scratch database, the held segment under each tap's pin is cut for
+0.23 um beyond each end of the pin, and a stack is held without its top
+via, so that the router sees no short between a branch and its own net
+(with the shorts, every pass ran to its last iteration). The splice puts
+the held wiring back whole.
 
 Antennas. A patch net that reaches a small gate over a long Metal3 run, and
 its driver only through Metal4, leaves the gate alone with that run when
@@ -589,13 +601,18 @@ guides on that layer kept only in the global-routing cells at and beside
 its pins and where it comes up from the layer below, and moved two layers
 up (same direction) elsewhere, with the layer between for the vias: the run
 leaves the gate's piece at once and joins the driver on the upper layer.
-A patch net in a violation that the router left is routed again in the
-same later pass, with every other net held. At most three such passes
-follow the first.
+A patch net over the limit on Metal4 is routed again with Metal5 taken
+over its guides by a special net that lives for that pass alone (the
+router ignores a blockage added after its first run), and with Metal3
+added to its guides wherever they have Metal4, so that its jogs go below
+the run. A patch net in a violation that the router left is routed again
+in the same later pass, with every other net held; a tap's branch then
+also moves its pin to the next place in its ranking, on another held
+segment. At most three such passes follow the first.
 
-The router reports a short between each branch pin and the wiring under it,
-which the splice joins. Every other violation fails the stage, and so does
-a patch net that breaks an antenna rule once spliced. The patch
+A router violation between a branch and its own net is one that the splice
+joins. Every other violation fails the stage, and so does a patch net that
+breaks an antenna rule once spliced. The patch
 nets' wiring is then encoded into the patched database, and the flow's final
 report and GDS steps run on it as a flow variant of its own.
 

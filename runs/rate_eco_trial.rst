@@ -224,3 +224,54 @@ which the retry routed again. Since commit bac59e7 the check between passes
 splices the wiring of every pass so far into the patched database and
 checks it there, as the stage's last check does (39 s on the trial
 database, which it found failing on the six nets that sign-off listed).
+
+Branch pins and later passes
+----------------------------
+
+Routes ``a28`` and ``b28`` (commit bac59e7, 7 threads each, the trial
+script's own limit of 64 iterations) were still in their first pass when
+the machine stopped: in every iteration from the 34th on, the router's
+count stood at 36, one short for each branch pin (20 taps and 16 register
+stacks) against the held wiring under it, and the late iterations took 2
+to 7 minutes each. With those shorts no pass could end before its last
+iteration.
+
+Routes ``a29`` to ``a31`` and ``b30``, ``b31`` (7 threads each, 30
+iterations a pass) tried the changes that the layout stage now has, one
+after another; each figure below is from the route's log and reports:
+
+- ``a29``: the held segment under each tap's pin cut for 0.23 um beyond
+  each end of a 0.8 um pin, and each stack held without its top via. The
+  first pass took about 12 minutes and ended with 4 router violations:
+  two shorts of ``_035051_``'s branch with the held neighbours on the
+  tracks beside its pin (reached from beside the pin) and two of
+  ``_089726_``'s branch with its own held end. The spliced check found six
+  patch nets over a ratio; ``_090991_`` (A's ``index_a`` in builder 3)
+  reached 213.10 on Metal4 against 200 at ``spare_7_3_nand0/A``: its branch
+  ran 239 um up Metal4 from the spare and joined its Metal4 pin over a
+  Metal5 jog, so the run hung on the spare's gate alone while Metal4 was
+  made. The lift passes then had no remedy for Metal4.
+- ``a30``/``b30``: pins of 1.6 um (0.8 um where no held segment is long
+  enough: B's ``_090991_`` has no other), pins only on segments that reach
+  the driver through their own layer and below, branches longer than
+  100 um ending as low as they can, and the Metal4 remedy (Metal5 blocked
+  over the net's guides). A's first pass left 1 router violation
+  (``_040072_``'s branch beside its pin) and 7 nets over a ratio, 2 of them
+  on Metal4 (``_053503_`` 244.37, ``_090991_``); after the second pass,
+  ``_053503_`` still broke the ratio on Metal4 with the same wiring, and
+  ``_040072_`` kept the same violation.
+- ``a31``/``b31``: the Metal5 taken by a special net for the pass instead
+  of a blockage, and a tap's pin moved to its next place when its branch
+  is in a router violation. A's second pass again gave ``_053503_`` and
+  ``_040072_`` the same wiring and violations as its first, at the pin's
+  old place, although the pin had moved and Metal5 was taken. The
+  router's log shows why: it read the design once, at the first pass
+  (``Reading design`` appears once), and kept it for the later passes of
+  the session, so those passes never saw the nets held, the pins moved or
+  the Metal5 taken since. The nets whose guides were lifted did clear in
+  the second pass of ``a30`` and ``a31``; the two whose guides did not
+  change kept their wiring.
+
+Since then each later pass runs in a session of its own on a database
+written for it (``flow/scripts/eco_route_pass.tcl``), and the next pass
+starts from that session's routed database.

@@ -62,10 +62,68 @@ def make_branch(name, spares, layer, box):
     pin.setPlacementStatus("FIRM")
     return branch.getName()
 
+# Layer boxes of a via in the wiring, at its place: [(layer name, x0, y0, x1, y1), ...].
+def via_boxes(shape):
+    x, y = shape.getViaXY()
+    via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
+    return [(b.getTechLayer().getName(), x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax())
+            for b in via.getBoxes() if b.getTechLayer() is not None]
+
+# (pin half length, cut half length, held stub left at each end), the first that fits
+SIZES = [(800, 1030, 900), (400, 630, 300)]
+FAR = 100000
+level = {layer.getName(): layer.getRoutingLevel() for layer in block.getTech().getLayers()
+         if layer.getType() == "ROUTING"}
+
+# The boxes of the nodes (wire segments, vias, patches: each a list of layer boxes) that are joined
+# to a driver box on Metal1 through boxes on layers up to the given routing level.
+def reached(nodes, drivers, top):
+    kept = [[b for b in boxes if level[b[0]] <= top] for boxes in nodes]
+    parent = list(range(len(kept)))
+    def find(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+    by_layer = {}
+    for index, boxes in enumerate(kept):
+        for box in boxes:
+            by_layer.setdefault(box[0], []).append((box, index))
+    for entries in by_layer.values():
+        for i, (a, ia) in enumerate(entries):
+            for b, ib in entries[i + 1:]:
+                if a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]:
+                    parent[find(ia)] = find(ib)
+    roots = {find(index) for box, index in by_layer.get("Metal1", [])
+             if any(box[1] <= d.xMax() and d.xMin() <= box[3] and box[2] <= d.yMax() and d.yMin() <= box[4] for d in drivers)}
+    return {box for index, boxes in enumerate(kept) if find(index) in roots for box in boxes}
+
+# A tap's pin on one of its ranked places: notes the cut and returns the pin box and layer.
+def place_pin(name, choice):
+    clearance, cost, segment, horizontal, along, x, y = choice
+    layer_name, sx0, sy0, sx1, sy1 = segment
+    pin_half, cut_half = choices[name]["size"]
+    cx, cy = choices[name]["centre"]
+    print(f"branch {name}: {layer_name} at ({x / 1000:.2f}, {y / 1000:.2f}) um, {clearance / 1000:.2f} um from the nearest pin, "
+          f"{(abs(x - cx) + abs(y - cy)) / 1000:.1f} um from the spares{' (far)' if choices[name]['far'] else ''}, "
+          + ("joined to the driver at or below its layer" if segment in choices[name]["safe"] else "joined to the driver only above its layer")
+          + f"; pin {2 * pin_half / 1000:.1f} um, cut {2 * cut_half / 1000:.2f} um")
+    cuts[name] = (segment, horizontal, along - cut_half, along + cut_half)
+    box = (along - pin_half, sy0, along + pin_half, sy1) if horizontal else (sx0, along - pin_half, sx1, along + pin_half)
+    return box, block.getTech().findLayer(layer_name)
+
 # BRANCHES
 # A net that only gained spare inputs keeps its wiring and is held like the others. Its spare
-# inputs move to a branch net that ends on a pin drawn over the held wiring where it comes
-# nearest, and the branch is added to the net's wiring afterwards.
+# inputs move to a branch net that ends on a pin drawn on the held wiring where it comes
+# nearest, and the branch is added to the net's wiring afterwards. In the scratch database the
+# held segment under the pin is cut (CUT_HALF either side of the pin's middle): the pin, 1.6 um
+# long (three crossing tracks; over the minimum area of 0.144 um2), or 0.8 um where no held segment
+# is long enough, keeps 0.23 um from the held ends (the layers' spacing is 0.21 um), so that the
+# router sees no short between the branch and its own net, and a pass ends once its real
+# violations are gone. The splice puts the net's wiring back
+# whole under the branch.
+cuts = {}
+choices = {}
 taps = [line for line in open(os.environ["MARGAM_EDIT"] + ".taps").read().split("\n") if line]
 routed = set(patch) - set(taps)
 for name in taps:
@@ -79,7 +137,9 @@ for name in taps:
     # The branch ends on the net's own wiring where it comes nearest the spares, on the upper
     # layers and away from the cell pins, where the held neighbours leave the most room.
     pins = [iterm.getBBox() for iterm in net.getITerms() if iterm not in spares]
-    candidates = []
+    segments = []
+    others = []
+    nodes = []
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
     path = odb.dbWirePath()
@@ -87,42 +147,71 @@ for name in taps:
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             shape = piece.shape
-            if shape.isVia() or shape.getTechLayer().getName() not in patch_layers:
+            if shape.isVia():
+                boxes = via_boxes(shape)
+                others += boxes
+                nodes.append([b for b in boxes if b[0] in level])
+            else:
+                box = (shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                others.append(box)
+                nodes.append([box])
+                if box[0] in patch_layers:
+                    segments.append(box)
+    extra = [(layer, x + dx1, y + dy1, x + dx2, y + dy2) for layer, x, y, dx1, dy1, dx2, dy2 in patches.get(name, [])]
+    others += extra
+    nodes += [[box] for box in extra]
+    # Held segments that reach the net's driver (or a diode) through their own layer and those
+    # below: a branch pin there adds the spare's gate to a piece that already has a diffusion
+    # when that layer is made, so the held wiring counts for nothing in the gate's antenna ratio.
+    # (On a segment that joins the driver only higher up, one tap pin reached 213 against 200.)
+    drivers = [iterm.getBBox() for iterm in net.getITerms() if iterm not in spares
+               and (iterm.isOutputSignal() or iterm.getInst().getMaster().getName().startswith("sg13g2_antenna"))]
+    safe = set()
+    for layer_name in patch_layers:
+        safe |= {box for box in reached(nodes, drivers, level[layer_name]) if box[0] == layer_name}
+    grid = block.getTech().getManufacturingGrid()
+    # the largest pin and stubs that some held segment takes
+    for PIN_HALF, CUT_HALF, STUB in SIZES:
+        candidates = []
+        for segment in segments:
+            layer_name, sx0, sy0, sx1, sy1 = segment
+            horizontal = sx1 - sx0 > sy1 - sy0
+            low, high = (sx0, sx1) if horizontal else (sy0, sy1)
+            # points along the segment where the cut leaves STUB of held wire at both ends
+            first, last = low + CUT_HALF + STUB, high - CUT_HALF - STUB
+            if first > last:
                 continue
-            # points along the segment, at least 0.6 um inside its ends where it allows
-            length = max(shape.xMax() - shape.xMin(), shape.yMax() - shape.yMin())
-            horizontal = shape.xMax() - shape.xMin() > shape.yMax() - shape.yMin()
-            low, high = (shape.xMin(), shape.xMax()) if horizontal else (shape.yMin(), shape.yMax())
-            margin = min(600, (high - low) // 2)
-            nearest = min(max(cx if horizontal else cy, low + margin), high - margin)
-            for along in sorted({nearest, *range(low + margin, high - margin + 1, 1000)}):
-                x, y = (along, (shape.yMin() + shape.yMax()) // 2) if horizontal else ((shape.xMin() + shape.xMax()) // 2, along)
+            nearest = min(max(cx if horizontal else cy, first), last)
+            for along in sorted({nearest, *range(first, last + 1, 1000)}):
+                along = along // grid * grid
+                gap = (along - CUT_HALF, sy0, along + CUT_HALF, sy1) if horizontal else (sx0, along - CUT_HALF, sx1, along + CUT_HALF)
+                # no other shape of the net on the layer within spacing of the cut
+                if any(o != segment and o[0] == layer_name and o[1] < gap[2] + 220 and o[3] > gap[0] - 220
+                       and o[2] < gap[3] + 220 and o[4] > gap[1] - 220 for o in others):
+                    continue
+                x, y = (along, (sy0 + sy1) // 2) if horizontal else ((sx0 + sx1) // 2, along)
                 clearance = min((max(b.xMin() - x, x - b.xMax(), 0) + max(b.yMin() - y, y - b.yMax(), 0) for b in pins), default=10**9)
-                cost = abs(x - cx) + abs(y - cy) + {"Metal2": 80000, "Metal3": 40000}.get(shape.getTechLayer().getName(), 0) \
-                    + (50000 if length < 2000 else 0)
-                candidates.append((clearance, cost, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), x, y))
-    best = None
-    for needed in (3000, 1500, 600, 0):
-        fitting = [c for c in candidates if c[0] >= needed]
-        if fitting:
-            clearance, *best = min(fitting, key=lambda c: c[1])
+                candidates.append((clearance, abs(x - cx) + abs(y - cy), segment, horizontal, along, x, y))
+        if candidates:
             break
-    if best is None:
-        raise SystemExit(f"tap {name} has no wiring for a branch")
-    print(f"branch {name}: {best[1].getName()} at ({best[6] / 1000:.2f}, {best[7] / 1000:.2f}) um, "
-          f"{clearance / 1000:.2f} um from the nearest pin")
-    d, layer, x0, y0, x1, y1, x, y = best
-    half = 2000
-    if x1 - x0 > y1 - y0:
-        x0, x1 = max(x0, x - half), min(x1, x + half)
-    else:
-        y0, y1 = max(y0, y - half), min(y1, y + half)
-    # the pin on the manufacturing grid, inside the segment
-    grid = tech.getDB().getTech().getManufacturingGrid()
-    x0, y0 = -(-x0 // grid) * grid, -(-y0 // grid) * grid
-    x1, y1 = x1 // grid * grid, y1 // grid * grid
-    routed.add(make_branch(name, spares, layer, (x0, y0, x1, y1)))
-# REGISTER PINS
+    # Near the spares the pin goes high, where the held neighbours leave the most room. A branch
+    # longer than FAR ends low: each of its runs then reaches the held wiring through its own
+    # layer and those below, so none hangs on the spare's gate alone while its layer is made (the
+    # first release runs' branch of 240 um to a Metal4 pin took a Metal5 jog and broke the ratio).
+    far = min((c[1] for c in candidates), default=0) > FAR
+    penalty = {"Metal4": 80000, "Metal3": 40000} if far else {"Metal2": 80000, "Metal3": 40000}
+    candidates = [(c[0], c[1] + penalty.get(c[2][0], 0), *c[2:]) for c in candidates]
+    # ranked: joined to the driver at or below the pin's layer first, then by clearance from the
+    # cell pins (3, 1.5 and 0.6 um), then by cost
+    tiers = (3000, 1500, 600, 0)
+    ranked = sorted(candidates, key=lambda c: (c[2] not in safe, next(i for i, t in enumerate(tiers) if c[0] >= t), c[1]))
+    if not ranked:
+        raise SystemExit(f"tap {name} has no held segment long enough for a branch pin")
+    choices[name] = {"ranked": ranked, "safe": safe, "far": far, "size": (PIN_HALF, CUT_HALF), "centre": (cx, cy)}
+    box, layer = place_pin(name, ranked[0])
+    routed.add(make_branch(name, spares, layer, box))
+
+# REGISTER PINS# REGISTER PINS
 # A register's D pin moves to the patch gate's net. Its release 1.1 via stack stays where it is
 # and goes to the new net, held like the others, so the router never reaches the pin again. The
 # gate's output joins the top of the stack by a branch.
@@ -154,21 +243,26 @@ for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
     stack = [v for v in vias if (v[0], v[1]) == (x, y)]
     stack_patches = [p for p in base_patches.get(old_name, []) if (p[1], p[2]) == (x, y)]
     net = block.findNet(new_name)
+    # The stack is held without its top via (and the patches on that via's top layer): the branch
+    # pin takes the top via's upper box, so the router sees no short between the branch and the
+    # stack. The splice puts the whole stack back (routed.def.stacks).
+    top = max(stack, key=lambda v: v[2])
+    top_via = block.getTech().findVia(top[2])
+    layer = top_via.getTopLayer()
     swire = odb.dbSWire_create(net, "ROUTED")
     for vx, vy, via_name in stack:
-        odb.dbSBox_create(swire, tech.getDB().getTech().findVia(via_name), vx, vy, "NONE")
+        if via_name != top[2]:
+            odb.dbSBox_create(swire, block.getTech().findVia(via_name), vx, vy, "NONE")
     for layer_name, px, py, dx1, dy1, dx2, dy2 in stack_patches:
-        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer_name), px + dx1, py + dy1, px + dx2, py + dy2, "NONE")
+        if layer_name != layer.getName():
+            odb.dbSBox_create(swire, block.getTech().findLayer(layer_name), px + dx1, py + dy1, px + dx2, py + dy2, "NONE")
     net.setSpecial()
-    top = max(stack, key=lambda v: v[2])
-    top_via = tech.getDB().getTech().findVia(top[2])
-    layer = top_via.getTopLayer()
     box = [b for b in top_via.getBoxes() if b.getTechLayer().getName() == layer.getName()][0]
     spares = [iterm for iterm in net.getITerms() if iterm.getInst().getName().startswith("spare_")]
     routed.discard(new_name)
     routed.add(make_branch(new_name, spares, layer, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
     taps.append(new_name)
-    stacks[new_name] = ["{%s {point %d %d} {via %s}}" % (tech.getDB().getTech().findVia(v[2]).getBottomLayer().getName(), v[0], v[1], v[2])
+    stacks[new_name] = ["{%s {point %d %d} {via %s}}" % (block.getTech().findVia(v[2]).getBottomLayer().getName(), v[0], v[1], v[2])
                         for v in stack] + ["{%s {point %d %d} {rect %d %d %d %d}}" % p for p in stack_patches]
 with open(os.environ["MARGAM_ROUTED"] + ".stacks", "w") as out:
     for name, stack in stacks.items():
@@ -201,37 +295,88 @@ def hold(net, patches):
                 via = shape.getTechVia() if shape.getType() == odb.dbShape.TECH_VIA else shape.getVia()
                 odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+                box = (shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                cut = cuts.get(net.getName())
+                if cut is not None and cut[0] == box:
+                    cut_done.add(net.getName())
+                    # a branch pin's segment, held in two pieces either side of the pin
+                    segment, horizontal, g0, g1 = cut
+                    pieces = [(box[1], box[2], g0, box[4]), (g1, box[2], box[3], box[4])] if horizontal \
+                        else [(box[1], box[2], box[3], g0), (box[1], g1, box[3], box[4])]
+                else:
+                    pieces = [box[1:]]
+                for piece_box in pieces:
+                    odb.dbSBox_create(swire, shape.getTechLayer(), *piece_box, "NONE")
     for layer, x, y, dx1, dy1, dx2, dy2 in patches.get(net.getName(), []):
-        odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
+        odb.dbSBox_create(swire, block.getTech().findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
     odb.dbWire_destroy(wire)
     net.setSpecial()
 
 held = 0
+cut_done = set()
 for net in block.getNets():
     if net.isSpecial() or net.getName() in routed or net.getWire() is None:
         continue
     hold(net, patches)
     held += 1
-print(f"held nets {held}, patch nets {len(patch)}, branches {len(taps)}")
+print(f"held nets {held}, patch nets {len(patch)}, branches {len(taps)}, held segments cut {len(cut_done)}")
+if cut_done != set(cuts):
+    raise SystemExit(f"branch pin segments not found in the held wiring: {sorted(set(cuts) - cut_done)}")
 
 # ROUTE
-# 30 iterations, as in the trial routes: the branch pins keep their shorts to the wiring under them
-# to the end, and every iteration after the 30th costs minutes on those alone.
+# At most 30 iterations a pass (the router stops sooner once a pass has no violation left): before
+# the held wiring was cut under the branch pins, their shorts kept every pass to its last
+# iteration, and each iteration after the 30th cost minutes on those alone.
 end_iteration = os.environ.get("MARGAM_DRT_ITERATIONS", "30")
 extra = os.environ.get("MARGAM_DRT_ARGS", "")
 output = os.environ["MARGAM_ROUTED"]
 
-# The detailed router takes its layer range once, at its first run, so it is set to Metal2 to
-# Metal5 for every pass; the first pass's guides keep it on Metal2 to MARGAM_TOP_LAYER. A pass
-# that stops with an error stops the script (the router writes no report without a violation).
+# The router's range is Metal2 to Metal5 in every pass; the first pass's guides keep it on Metal2
+# to MARGAM_TOP_LAYER. The detailed router reads the design only at its first run in a session
+# and keeps it (its layer range too): a later pass in this session saw neither the nets held, nor
+# the pins moved, nor the Metal5 taken since, and routed a net on the same wiring again. So the
+# first pass runs here, and each later one on a database written for it, in a session of its own
+# (eco_route_pass.tcl), whose routed database the next pass starts from. A pass that stops with
+# an error stops the script (the router writes no report without a violation).
+pass_db = []
+
 def route(out):
+    global block
     open(f"{out}.drc", "w").close()
-    if design.evalTclString(f"catch {{detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} "
-                            f"-output_drc {out}.drc}} margam_error") != "0":
-        raise SystemExit(f"detailed_route stopped: {design.evalTclString('set margam_error')}")
-    design.evalTclString(f"write_def {out}")
+    if out == output:
+        if design.evalTclString(f"catch {{detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} "
+                                f"-output_drc {out}.drc}} margam_error") != "0":
+            raise SystemExit(f"detailed_route stopped: {design.evalTclString('set margam_error')}")
+        design.evalTclString(f"write_def {out}")
+        return
+    # The pass reads a DEF and the guides of the nets it routes (the router crashed writing its
+    # access points back into a database that an earlier run had written them into).
+    if not odb.write_def(block, f"{out}.in.def"):
+        raise SystemExit(f"{out}.in.def not written")
+    with open(f"{out}.in.guides", "w") as guides:
+        for net in block.getNets():
+            if net.isSpecial() or not list(net.getGuides()):
+                continue
+            guides.write(f"{net.getName()}\n(\n")
+            for guide in net.getGuides():
+                box = guide.getBox()
+                guides.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
+            guides.write(")\n")
+    scripts = os.environ["MARGAM_SCRIPTS"]
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", threads, f"{scripts}/eco_route_pass.tcl"],
+                            env=dict(os.environ, MARGAM_PASS_IN=f"{out}.in", MARGAM_PASS_OUT=out,
+                                     MARGAM_DRT_ITERATIONS=end_iteration, MARGAM_DRT_ARGS=extra),
+                            stdout=open(f"{out}.log", "w"), stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.exists(f"{out}.odb"):
+        raise SystemExit(f"pass {out} stopped: see {out}.log")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, f"{out}.odb")
+    block = db.getChip().getBlock()
+    if pass_db:
+        odb.dbDatabase.destroy(pass_db[0])
+    pass_db[:] = [db]
+    os.remove(f"{out}.in.def")
+    os.remove(f"{out}.odb")
 
 # The patch nets that break an antenna rule once the wiring of every pass so far is spliced into
 # the patched database, as the layout stage does (eco_splice.py and eco_splice.tcl, which then
@@ -272,7 +417,7 @@ step_y = grid.getGridY()[1] - grid.getGridY()[0]
 lift_to = {"Metal2": ("Metal3", "Metal4"), "Metal3": ("Metal4", "Metal5")}
 
 def lift(net, layers):
-    db_tech = tech.getDB().getTech()
+    db_tech = block.getTech()
     near = set()
     boxes = [iterm.getBBox() for iterm in net.getITerms()]
     boxes += [box for bterm in net.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()]
@@ -312,6 +457,90 @@ def lift(net, layers):
                     odb.dbGuide_create(net, upper_layer, upper_layer, cell, congested)
     return lifted
 
+# A net over the ratio on Metal4 has a Metal4 run that reaches its driver only through Metal5
+# (in the trial routes, long branches took a short Metal5 jog onto or beside their pins). It is
+# routed again with Metal5 taken over its guides, which gain Metal3 wherever they have Metal4, so
+# that its jogs go below the run. The router ignores a blockage added after its first run, so
+# Metal5 is taken by a special net of its own, whose shape the router must keep clear of like any
+# held wiring; the net is removed after the pass and never reaches the splice. Returns its name.
+def lower(net):
+    db_tech = block.getTech()
+    metal3 = db_tech.findLayer("Metal3")
+    old = list(net.getGuides())
+    have = {(g.getLayer().getName(), g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(), g.getBox().yMax()) for g in old}
+    x0 = min(g.getBox().xMin() for g in old) - step_x
+    y0 = min(g.getBox().yMin() for g in old) - step_y
+    x1 = max(g.getBox().xMax() for g in old) + step_x
+    y1 = max(g.getBox().yMax() for g in old) + step_y
+    added = 0
+    for g in old:
+        box = g.getBox()
+        if g.getLayer().getName() == "Metal4" and ("Metal3", box.xMin(), box.yMin(), box.xMax(), box.yMax()) not in have:
+            odb.dbGuide_create(net, metal3, metal3, odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()), g.isCongested())
+            added += 1
+    blocker = odb.dbNet_create(block, f"margam_metal5_block_{net.getName()}")
+    odb.dbSBox_create(odb.dbSWire_create(blocker, "ROUTED"), db_tech.findLayer("Metal5"), x0, y0, x1, y1, "NONE")
+    blocker.setSpecial()
+    blocker = blocker.getName()
+    print(f"  {net.getName()}: Metal5 taken over ({x0 / 1000:.1f}, {y0 / 1000:.1f}) to ({x1 / 1000:.1f}, {y1 / 1000:.1f}) um, "
+          f"{added} Metal3 guide cells added")
+    return blocker
+
+# A tap whose branch the router left in a violation (in the trial routes, a pin that the router
+# could reach only from beside it) takes the next place in its ranking on another held segment:
+# the old cut is closed, the new segment cut, and the pin moved.
+def move_pin(name):
+    held = block.findNet(name)
+    segment, horizontal, g0, g1 = cuts[name]
+    used = choices[name].setdefault("used", [segment])
+    following = next((c for c in choices[name]["ranked"] if c[2] not in used), None)
+    if following is None:
+        print(f"  {name}: no other place for its branch pin")
+        return
+    swires = list(held.getSWires())
+    if len(swires) != 1:
+        raise SystemExit(f"held net {name} has {len(swires)} special wires")
+    swire = swires[0]
+    db_tech = block.getTech()
+    def pieces(segment, horizontal, g0, g1):
+        b = segment
+        return [(b[1], b[2], g0, b[4]), (g1, b[2], b[3], b[4])] if horizontal else [(b[1], b[2], b[3], g0), (b[1], g1, b[3], b[4])]
+    def boxes_on(layer_name, rects):
+        return [w for w in swire.getWires() if not w.isVia() and w.getTechLayer().getName() == layer_name
+                and (w.xMin(), w.yMin(), w.xMax(), w.yMax()) in rects]
+    closing = boxes_on(segment[0], pieces(segment, horizontal, g0, g1))
+    if len(closing) != 2:
+        raise SystemExit(f"held net {name}: {len(closing)} pieces of its cut segment found")
+    for w in closing:
+        odb.dbSBox_destroy(w)
+    odb.dbSBox_create(swire, db_tech.findLayer(segment[0]), *segment[1:], "NONE")
+    box, layer = place_pin(name, following)
+    segment, horizontal, g0, g1 = cuts[name]
+    opening = boxes_on(segment[0], [segment[1:]])
+    if not opening:
+        raise SystemExit(f"held net {name}: new pin segment not in its held wiring")
+    odb.dbSBox_destroy(opening[0])
+    for piece in pieces(segment, horizontal, g0, g1):
+        odb.dbSBox_create(swire, layer, *piece, "NONE")
+    used.append(segment)
+    # guides on Metal2 to Metal4 over the global-routing cells from the old pin to the new one,
+    # which join the branch's guides to the new pin
+    branch = block.findNet(name + "_branch")
+    old_box = [b for pin in branch.getBTerms()[0].getBPins() for b in pin.getBoxes()][0]
+    x0 = min(old_box.xMin(), box[0]) // step_x * step_x
+    y0 = min(old_box.yMin(), box[1]) // step_y * step_y
+    x1 = (max(old_box.xMax(), box[2]) // step_x + 1) * step_x
+    y1 = (max(old_box.yMax(), box[3]) // step_y + 1) * step_y
+    for layer_name in ("Metal2", "Metal3", "Metal4"):
+        guide_layer = db_tech.findLayer(layer_name)
+        odb.dbGuide_create(branch, guide_layer, guide_layer, odb.Rect(x0, y0, x1, y1), False)
+    term = branch.getBTerms()[0]
+    for pin in list(term.getBPins()):
+        odb.dbBPin_destroy(pin)
+    pin = odb.dbBPin_create(term)
+    odb.dbBox_create(pin, layer, *box)
+    pin.setPlacementStatus("FIRM")
+
 # The router's violations of one pass that stay (see VIOLATIONS below), and the patch nets in them
 # that this pass routed.
 def router_faults(out):
@@ -319,6 +548,9 @@ def router_faults(out):
     for report in open(out + ".drc").read().split("violation type:")[1:]:
         nets = sorted(set(re.findall(r"net:(\S+)", report)))
         if len(nets) == 2 and nets[1] == nets[0] + "_branch":
+            continue
+        # a shape against a pass's Metal5 blocker, which the splice never sees
+        if any(name.startswith("margam_metal5_block_") for name in nets):
             continue
         reports.append(("violation type:" + report, nets))
     names = set()
@@ -336,36 +568,48 @@ for attempt in range(2, 5):
     breaks = antenna_breaks(passes[-1])
     print(f"pass {len(passes)}: patch nets over an antenna ratio {len(breaks)}: "
           + ", ".join(f"{name} ({' '.join(sorted(layers))})" for name, layers in sorted(breaks.items())))
-    liftable = {name: layers for name, layers in breaks.items() if any(layer in lift_to for layer in layers)}
+    lowered = sorted(name for name, layers in breaks.items() if "Metal4" in layers)
+    liftable = {name: layers for name, layers in breaks.items()
+                if name not in lowered and any(layer in lift_to for layer in layers)}
     # A patch net in a violation that the router left is routed again beside the others, held.
     reports, faulty = router_faults(passes[-1])
-    retry = sorted(faulty - set(liftable))
+    retry = sorted(faulty - set(liftable) - set(lowered))
     print(f"pass {len(passes)}: router violations {len(reports)}, patch nets in them routed again: {retry}")
-    if not liftable and not retry:
+    if not liftable and not retry and not lowered:
         break
     # The other patch nets keep the wiring of this pass, held like the rest.
     routed_patches = def_patches(passes[-1])
     for net in block.getNets():
         if not net.isSpecial() and net.getWire() is not None and net.getName() not in liftable \
-                and net.getName() not in retry:
+                and net.getName() not in retry and net.getName() not in lowered:
             hold(net, routed_patches)
     for name, layers in liftable.items():
         net = block.findNet(name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         print(f"  {name}: {lift(net, layers)} guide cells lifted from {' '.join(sorted(layers))}")
+    blockers = []
+    for name in lowered:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        blockers.append(lower(net))
     for name in retry:
         if block.findNet(name).getWire() is not None:
             odb.dbWire_destroy(block.findNet(name).getWire())
+        if name.endswith("_branch") and name[:-len("_branch")] in choices:
+            move_pin(name[:-len("_branch")])
     passes.append(f"{output}.pass{attempt}")
     route(passes[-1])
+    for name in blockers:
+        odb.dbNet_destroy(block.findNet(name))
     if attempt == 4:
         breaks = antenna_breaks(passes[-1])
         print(f"pass {len(passes)}: patch nets over an antenna ratio {len(breaks)}: {sorted(breaks)}")
 
 # VIOLATIONS
-# A branch pin lies on its own net's held wiring, so the router reports a short between the two,
-# which the splice joins. A violation of an earlier pass on a net routed again later is gone. Every
+# A short between a net and its own branch (none since the held wiring is cut under the branch
+# pins) is one that the splice joins. A violation of an earlier pass on a net routed again later is gone. Every
 # other violation stays.
 kept = []
 for number, out in enumerate(passes):
