@@ -272,6 +272,13 @@ after another; each figure below is from the route's log and reports:
   the second pass of ``a30`` and ``a31``; the two whose guides did not
   change kept their wiring.
 
-Since then each later pass runs in a session of its own on a database
-written for it (``flow/scripts/eco_route_pass.tcl``), and the next pass
-starts from that session's routed database.
+Since then each later pass runs in a session of its own
+(``flow/scripts/eco_route_pass.tcl``), and the next pass starts from that
+session's routed database. Routes ``a32`` and ``b32`` ran every step with
+one router iteration a pass, to reach the later passes quickly. A pass that
+read the database written by the route's session first stopped with
+DRT-0218 (guides not joined to their pins) on nets held since the first
+pass, and, with the held nets' guides cleared, crashed with signal 11 in
+the router's write-back of pin access points (``updateDbAccessPoints``).
+The same pass read from a DEF, with the guides of the nets to route in a
+file, ran to its end (status 0) on the same state, as the stage now does.

@@ -342,6 +342,7 @@ pass_db = []
 
 def route(out):
     global block
+    keep_guides()
     open(f"{out}.drc", "w").close()
     if out == output:
         if design.evalTclString(f"catch {{detailed_route -verbose 1 -droute_end_iter {end_iteration} {extra} "
@@ -557,9 +558,47 @@ def router_faults(out):
     for _, nets in reports:
         for name in nets:
             net = block.findNet(name)
-            if net is not None and not net.isSpecial():
+            if net is not None and (not net.isSpecial() or name in guides_of):
                 names.add(name)
     return reports, names
+
+# The guides of the nets that each pass routes, kept so that a patch net held since an earlier
+# pass can be routed again: {net: [(layer, x0, y0, x1, y1), ...]}.
+guides_of = {}
+
+def keep_guides():
+    for net in block.getNets():
+        if not net.isSpecial() and list(net.getGuides()):
+            guides_of[net.getName()] = [(g.getLayer().getName(), g.getBox().xMin(), g.getBox().yMin(),
+                                         g.getBox().xMax(), g.getBox().yMax()) for g in net.getGuides()]
+
+# A patch net in a router violation is routed again with its guides on Metal2 to Metal4 in every
+# global-routing cell they cover, so that the router has other ways than those of the pass before
+# (with the same guides it gave the same wiring and the same violation); a patch net held since an
+# earlier pass first loses its held wiring and gets its guides back.
+def reopen(net):
+    db_tech = block.getTech()
+    if net.isSpecial():
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        net.clearGuides()
+        for layer_name, x0, y0, x1, y1 in guides_of[net.getName()]:
+            layer = db_tech.findLayer(layer_name)
+            odb.dbGuide_create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    have = {(g.getLayer().getName(), g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(), g.getBox().yMax())
+            for g in net.getGuides()}
+    cells = {box[1:] for box in have}
+    added = 0
+    for cell in sorted(cells):
+        for layer_name in ("Metal2", "Metal3", "Metal4"):
+            if (layer_name, *cell) not in have:
+                layer = db_tech.findLayer(layer_name)
+                odb.dbGuide_create(net, layer, layer, odb.Rect(*cell), False)
+                added += 1
+    print(f"  {net.getName()}: routed again, {added} guides added on Metal2 to Metal4")
 
 design.evalTclString("set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5")
 route(output)
@@ -595,8 +634,7 @@ for attempt in range(2, 5):
             odb.dbWire_destroy(net.getWire())
         blockers.append(lower(net))
     for name in retry:
-        if block.findNet(name).getWire() is not None:
-            odb.dbWire_destroy(block.findNet(name).getWire())
+        reopen(block.findNet(name))
         if name.endswith("_branch") and name[:-len("_branch")] in choices:
             move_pin(name[:-len("_branch")])
     passes.append(f"{output}.pass{attempt}")
