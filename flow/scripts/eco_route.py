@@ -219,6 +219,7 @@ base = odb.dbDatabase.create()
 odb.read_db(base, os.environ["MARGAM_BASE_ODB"])
 base_patches = def_patches(os.environ["MARGAM_BASE_DEF"])
 stacks = {}
+stack_tops = {}
 for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
     if not line:
         continue
@@ -249,6 +250,7 @@ for line in open(os.environ["MARGAM_EDIT"] + ".moved").read().split("\n"):
     top = max(stack, key=lambda v: v[2])
     top_via = block.getTech().findVia(top[2])
     layer = top_via.getTopLayer()
+    stack_tops[new_name] = (top, [p for p in stack_patches if p[0] == layer.getName()])
     swire = odb.dbSWire_create(net, "ROUTED")
     for vx, vy, via_name in stack:
         if via_name != top[2]:
@@ -572,6 +574,8 @@ def keep_guides():
             guides_of[net.getName()] = [(g.getLayer().getName(), g.getBox().xMin(), g.getBox().yMin(),
                                          g.getBox().xMax(), g.getBox().yMax()) for g in net.getGuides()]
 
+restored = set()
+
 # A patch net in a router violation is routed again with its guides on Metal2 to Metal4 in every
 # global-routing cell they cover, so that the router has other ways than those of the pass before
 # (with the same guides it gave the same wiring and the same violation); a patch net held since an
@@ -588,6 +592,18 @@ def reopen(net):
             odb.dbGuide_create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+    # A register's branch routed again meets its stack's top via held again, as release 1.1 left
+    # it: the branch found no clean way onto the bare pin (in B, beside a held via 0.28 um away),
+    # and the router's short between the branch and its own stack is one that the splice joins.
+    stack = net.getName()[:-len("_branch")] if net.getName().endswith("_branch") else None
+    if stack in stack_tops and stack not in restored:
+        (x, y, via_name), top_patches = stack_tops[stack]
+        swire = list(block.findNet(stack).getSWires())[0]
+        odb.dbSBox_create(swire, db_tech.findVia(via_name), x, y, "NONE")
+        for layer_name, px, py, dx1, dy1, dx2, dy2 in top_patches:
+            odb.dbSBox_create(swire, db_tech.findLayer(layer_name), px + dx1, py + dy1, px + dx2, py + dy2, "NONE")
+        restored.add(stack)
+        print(f"  {stack}: top via {via_name} of its stack held again")
     have = {(g.getLayer().getName(), g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(), g.getBox().yMax())
             for g in net.getGuides()}
     cells = {box[1:] for box in have}
