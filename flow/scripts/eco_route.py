@@ -72,6 +72,7 @@ def via_boxes(shape):
 # (pin half length, cut half length, held stub left at each end), the first that fits
 SIZES = [(800, 1030, 900), (400, 630, 300)]
 FAR = 100000
+REACH = 200000
 level = {layer.getName(): layer.getRoutingLevel() for layer in block.getTech().getLayers()
          if layer.getType() == "ROUTING"}
 
@@ -201,10 +202,15 @@ for name in taps:
     far = min((c[1] for c in candidates), default=0) > FAR
     penalty = {"Metal4": 80000, "Metal3": 40000} if far else {"Metal2": 80000, "Metal3": 40000}
     candidates = [(c[0], c[1] + penalty.get(c[2][0], 0), *c[2:]) for c in candidates]
-    # ranked: joined to the driver at or below the pin's layer first, then by clearance from the
-    # cell pins (3, 1.5 and 0.6 um), then by cost
+    # ranked: places within REACH of the nearest first (ranked with no such bound, builder 0's
+    # word_step branch of A ran 603 um to a segment joined to the driver, and the flop's Q pin then
+    # drove 311.8 fF, over its limit of 300 fF), then segments joined to the driver at or below
+    # the pin's layer, then by clearance from the cell pins (3, 1.5 and 0.6 um), then by cost
     tiers = (3000, 1500, 600, 0)
-    ranked = sorted(candidates, key=lambda c: (c[2] not in safe, next(i for i, t in enumerate(tiers) if c[0] >= t), c[1]))
+    distance = lambda c: abs(c[5] - cx) + abs(c[6] - cy)
+    nearest_place = min(distance(c) for c in candidates) if candidates else 0
+    ranked = sorted(candidates, key=lambda c: (distance(c) > nearest_place + REACH, c[2] not in safe,
+                                               next(i for i, t in enumerate(tiers) if c[0] >= t), c[1]))
     if not ranked:
         raise SystemExit(f"tap {name} has no held segment long enough for a branch pin")
     choices[name] = {"ranked": ranked, "safe": safe, "far": far, "size": (PIN_HALF, CUT_HALF), "centre": (cx, cy)}
@@ -649,6 +655,12 @@ for attempt in range(2, 5):
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         blockers.append(lower(net))
+    # A tap over a ratio whose pin sits on a held segment joined to its driver only above the
+    # pin's layer takes the next place in its ranking as well, since the held piece counts too.
+    for name in sorted(set(liftable) | set(lowered)):
+        tap = name[:-len("_branch")] if name.endswith("_branch") else None
+        if tap in choices and cuts[tap][0] not in choices[tap]["safe"]:
+            move_pin(tap)
     for name in retry:
         reopen(block.findNet(name))
         if name.endswith("_branch") and name[:-len("_branch")] in choices:
