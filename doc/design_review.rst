@@ -272,7 +272,8 @@ the plan of the change.
        release 1.1 of both revisions.
      - The patched bench compares RATE and checksum of every control packet
        (FIGURE ``control_packets_checked``, goal in both ECO configurations)
-       and fails on release 1.1's RTL (``make eco-bench-bad``).
+       and fails on release 1.1's RTL (``make eco-bench-bad``); run
+       ``release_1_2_a``: 16 packets compared, bench and goals passed.
    * - 26
      - The flow at the head differed from release 1.1 from the floorplan on,
        so make would rebuild a base that was never released and the frozen
@@ -283,7 +284,8 @@ the plan of the change.
        compared with release 1.1's views before the ECO starts.
      - ``make check-stages`` (every stage input equal to release 1.1's
        work area) and ``check-base``, which fails on a GDS with one cell
-       moved.
+       moved; both passed for both revisions in runs ``release_1_2_a`` and
+       ``release_1_2_b``.
    * - 27
      - Detailed routing on a routed database moves neighbouring nets and
        clock trunks, which no sizing may repair in a metal-only change.
@@ -291,9 +293,11 @@ the plan of the change.
      - Every net outside the patch held as special wiring in a scratch
        database; nets that keep a pin keep their wiring and get branches;
        only the patch is routed and spliced in.
-     - ECO goals on added, removed and moved cells and on nets rerouted;
+     - ECO goals on added, removed and moved cells and on nets rerouted
+       (run ``release_1_2_a``: 0, 0, 0 and the patch's 102 nets);
        ``check-masks`` (wiring of every net outside the patch, clock nets
-       included), which fails on one moved clock wire.
+       included), which fails on one moved clock wire, passed on both
+       revisions' release 1.2 databases.
    * - 28
      - An exact load condition costs about 20 gates a builder over two or
        three clusters, and each hop on a drive-1 gate costs 0.3 to 0.6 ns.
@@ -303,11 +307,16 @@ the plan of the change.
        at every tapped net and register before the spares were chosen.
      - Trial ``rate_eco_trial``: a first decode of 15 gates over up to five
        clusters missed setup by 1.9 ns; the ten-gate patch met setup and
-       hold at both corners with extracted parasitics.
+       hold at both corners with extracted parasitics. Release runs
+       ``release_1_2_a`` and ``release_1_2_b`` (``make eco-paths``): every
+       patch path meets setup by at least 0.38 ns and hold by at least 0.33
+       ns in both modes.
    * - 29
      - Choosing the nearest spare per revision gives B other instances
        than A, so B's netlist stops being A's.
      - medium
      - One table of spare instances in ``eco/rate_word.tcl`` for both
        revisions, chosen by the worse revision.
-     - ``check-patch``, which fails on one swapped spare.
+     - ``check-patch``, which fails on one swapped spare; passed on run
+       ``release_1_2_b`` (40 spare cells, 120 pins on the same functional
+       nets as A's).

@@ -262,17 +262,36 @@ register was added.
 
 The change is made in metal on release 1.1's databases. Every cell keeps its
 master and place, so the base layers are release 1.1's and only metal and
-via masks are made again. On the trial databases (run ``rate_eco_trial``)
-the mask comparison listed Metal1 to Metal4 and Via1 to Via3 for revision A
-(patch routed on Metal2 to Metal4), and Metal1 to Metal5 and Via1 to Via4
-for revision B (routed up to Metal5). The layout stage now lets the router
-use Metal5 in both revisions, so the release runs will give the final list. The chip takes again the
-netlist, the GDS and both SPEF files. Pins, outline and ports are
-release 1.1's; the LEF and Liberty views are expected to be equal to
-release 1.1's because no port or timing arc changes, and the release run's
-view manifest will show whether they are.
+via masks are made again. The release runs (``release_1_2_a`` and
+``release_1_2_b``, record Release 1.2) compared each revision's release 1.2
+GDS with its release 1.1 GDS (``make check-masks``): every layer below
+Metal1 and every marker layer is equal by XOR, every cell placement is
+equal (793,866 in A, 718,945 in B), and every net outside the patch keeps
+its wiring, clock nets included. The masks that change are the same in
+both revisions:
 
-Release 1.2 has not been signed off yet (see the README).
+- Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5
+  (drawing layers; 43 to 2,991 polygons of XOR each in B).
+- Not changed: every layer below Metal1, TopVia1, TopMetal1, TopVia2 and
+  TopMetal2, and the pin, text and marker layers.
+
+The chip takes again, for each revision, from that release's view
+manifest (record Release 1.2, Views): the GDS, the netlist, both SPEF
+files, both Liberty views (timing values move by picoseconds) and both
+SDCs (only the reference register of some port delays changes). The LEF
+and the pin list are equal to release 1.1's to the byte, so the chip's
+floorplan, pins and blockages stay as they are. Revision B's outline and
+its strip for the frame-sync block do not change.
+
+Software note: a driver or de-embedder that decodes the RATE word per
+channel pair reads channels 1 and 2 and channels 3 and 4 of every group as
+asynchronous (asx set, rate code 0, 48 kHz) from release 1.2 on; releases
+1.0 and 1.1 flag channels 3 and 4 as synchronous. No register or port
+changes, and software that ignores the flags sees no difference.
+
+Revision A's release 1.2 signs off (run ``release_1_2_a``, SIGNOFF PASS
+with 30 checks); revision B's sign-off run had not run when this was
+written (see the README).
 
 Sign-off status
 ---------------

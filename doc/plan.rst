@@ -568,7 +568,9 @@ differently, so that no pin that keeps its net is reached again:
 - A net that only gains spare inputs (the decode inputs) keeps its wiring.
   Its spares move to a branch net that ends on a pin, 1.6 um long, drawn
   on a segment of the net's own wiring, away from cell pins where it can,
-  and the branch is added to the net's wiring. The pin goes on a segment
+  and the branch is added to the net's wiring. Among the places within
+  200 um of the nearest (a longer branch loads the driver: 603 um of it
+  took a flop's Q pin over its 300 fF limit), the pin goes on a segment
   that reaches the net's driver through its own layer and those below, so
   the held wiring adds nothing to the spare gate's antenna ratio; a branch
   longer than 100 um ends as low as it can (Metal2 first), so that each of

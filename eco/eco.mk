@@ -91,3 +91,12 @@ eco-bench-bad:
 	else \
 	  cat $(ECO)/unpatched_bench.log; echo "the patched bench failed without reporting the RATE word"; exit 1; \
 	fi
+
+# doc/images/routed_eco_REV.png: the patch nets' wiring on the ECO database (scripts/eco_picture.tcl),
+# cut to 32 colours like the other pictures.
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p doc/images build/pictures
+	MARGAM_ODB=$(ECO_RESULTS)/6_final.odb MARGAM_NETS=$(ECO_WORK)/edit.nets MARGAM_PNG=build/pictures/routed_eco_$(REVISION).png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/eco_picture.tcl
+	convert build/pictures/routed_eco_$(REVISION).png -colors 32 doc/images/routed_eco_$(REVISION).png

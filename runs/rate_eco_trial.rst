@@ -183,7 +183,7 @@ copies of release 1.1's databases, each with the first pass as above:
 Release run attempts
 --------------------
 
-The release runs were started five times from a clone of main beside the
+The release runs were started seven times from a clone of main beside the
 project checkout, with release 1.1's work area copied in, 8 threads, A on
 cores 7 to 14 and B on cores 0 to 6. In every attempt ``make
 check-stages`` printed every stage input of both revisions equal to the
@@ -216,6 +216,22 @@ b4616a7          the lifted pass stopped with DRT-0155 (Metal5 guides
                  held via stack and a tap's gates on the held net, which
                  the check on the nets' own wiring does not see. B was
                  stopped in its second pass.
+13be14f          every antenna break cleared by the second pass in both
+                 revisions (A: 7 nets after the first pass, 2 of them on
+                 Metal4; B: 2), but one router violation stayed through
+                 the fourth pass in each, with the same wiring every time:
+                 A, Metal2 spacing between ``rate_patch_3_step_n`` (held
+                 since the first pass) and ``rate_patch_3_index_7_n`` at
+                 two adjacent inputs of ``spare_7_3_nor1``; B, Metal2
+                 spacing between builder 1's ``word[8]`` branch, which
+                 came onto its bare stack pin from below, and
+                 ``word[9]``'s wiring beside it
+efef0e0          A's route ended clean in its third pass (both nets
+                 routed again with wider guides; 0 antenna breaks, 0
+                 router violations); B's branch took the same wiring
+                 again with wider guides; both stopped by hand for the
+                 next commit, which holds the stack's top via again when
+                 a register's branch is routed again
 ================ =========================================================
 
 In the first passes, B's router left the same one violation as in the

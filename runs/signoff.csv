@@ -17,6 +17,27 @@ margam_a,setup_slack_ns,0.078662
 margam_a,synth_cells,120906
 margam_a,timed_endpoints,66796
 margam_a,wire_length_um,5.87701e+06
+margam_a_eco,bench_control_checked_least,1
+margam_a_eco,bench_control_packets_checked,16
+margam_a_eco,bench_embedded_channels,64
+margam_a_eco,bench_ingress_accept_permille,1000
+margam_a_eco,bench_rtp_flows,8
+margam_a_eco,bench_video_latency_cycles,6
+margam_a_eco,bench_video_pass_permille,1000
+margam_a_eco,cell_area_um2,1.7237e+06
+margam_a_eco,core_area_um2,5.29474e+06
+margam_a_eco,die_area_um2,5.47683e+06
+margam_a_eco,excepted_endpoints,6440
+margam_a_eco,exceptions,19
+margam_a_eco,hold_slack_ns,0.04929
+margam_a_eco,max_delays_ns,6.734
+margam_a_eco,nets_rerouted_beyond_patch,0
+margam_a_eco,period_ns,6.734
+margam_a_eco,power_mw,94.4239
+margam_a_eco,setup_slack_ns,0.078585
+margam_a_eco,synth_cells,121268
+margam_a_eco,timed_endpoints,66796
+margam_a_eco,wire_length_um,5.89548e+06
 margam_b,bench_embedded_channels,64
 margam_b,bench_ingress_accept_permille,1000
 margam_b,bench_rtp_flows,8

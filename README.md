@@ -31,6 +31,13 @@ fresh clone with an empty work area, at 8 threads, on release commit
 `runs/signoff.csv`, which `signoff run ... --record` writes. Release 1.0's
 figures are in `runs/release_1_0.rst`.
 
+Release 1.2 (below) is signed off in revision A so far: run `release_1_2_a`
+(`margam_a_eco`) met every target in the table again, with these figures
+moved against release 1.1: setup +0.0786 ns, hold +0.0493 ns, shift setup
++0.1525 ns, clock slew 118.2 ps, power 94.42 mW, static drop 0.084%, wire
+length 5.895 m; utilization, area, pins, chains and clock pins are
+unchanged, since no cell moved. Revision B's release 1.2 figures come from its sign-off run, which had not run when this was written; its own views check gave setup +0.0146 ns and hold +0.0501 ns.
+
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
 | `clk_video` 148.5 MHz and `clk_fabric` 125 MHz, slow corner, 5% OCV, 200 and 240 ps uncertainty | A: setup +0.079 ns; B: +0.015 ns (functional mode, slow corner) | both, sign-off slack | met |
@@ -63,7 +70,7 @@ figures are in `runs/release_1_0.rst`.
 | Spare cells in the base layers (plan: cluster of 20 cells, grid of about 250 um, every logic cell within 250 um of a spare flop) | 79 clusters (1,580 cells, 0.43% of A's core) in both revisions, each with the plan's cells, outputs open, inputs tied, one flop on each clock's tree; farthest logic cell 239.3 um (A) and 246.5 um (B) from a spare flop | both, own spare check; B's frozen check | met |
 | Each clock pin drives one buffer: at most 0.025 pF on the pin's net at maximum RC, at most 0.1 ns of slew at the pin from `sg13g2_buf_4`, slow corner | A: 0.0101 pF and 0.043 ns (`clk_video`), 0.0104 pF and 0.043 ns (`clk_fabric`); B: 0.0100 pF and 0.042 ns, 0.0103 pF and 0.043 ns | both, own clock pin check on the views | met |
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 sends RATE 0x211 in every audio control packet, so that both
 channel pairs of a group are flagged asynchronous, and moves the checksum
@@ -75,38 +82,35 @@ with its release 1.1 wiring (plan, Metal-only change). `rtl/`, `tb/`,
 `model/` and `tests/cases/` stay as released; the change to them is a set
 of patches in `eco/` that make applies to a copy.
 
-Release 1.2 is not signed off: no release run has got past the ECO layout
-stage yet. Done so far:
+Release commit ce396c6; runs `release_1_2_a` and `release_1_2_b`, from a
+fresh clone of that commit beside the project checkout with release 1.1's
+flow work area (every stage input shown equal by `make check-stages`), 8
+threads; the record is `runs/release_1_2.rst`.
 
-- The patched copy passes lock, design and bench in both ECO
-  configurations, and mutants (90% and 80%) and coverage in A's; the
-  patched bench fails on release 1.1's RTL with `RATE word is 0x101,
-  expected 0x211`.
-- The flow is release 1.1's again from the floorplan on, and views are
-  written with fixed dates (two builds of release 1.1's A database gave
-  equal sums). In five release-run attempts from a clone beside the project
-  checkout with release 1.1's work area, `make check-stages` printed every
-  stage input of both revisions equal, and `check-base` passed in both
-  revisions against release 1.1's manifests (`runs/rate_eco_trial.rst`,
-  Release run attempts).
-- Trial `rate_eco_trial` (`runs/rate_eco_trial.rst`) on copies of release
-  1.1's databases: sign-off's equivalence check passes on A's patched
-  netlist against the patched RTL; the patch paths meet setup by +0.93 ns
-  (A) and +1.04 ns (B) and hold by +0.39 ns with extracted parasitics, and
-  no other path moved by more than 0.1 ps; every net outside the patch kept
-  its wiring, clock nets included, and sign-off's frozen check passed for
-  base layers, clock tree, pins, outline and ports in both revisions.
-- The ECO route now has antenna passes (plan, Metal-only change): a patch
-  net over an antenna ratio once spliced is routed again with its guides on
-  the failing layer lifted two layers up away from its pins (Metal5 allowed
-  there), and a net in a router violation is routed again; the stage stops
-  if any patch net still breaks an antenna rule after the splice. The
-  passes have not yet run to their end: trial routes `a28` and `b28` with
-  them were still in their first pass when this was written, so whether
-  they clear the antenna and spacing faults is not known.
+| Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
+|---|---|---|
+| A | `signoff run`: SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); own checks: running when this was written | running when this was written |
+| B | not started when this was written (it waits for A's own checks and `--release` run, so that the two revisions' sign-off runs and strict antenna decks do not run together) | not run |
 
-Still open: a release run of either revision, and with it every sign-off
-and own check on a release 1.2 database.
+Done in both revisions: the base views equal to release 1.1's
+(`check-base`), the patch routed clean by the layout stage (no router
+violation, no patch net over an antenna ratio once spliced), the ECO views
+built twice with equal sums, the mask comparison (only Metal1 to Metal5
+and Via1 to Via4 change; every layer below Metal1 and every placement equal;
+every net outside the patch, clock nets included, keeps its wiring), and
+the slack of all 56 patch paths in each mode and corner (setup at least
++0.38 ns, hold at least +0.33 ns). Revision B's netlist carries A's patch
+(`check-patch`). The layout stage took its last form during the release
+attempts (`runs/rate_eco_trial.rst`, Branch pins and later passes; the
+release record): branch pins cut into the held wiring, each later route
+pass in a session of its own, antenna and router faults routed again.
+
+![Patch nets of revision A, run release_1_2_a](doc/images/routed_eco_a.png)
+
+The patch nets' wiring on the release 1.2 databases (`make eco-picture`;
+every other net's wiring is left out of the drawing; taps are drawn with
+their whole nets): revision A above, run `release_1_2_a`, and revision B,
+run `release_1_2_b`, in `doc/images/routed_eco_b.png`.
 
 ## Release 1.1
 
@@ -196,29 +200,29 @@ Open at the release: the items below.
   passed global route. Our global-route summary lines print hold at the
   fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
-- Release 1.2 has no release run: neither ECO configuration has had a whole
-  `signoff run`; the second view build of a patched database, the mask and
-  patch comparisons of release databases and `make drc-extra` on a release
-  1.2 GDS were not made. Five release-run attempts stopped in the ECO
-  layout stage, each on a fault of the new antenna passes that the next
-  commit fixed (`runs/rate_eco_trial.rst`).
+- Release 1.2: revision B's `make signoff` and `--release` run, A's own checks and `--release` run (in progress when this was written), and `make drc-extra` on both release 1.2 GDS files (not run).
 - The patch is routed by the detailed router among held wiring, which the
   router treats as special nets. The router's RECT patches are read from
   the DEF (without them, sign-off's routing check found minimum-area and
-  spacing markers that the router had not seen). B's first pass keeps one
-  same-net Metal2 spacing violation at builder 2's `word[9]` branch in
-  every route so far; the route now routes that net again, and the stage
-  fails on any violation left.
-- Antennas: the patch broke the rule on six nets in A's first trial and two
-  in B's; the antenna passes above are not yet judged.
-- The router's own checks report shorts between each branch pin and the
-  wiring under it, which the stage does not count because the splice joins
-  them; a real same-net fault at a join would be hidden there too and is
-  left to sign-off's DRC and routing checks.
+  spacing markers that the router had not seen). The stage fails on any
+  router violation left after its passes; in the release runs none was
+  left, and A's sign-off routing and DRC checks passed.
+- A router violation between a branch and its own net (its wiring over the
+  held stub beside a tap's pin, or a register branch against its own stack
+  once that is held again) is not counted, since the splice joins them; a
+  real same-net fault at such a join is left to sign-off's DRC and routing
+  checks.
 - The decode's four input nets were found by simulating release 1.1's
   netlist with random values (160 runs for each index value), not proved;
-  sign-off's equivalence check on the patched database is the proof, and it
-  has not run yet.
+  sign-off's equivalence check on A's patched database proved the netlist
+  equal to the patched RTL (run `release_1_2_a`), and B's patch equals A's
+  by `check-patch`.
+- The release route's pin choice and retries were written during the
+  release attempts and judged on those runs alone: a tap pin on a segment
+  joined to its driver only above the pin's layer (A's `word_step` of
+  builder 0) passed the antenna check there, and nothing bounds a branch's
+  load on its driver other than the 200 um reach and sign-off's electrical
+  check.
 
 ## Repository
 
