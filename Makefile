@@ -402,7 +402,7 @@ signoff-eco: eco-layout eco-synth
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	signoff run signoff/margam_$(REVISION)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CHECKS_WORK=build/checks/$(ECO_VARIANT) \
-	  CHECK_USED_SPARES=eco/rate_word.tcl || status=1; \
+	  CHECK_USED_SPARES=eco/rate_word.tcl FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb || status=1; \
 	$(MAKE) --no-print-directory check-masks || status=1; \
 	if [ "$(REVISION)" = b ]; then $(MAKE) --no-print-directory check-patch || status=1; fi; \
 	exit $$status

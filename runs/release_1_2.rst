@@ -12,25 +12,26 @@ held release 1.1's flow work area (built from commit 8ae89ff) and nothing
 of the ECO, the views or sign-off; ``make check-stages`` printed every
 stage input of both revisions equal to it before anything ran.
 
-Commands, in the clone (``run.sh`` of the release runs)::
+Commands, in the clone (the release script)::
 
     make check-stages REVISION=a
     make check-stages REVISION=b
-    make signoff REVISION=a ECO_THREADS=8 SIGNOFF_ARGS=--record
-    make eco-views REVISION=b ECO_THREADS=8          # beside A's make signoff
-    signoff run signoff/margam_a_eco.toml --release --out build/signoff/release_a_eco
-    make signoff REVISION=b ECO_THREADS=8 SIGNOFF_ARGS=--record
-    signoff run signoff/margam_b_eco.toml --release --out build/signoff/release_b_eco
+    make eco-views REVISION=b ECO_THREADS=8                            # cores 0-6, at once
+    make signoff REVISION=a ECO_THREADS=8 SIGNOFF_ARGS=--record        # cores 7-14
+    signoff run signoff/margam_a_eco.toml --release --out build/signoff/release_a_eco   # cores 0-6
+    make signoff REVISION=b ECO_THREADS=8 SIGNOFF_ARGS=--record        # cores 7-14
+    signoff run signoff/margam_b_eco.toml --release --out build/signoff/release_b_eco   # cores 0-6
 
-Each ``--release`` run started once its revision's ``signoff run`` inside
-``make signoff`` had printed its verdict, beside that revision's own
-checks. Revision B's ``make signoff`` started once A's ``make signoff`` and
-A's ``--release`` run had ended, so that the two revisions' sign-off runs
-and strict antenna decks never ran together.
-
-Status when this record was written: revision A signed off (below); its own
-checks and ``--release`` run were running. Revision B's ``make signoff`` had
-not started.
+A's ``make signoff`` started once the stopped eighth attempt's ``signoff
+run`` on the same cores had printed its verdict (5 minutes after B's
+``eco-views``). Each ``--release`` run starts once its revision's
+``signoff run`` inside ``make signoff`` has printed its verdict, beside that
+revision's own checks. Revision B's ``make signoff`` starts once A's
+``make signoff`` and A's ``--release`` run have ended, so that the two
+revisions' sign-off runs and strict antenna decks never run together. After
+each revision's views, a second view build into another folder, the
+comparison of the two manifests and ``make eco-paths``'s four sessions ran
+on the free cores.
 
 How the runs reached the release commit
 ---------------------------------------

@@ -8,6 +8,8 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(CHECKS_WORK)/3_p
 CHECK_ODB ?= $(RESULTS)/6_final.odb
 CHECK_GDS ?= $(RESULTS)/6_final.gds
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
+# The floorplan that the final pins are held to; an ECO database keeps its base's floorplan.
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 CHECK_PYTHON = $(or $(PYTHON_EXE),python3)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -90,7 +92,7 @@ check-layout:
 	@mkdir -p $(CHECKS_DIR)/layout
 	@status=0; \
 	$(CHECKS_MAKE) check-floorplan ODB=$(CHECK_ODB) FINAL=1 || status=1; \
-	for pair in final:$(CHECK_ODB) floorplan:$(RESULTS)/2_floorplan.odb \
+	for pair in final:$(CHECK_ODB) floorplan:$(FLOORPLAN_ODB) \
 	  $(if $(filter b,$(REVISION)),reference:$(A_RESULTS)/6_final.odb); do \
 	  MARGAM_ODB=$${pair#*:} MARGAM_PINS=$(CHECKS_DIR)/layout/$${pair%%:*}.pins \
 	    timeout 300 $(OPENROAD) scripts/checks/pin_list.tcl > $(CHECKS_DIR)/layout/$${pair%%:*}.log 2>&1 \
