@@ -289,9 +289,9 @@ asynchronous (asx set, rate code 0, 48 kHz) from release 1.2 on; releases
 1.0 and 1.1 flag channels 3 and 4 as synchronous. No register or port
 changes, and software that ignores the flags sees no difference.
 
-Revision A's release 1.2 signs off (run ``release_1_2_a``, SIGNOFF PASS
-with 30 checks); revision B's sign-off run had not run when this was
-written (see the README).
+Revision A's release 1.2 signs off (run ``release_1_2_a``: SIGNOFF PASS
+with 30 checks, and with 31 in its ``--release`` run); revision B's
+sign-off run was running when this was written (see the README).
 
 Sign-off status
 ---------------

@@ -4,8 +4,9 @@ Release 1.2
 Release 1.2 sends RATE 0x211 in word 7 of every audio control packet and
 moves the checksum word by +0x110 (interface note, audio control packet),
 made in metal alone on release 1.1's databases of both revisions (plan,
-After release 1.1: a metal-only functional change). The release commit is
-ce396c6. Runs ``release_1_2_a`` and ``release_1_2_b`` were made in a fresh
+After release 1.1: a metal-only functional change). Revision A's runs were made
+at commit ce396c6 and revision B's at commit bdd40e1, which fixes one own
+check's path and changes no stage input (below). Runs ``release_1_2_a`` and ``release_1_2_b`` were made in a fresh
 clone of that commit beside the project checkout, with 8 threads, revision
 A on cores 7 to 14 and revision B on cores 0 to 6. The clone's work area
 held release 1.1's flow work area (built from commit 8ae89ff) and nothing
@@ -32,6 +33,18 @@ revisions' sign-off runs and strict antenna decks never run together. After
 each revision's views, a second view build into another folder, the
 comparison of the two manifests and ``make eco-paths``'s four sessions ran
 on the free cores.
+
+Verdicts:
+
+========== ============================================= ==========================================
+Revision   ``make signoff SIGNOFF_ARGS=--record``        ``signoff run ... --release``
+========== ============================================= ==========================================
+A          SIGNOFF PASS margam_a_eco: 30 passed; own     SIGNOFF PASS margam_a_eco: 31 passed
+           checks all passed but ``check-layout``,
+           whose path fault is fixed in bdd40e1 (status
+           2); ``check-layout`` then passed
+B          running when this record was written          not run when this record was written
+========== ============================================= ==========================================
 
 How the runs reached the release commit
 ---------------------------------------
@@ -164,7 +177,34 @@ lines and 97.2% of branches. Record wrote 21 figures to
 ``runs/signoff.csv`` (rows ``margam_a_eco``), which is committed from this
 run.
 
-A's own checks were running when this was written.
+Then A's own checks on the ECO database (``make signoff`` runs them after
+the sign-off run) passed but one: scan shift (all 8 chains), reset state,
+video latency (6 cycles on all links), TopMetal2, clock tree (SRAM clock
+pins lead by 0.906 to 1.139 ns on ``clk_video`` and 0.908 to 1.041 ns on
+``clk_fabric``), the strict antenna deck (no marker over 220 in 32 rules;
+the 8 markers at 200.1 on the two gates at (1,590.7, 65 to 66) um that
+release 1.1 had), outline, spares (79 clusters, 42 cells used by the ECO,
+the rest held), clock pins (0.0101 and 0.0104 pF, 0.043 ns), and the mask
+comparison (``PASS masks: 10 layers below Metal1 and markers equal by XOR,
+793866 cell placements equal``; ``PASS wires: 85815 nets outside the patch,
+clock nets included, keep their wiring``). ``check-layout`` failed: it held
+the final pins to ``a_eco/2_floorplan.odb``, which the ECO variant does not
+have (``FAIL pin_list: ... a_eco/2_floorplan.odb not read``), so ``make
+signoff`` ended with status 2 after 1 hour 28 minutes. Commit bdd40e1 gives
+the ECO's own checks the base's floorplan; with it, ``make check-layout`` on
+A's ECO database in the release clone passed every item (pins where the
+floorplan put them, 452 of them; south pin order; utilization 50.27%;
+chains; supply pins). Commit bdd40e1 changes no stage input: in the release
+clone at bdd40e1, ``make check-stages`` printed every stage equal and the
+ECO layout stage's input hash equalled the one its results were built
+with, in both revisions.
+
+``signoff run signoff/margam_a_eco.toml --release --out
+build/signoff/release_a_eco`` (28 minutes, beside the own checks)
+printed::
+
+    SIGNOFF PASS margam_a_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 
 Before and after, revision A (sign-off figures of runs ``release_1_1_a``
 and ``release_1_2_a``):
@@ -189,7 +229,9 @@ lines above. Release 1.2's static drop is sign-off's worst rail; release
 patch's 102 nets against the wiring that 42 of them lost): Metal2 1.206 m,
 Metal3 2.145 m, Metal4 1.223 m and Metal5 1.321 m in release 1.2.
 
-Revision B: its ``make signoff`` had not started when this was written.
+Revision B: its ``make signoff`` (commit bdd40e1) started at 07:53, once A's
+``make signoff`` and ``--release`` run had ended; it was running when this
+record was written.
 
 New paths
 ---------
@@ -350,8 +392,8 @@ What failed, and what was not run
   and ``check-patch`` of revision B were run also on their own before
   those revisions' ``make signoff`` reached them, for this record: A's and
   B's passed (lines above).
-- Revision B's ``make signoff`` (sign-off run, own checks) and both
-  revisions' ``--release`` runs: see the status above.
+- Revision B's ``make signoff`` (sign-off run, own checks) and its
+  ``--release`` run: see Sign-off.
 - ``make drc-extra`` on the release 1.2 GDS of either revision: not run
   (the cores were not free of the release runs before this record).
 - Which endpoint outside the patch moved A's worst fast-corner hold from

@@ -82,15 +82,16 @@ with its release 1.1 wiring (plan, Metal-only change). `rtl/`, `tb/`,
 `model/` and `tests/cases/` stay as released; the change to them is a set
 of patches in `eco/` that make applies to a copy.
 
-Release commit ce396c6; runs `release_1_2_a` and `release_1_2_b`, from a
-fresh clone of that commit beside the project checkout with release 1.1's
-flow work area (every stage input shown equal by `make check-stages`), 8
-threads; the record is `runs/release_1_2.rst`.
+Runs `release_1_2_a` (commit ce396c6) and `release_1_2_b` (commit
+bdd40e1, which fixes one own check's path and changes no stage input), from
+a fresh clone beside the project checkout with release 1.1's flow work area
+(every stage input shown equal by `make check-stages`), 8 threads; the
+record is `runs/release_1_2.rst`.
 
 | Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
 |---|---|---|
-| A | `signoff run`: SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); own checks: running when this was written | running when this was written |
-| B | not started when this was written (it waits for A's own checks and `--release` run, so that the two revisions' sign-off runs and strict antenna decks do not run together) | not run |
+| A | SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); every own check passed but `check-layout`, which read a floorplan that the ECO variant does not have, so make ended with status 2; commit bdd40e1 fixes that path, and the check then passed on the same database | SIGNOFF PASS, 31 checks passed (record compared the figures); not applicable: rebuilt, levels, faults |
+| B | running when this was written (it started once A's own checks and `--release` run had ended, so that the two revisions' sign-off runs and strict antenna decks did not run together) | not run when this was written |
 
 Done in both revisions: the base views equal to release 1.1's
 (`check-base`), the patch routed clean by the layout stage (no router
@@ -200,7 +201,7 @@ Open at the release: the items below.
   passed global route. Our global-route summary lines print hold at the
   fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
-- Release 1.2: revision B's `make signoff` and `--release` run, A's own checks and `--release` run (in progress when this was written), and `make drc-extra` on both release 1.2 GDS files (not run).
+- Release 1.2: revision B's `make signoff` and `--release` run (see Release 1.2), and `make drc-extra` on both release 1.2 GDS files (not run: the release runs held the cores until this was written).
 - The patch is routed by the detailed router among held wiring, which the
   router treats as special nets. The router's RECT patches are read from
   the DEF (without them, sign-off's routing check found minimum-area and
