@@ -291,7 +291,8 @@ changes, and software that ignores the flags sees no difference.
 
 Revision A's release 1.2 signs off (run ``release_1_2_a``: SIGNOFF PASS
 with 30 checks, and with 31 in its ``--release`` run); revision B's
-sign-off run was running when this was written (see the README).
+too (run ``release_1_2_b``: SIGNOFF PASS with 30 checks); B's own checks
+and ``--release`` run were running when this was written (see the README).
 
 Sign-off status
 ---------------

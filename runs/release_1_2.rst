@@ -43,7 +43,8 @@ A          SIGNOFF PASS margam_a_eco: 30 passed; own     SIGNOFF PASS margam_a_e
            checks all passed but ``check-layout``,
            whose path fault is fixed in bdd40e1 (status
            2); ``check-layout`` then passed
-B          running when this record was written          not run when this record was written
+B          SIGNOFF PASS margam_b_eco: 30 passed; own     running when this record was written
+           checks running when this record was written
 ========== ============================================= ==========================================
 
 How the runs reached the release commit
@@ -229,9 +230,40 @@ lines above. Release 1.2's static drop is sign-off's worst rail; release
 patch's 102 nets against the wiring that 42 of them lost): Metal2 1.206 m,
 Metal3 2.145 m, Metal4 1.223 m and Metal5 1.321 m in release 1.2.
 
-Revision B: its ``make signoff`` (commit bdd40e1) started at 07:53, once A's
-``make signoff`` and ``--release`` run had ended; it was running when this
-record was written.
+Revision B's ``signoff run`` inside ``make signoff`` (commit bdd40e1; it
+kept the ECO layout, whose input hash was unchanged, and built the base
+and ECO views again) printed::
+
+    SIGNOFF PASS margam_b_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The same 30 checks passed as in A, frozen among them (base layers, clock
+tree, pins, outline and ports against the rebuilt release 1.1 database).
+Goals: 16 control packets compared, at least one per group, link and
+field; cells added, removed, resized and moved 0; 102 nets routed again,
+none beyond the patch. Mutants 90% and 80%, coverage 98.6% and 97.2%.
+Record wrote 21 figures to ``runs/signoff.csv`` (rows ``margam_b_eco``),
+committed from this run. B's own checks and its ``--release`` run were
+running when this record was written; they have no result here.
+
+Before and after, revision B (runs ``release_1_1_b`` and
+``release_1_2_b``):
+
+============================================ ================= =================
+Figure                                       Release 1.1       Release 1.2
+============================================ ================= =================
+Setup, functional, slow                      +0.0146 ns        +0.0146 ns
+Hold, fast, functional and shift             +0.0500 ns        +0.0501 ns
+Shift setup, slow                            +1.6908 ns        +1.6884 ns
+Clock slew, typical (at most 150 ps)         120.8 ps          120.8 ps
+Power, workload, typical                     92.78 mW          92.79 mW
+Static drop                                  0.083% / 0.077%   0.083% (0.995 mV)
+Wire length                                  5.851 m           5.869 m
+Utilization                                  52.90%            52.90%
+============================================ ================= =================
+
+Revision B's worst setup path (+0.0146 ns) is release 1.1's and lies
+outside the patch; the patch's least setup slack in B is +0.4646 ns
+(below).
 
 New paths
 ---------
@@ -392,8 +424,9 @@ What failed, and what was not run
   and ``check-patch`` of revision B were run also on their own before
   those revisions' ``make signoff`` reached them, for this record: A's and
   B's passed (lines above).
-- Revision B's ``make signoff`` (sign-off run, own checks) and its
-  ``--release`` run: see Sign-off.
+- Revision B's own checks and its ``--release`` run: running when this
+  record was written, without a result here (its strict antenna deck and
+  ``check-layout`` with the fixed path among them).
 - ``make drc-extra`` on the release 1.2 GDS of either revision: not run
   (the cores were not free of the release runs before this record).
 - Which endpoint outside the patch moved A's worst fast-corner hold from

@@ -56,3 +56,24 @@ margam_b,setup_slack_ns,0.014606
 margam_b,synth_cells,120906
 margam_b,timed_endpoints,66800
 margam_b,wire_length_um,5.85067e+06
+margam_b_eco,bench_control_checked_least,1
+margam_b_eco,bench_control_packets_checked,16
+margam_b_eco,bench_embedded_channels,64
+margam_b_eco,bench_ingress_accept_permille,1000
+margam_b_eco,bench_rtp_flows,8
+margam_b_eco,bench_video_latency_cycles,6
+margam_b_eco,bench_video_pass_permille,1000
+margam_b_eco,cell_area_um2,1.71578e+06
+margam_b_eco,core_area_um2,5.01659e+06
+margam_b_eco,die_area_um2,5.19442e+06
+margam_b_eco,excepted_endpoints,6448
+margam_b_eco,exceptions,19
+margam_b_eco,hold_slack_ns,0.050149
+margam_b_eco,max_delays_ns,6.734
+margam_b_eco,nets_rerouted_beyond_patch,0
+margam_b_eco,period_ns,6.734
+margam_b_eco,power_mw,92.7944
+margam_b_eco,setup_slack_ns,0.014606
+margam_b_eco,synth_cells,121268
+margam_b_eco,timed_endpoints,66800
+margam_b_eco,wire_length_um,5.86906e+06

@@ -31,12 +31,12 @@ fresh clone with an empty work area, at 8 threads, on release commit
 `runs/signoff.csv`, which `signoff run ... --record` writes. Release 1.0's
 figures are in `runs/release_1_0.rst`.
 
-Release 1.2 (below) is signed off in revision A so far: run `release_1_2_a`
-(`margam_a_eco`) met every target in the table again, with these figures
+Release 1.2 (below) signs off in both revisions: runs `release_1_2_a`
+(`margam_a_eco`) and `release_1_2_b` (`margam_b_eco`) met every target in the table again, with these figures
 moved against release 1.1: setup +0.0786 ns, hold +0.0493 ns, shift setup
 +0.1525 ns, clock slew 118.2 ps, power 94.42 mW, static drop 0.084%, wire
 length 5.895 m; utilization, area, pins, chains and clock pins are
-unchanged, since no cell moved. Revision B's release 1.2 figures come from its sign-off run, which had not run when this was written; its own views check gave setup +0.0146 ns and hold +0.0501 ns.
+unchanged, since no cell moved. Those are A's; B's: setup +0.0146 ns (unchanged), hold +0.0501 ns, shift setup +1.6884 ns, clock slew 120.8 ps, power 92.79 mW, static drop 0.083%, wire length 5.869 m. B's own checks and `--release` run were running when this was written.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
@@ -91,7 +91,7 @@ record is `runs/release_1_2.rst`.
 | Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
 |---|---|---|
 | A | SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); every own check passed but `check-layout`, which read a floorplan that the ECO variant does not have, so make ended with status 2; commit bdd40e1 fixes that path, and the check then passed on the same database | SIGNOFF PASS, 31 checks passed (record compared the figures); not applicable: rebuilt, levels, faults |
-| B | running when this was written (it started once A's own checks and `--release` run had ended, so that the two revisions' sign-off runs and strict antenna decks did not run together) | not run when this was written |
+| B | SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); own checks running when this was written | running when this was written |
 
 Done in both revisions: the base views equal to release 1.1's
 (`check-base`), the patch routed clean by the layout stage (no router
@@ -201,7 +201,7 @@ Open at the release: the items below.
   passed global route. Our global-route summary lines print hold at the
   fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
-- Release 1.2: revision B's `make signoff` and `--release` run (see Release 1.2), and `make drc-extra` on both release 1.2 GDS files (not run: the release runs held the cores until this was written).
+- Release 1.2: revision B's own checks and `--release` run (running at the time of writing; see Release 1.2), and `make drc-extra` on both release 1.2 GDS files (not run: the release runs held the cores until this was written).
 - The patch is routed by the detailed router among held wiring, which the
   router treats as special nets. The router's RECT patches are read from
   the DEF (without them, sign-off's routing check found minimum-area and
@@ -295,5 +295,7 @@ SIGNOFF PASS signs the design off.
 | `make REVISION=b ...` | The same for revision B, which first builds revision A through placement for its scan netlist |
 | `make unit-cells` | The plan's table of cells per unit, from the synthesized netlist |
 | `make pictures` | The layout pictures in `doc/images/` (`REVISION=b` draws `routed_b.png`) |
+| `make eco-paths` | Slack at every patch gate output and moved register D pin, per mode and corner, on the ECO views' parasitics |
+| `make eco-picture` | The patch nets' wiring on the ECO database, `doc/images/routed_eco_a.png` (`REVISION=b`: `routed_eco_b.png`) |
 
 `build/` holds every result and is never committed.
