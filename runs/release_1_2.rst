@@ -243,7 +243,10 @@ field; cells added, removed, resized and moved 0; 102 nets routed again,
 none beyond the patch. Mutants 90% and 80%, coverage 98.6% and 97.2%.
 Record wrote 21 figures to ``runs/signoff.csv`` (rows ``margam_b_eco``),
 committed from this run. B's own checks and its ``--release`` run were
-running when this record was written; they have no result here.
+running when this record was written: scan shift, reset state, video
+latency, ``check-layout`` (with the fixed floorplan path) and TopMetal2 had
+passed; the strict antenna deck and the checks after it, and the
+``--release`` run, have no result here.
 
 Before and after, revision B (runs ``release_1_1_b`` and
 ``release_1_2_b``):
