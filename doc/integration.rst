@@ -291,8 +291,9 @@ changes, and software that ignores the flags sees no difference.
 
 Revision A's release 1.2 signs off (run ``release_1_2_a``: SIGNOFF PASS
 with 30 checks, and with 31 in its ``--release`` run); revision B's
-too (run ``release_1_2_b``: SIGNOFF PASS with 30 checks); B's own checks
-and ``--release`` run were running when this was written (see the README).
+too (run ``release_1_2_b``: SIGNOFF PASS with 30 checks, and with 31 in
+its ``--release`` run). Every own check of the project passed on both ECO
+databases.
 
 Sign-off status
 ---------------

@@ -34,6 +34,30 @@ each revision's views, a second view build into another folder, the
 comparison of the two manifests and ``make eco-paths``'s four sessions ran
 on the free cores.
 
+The working session that ran these ended while B's own checks and B's
+``--release`` run were running, and stopped them. On the next day, in the
+same clone and work area (``make check-stages`` again printed every stage
+of both revisions equal), B's ``make signoff`` and ``--release`` run were
+made again, then A's ``make signoff`` at bdd40e1 for a record that ends
+with status 0 (the second script of the release)::
+
+    make check-stages REVISION=a
+    make check-stages REVISION=b
+    make signoff REVISION=b ECO_THREADS=8 SIGNOFF_ARGS=--record        # cores 7-14
+    signoff run signoff/margam_b_eco.toml --release --out build/signoff/release_b_eco   # cores 0-6
+    make signoff REVISION=a ECO_THREADS=8 SIGNOFF_ARGS=--record        # cores 0-14
+
+The first ``--release`` run of B on that day was started together with
+B's ``make signoff``, not after its ``signoff run`` had printed a verdict,
+so the two sign-off runs ran side by side; 24 minutes in, after its DRC
+had passed and while the other run's DRC decks ran, the kernel's
+out-of-memory killer ended the ``--release`` run's process (12.8 GB
+resident, exit status 137), with ir, mutants, rtl, goals and record not
+yet reported. B's
+``make signoff`` went on. The ``--release`` run was started again once
+B's ``signoff run`` had printed its verdict (09:31), beside B's own
+checks, as in the release script.
+
 Verdicts:
 
 ========== ============================================= ==========================================
@@ -42,9 +66,12 @@ Revision   ``make signoff SIGNOFF_ARGS=--record``        ``signoff run ... --rel
 A          SIGNOFF PASS margam_a_eco: 30 passed; own     SIGNOFF PASS margam_a_eco: 31 passed
            checks all passed but ``check-layout``,
            whose path fault is fixed in bdd40e1 (status
-           2); ``check-layout`` then passed
-B          SIGNOFF PASS margam_b_eco: 30 passed; own     running when this record was written
-           checks running when this record was written
+           2); ``check-layout`` then passed. Again at
+           bdd40e1: SIGNOFF PASS, 30 passed; every own
+           check passed; status 0 (1 h 10 min)
+B          SIGNOFF PASS margam_b_eco: 30 passed; every   SIGNOFF PASS margam_b_eco: 31 passed
+           own check passed; status 0 (rerun at
+           bdd40e1, 1 h 6 min)
 ========== ============================================= ==========================================
 
 How the runs reached the release commit
@@ -243,10 +270,41 @@ field; cells added, removed, resized and moved 0; 102 nets routed again,
 none beyond the patch. Mutants 90% and 80%, coverage 98.6% and 97.2%.
 Record wrote 21 figures to ``runs/signoff.csv`` (rows ``margam_b_eco``),
 committed from this run. B's own checks and its ``--release`` run were
-running when this record was written: scan shift, reset state, video
-latency, ``check-layout`` (with the fixed floorplan path) and TopMetal2 had
-passed; the strict antenna deck and the checks after it, and the
-``--release`` run, have no result here.
+stopped with the working session (scan shift, reset state, video latency,
+``check-layout`` with the fixed floorplan path and TopMetal2 had passed).
+
+The rerun of B's ``make signoff`` on the next day (same clone and work
+area, bdd40e1; the ECO layout kept again by its equal input hash, the base
+and ECO views built again, ``check-base`` passed) printed the same
+verdict, 30 passed, and record wrote the same 21 figures (the committed
+``runs/signoff.csv`` was left unchanged by it). Its own checks all passed:
+scan shift (all 8 chains), reset state, video latency (6 cycles on all
+links), ``check-layout`` (452 pins where the floorplan put them, south pin
+order as in A, north, west and east pins as in A, utilization 52.90%,
+chains 1,562 to 1,851 flops, 13,939 functional scan flops stitched),
+TopMetal2, clock tree (SRAM clock pins lead by 0.944 to 1.074 ns on
+``clk_video`` and 0.860 to 0.969 ns on ``clk_fabric`` at the slow corner,
+0.366 to 0.484 and 0.401 to 0.443 ns at the fast), the strict antenna deck
+(``PASS antenna_strict: no marker over 220 in 31 rules, 0 markers at 220 or
+below``, 20 minutes), outline, spares (79 clusters, 42 cells used by the
+ECO, the rest held; farthest functional cell 246.5 um from a spare flop),
+clock pins (0.0100 and 0.0103 pF, 0.042 and 0.043 ns), the mask comparison
+(``PASS masks: 10 layers below Metal1 and markers equal by XOR, 718945 cell
+placements equal``; ``PASS wires: 85434 nets outside the patch, clock nets
+included, keep their wiring``; Metal1 to Metal5 and Via1 to Via4 differ)
+and the patch check (``PASS patch: 40 spare cells named by
+eco/rate_word.tcl, 120 pins, on the same functional nets in A and B``).
+``make signoff`` ended with status 0 after 1 hour 6 minutes.
+
+``signoff run signoff/margam_b_eco.toml --release --out
+build/signoff/release_b_eco`` (29 minutes, beside the own checks)
+printed::
+
+    SIGNOFF PASS margam_b_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record check compared 23 of 23 items with ``runs/signoff.csv``; DRC
+noted that the kit's extra rules are left out of a release of over 10,000
+cells.
 
 Before and after, revision B (runs ``release_1_1_b`` and
 ``release_1_2_b``):
@@ -414,6 +472,64 @@ functional SDC and 104 of the shift SDC in each revision): the writer names
 the register nearest the mean clock arrival, and another register is now
 nearest.
 
+Revision A's ``make signoff`` at bdd40e1
+----------------------------------------
+
+The first run of it on the second day (10:02) lost its ``signoff run`` to
+the kernel's out-of-memory killer after 557 s (13.8 GB resident), once
+``make drc-extra`` of B had been started beside it: the script that was to
+start the extra sets after A's run had matched the previous day's line
+``make signoff a rc=2`` in its progress file. Its own checks then all
+passed (``check-layout`` with the fixed path among them) and make ended
+with status 2. A third script ran it again from 12:26, beside B's extra
+sets 0 and 4, with its out-of-memory score raised so that the kernel would
+end it rather than a DRC set. It printed::
+
+    SIGNOFF PASS margam_a_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and every own check passed (scan shift, reset state, video latency,
+``check-layout`` with 452 pins where the floorplan put them, TopMetal2,
+clock tree, strict antenna with the 8 markers at 200.1 as before, outline,
+spares, clock pins, masks, wires); ``make signoff`` ended with status 0
+after 1 hour 10 minutes. Record wrote the figures already committed.
+
+Extra DRC rule sets
+-------------------
+
+``make drc-extra REVISION=REV SIGNOFF_CONFIG=signoff/margam_REV_eco.toml
+RESULTS=build/flow/results/ihp-sg13g2/margam_aemb/REV_eco
+DRC_EXTRA_CORES=6``, on the release 1.2 GDS of each revision, in the
+release clone. B's started at 10:16 on cores 0 to 6 (see above for its
+fault of timing); A's at 13:04 on cores 7 to 14, once A's ``signoff run``
+had printed its verdict, beside A's own checks. Memory was logged every 20
+s (KLayout's resident size by deck): set 0 about 5 GB, sets 4 and 5 3 to 4
+GB, sets 1 to 3 under 3 GB, the tiled main deck up to 5 GB; no DRC set was
+killed. Times from each job's command and report files; marker counts
+from its report:
+
+======== ====================================== ================== ==================
+Set      Rules                                  Revision B         Revision A
+======== ====================================== ================== ==================
+0        181 rule outputs                       0 markers, 159 min not ended: running
+                                                                   81 min when this
+                                                                   was written
+1        latch-up LU.a                          0 markers, 15 min  0 markers, 16 min
+2        latch-up LU.d                          0 markers, 17 min  0 markers, 17 min
+3        latch-up LU.d1                         0 markers, 17 min  0 markers, 17 min
+4        latch-up                               0 markers, 228 min not ended: running
+                                                                   81 min when this
+                                                                   was written
+5        metal, fill and slot rules             0 markers, 9 min   0 markers, 9 min
+front,   the main rules again                   0 markers, 7 to    0 markers, 7 to
+back,                                           12 min             11 min
+wells
+======== ====================================== ================== ==================
+
+B's run printed ``PASS  drc  3 of 3 items passed, 14007 s`` and ``SIGNOFF
+PARTIAL margam_b (not signed off): 1 passed`` (only drc was asked for) in
+3 h 54 min. A's run had not ended when this was written; its sets 0 and 4
+stay not run on A's release 1.2 GDS. The density rules were not run.
+
 What failed, and what was not run
 ---------------------------------
 
@@ -427,11 +543,15 @@ What failed, and what was not run
   and ``check-patch`` of revision B were run also on their own before
   those revisions' ``make signoff`` reached them, for this record: A's and
   B's passed (lines above).
-- Revision B's own checks and its ``--release`` run: running when this
-  record was written, without a result here (its strict antenna deck and
-  ``check-layout`` with the fixed path among them).
-- ``make drc-extra`` on the release 1.2 GDS of either revision: not run
-  (the cores were not free of the release runs before this record).
+- Revision B's first own checks and ``--release`` run were stopped with
+  their working session; both ran again in full (above).
+- B's first ``--release`` run of the second day and A's first ``make
+  signoff`` of that day were ended by the out-of-memory killer, each
+  started beside another large run by a fault of its script (above); both
+  ran again and passed.
+- ``make drc-extra`` on A's release 1.2 GDS: sets 0 and 4 had not ended
+  when this was written (81 minutes in); they are not run. The kit's
+  density rules were not run on either revision.
 - Which endpoint outside the patch moved A's worst fast-corner hold from
   +0.0499 to +0.0493 ns was not traced.
 - The route's retries were judged only on these runs: the code that moves a

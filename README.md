@@ -36,7 +36,7 @@ Release 1.2 (below) signs off in both revisions: runs `release_1_2_a`
 moved against release 1.1: setup +0.0786 ns, hold +0.0493 ns, shift setup
 +0.1525 ns, clock slew 118.2 ps, power 94.42 mW, static drop 0.084%, wire
 length 5.895 m; utilization, area, pins, chains and clock pins are
-unchanged, since no cell moved. Those are A's; B's: setup +0.0146 ns (unchanged), hold +0.0501 ns, shift setup +1.6884 ns, clock slew 120.8 ps, power 92.79 mW, static drop 0.083%, wire length 5.869 m. B's own checks and `--release` run were running when this was written.
+unchanged, since no cell moved. Those are A's; B's: setup +0.0146 ns (unchanged), hold +0.0501 ns, shift setup +1.6884 ns, clock slew 120.8 ps, power 92.79 mW, static drop 0.083%, wire length 5.869 m. Every own check passed on both ECO databases, and both `--release` runs printed SIGNOFF PASS.
 
 | Target (requirements) | Measured | Run | Status |
 |---|---|---|---|
@@ -91,7 +91,7 @@ record is `runs/release_1_2.rst`.
 | Revision | `make signoff SIGNOFF_ARGS=--record` | `signoff run ... --release` |
 |---|---|---|
 | A | SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); every own check passed but `check-layout`, which read a floorplan that the ECO variant does not have, so make ended with status 2; commit bdd40e1 fixes that path, and the check then passed on the same database | SIGNOFF PASS, 31 checks passed (record compared the figures); not applicable: rebuilt, levels, faults |
-| B | SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); own checks running when this was written | running when this was written |
+| B | SIGNOFF PASS, 30 checks passed (not applicable: rebuilt, levels, faults, record); every own check passed, make status 0 (run again at bdd40e1 after the first run's own checks were stopped with their working session) | SIGNOFF PASS, 31 checks passed (record compared the figures, 23 of 23); not applicable: rebuilt, levels, faults |
 
 Done in both revisions: the base views equal to release 1.1's
 (`check-base`), the patch routed clean by the layout stage (no router
@@ -175,8 +175,9 @@ Open at the release: the items below.
   ended sets 1, 2, 3 and 5 with no error in 15 to 27 minutes each; set 0
   was ended by the kernel's out-of-memory killer, and set 4 had not ended
   after 69 minutes when the release was recorded
-  (`runs/release_1_1.rst`). The density rules and revision B's extra sets
-  were not run.
+  (`runs/release_1_1.rst`). On the release 1.2 GDS, B's six sets ended
+  with 0 markers and A's sets 0 and 4 were not run (next item). The density
+  rules were not run.
 - Revision B's setup margin at sign-off is +0.0146 ns (release 1.0:
   +0.0516 ns), and its farthest logic cell lies 246.5 um from a spare flop
   against the 250 um reach; neither was traced further.
@@ -201,7 +202,7 @@ Open at the release: the items below.
   passed global route. Our global-route summary lines print hold at the
   fast corner only, which hid the slow-corner figure.
 - Seven mutants survive, each explained in the verification note.
-- Release 1.2: revision B's own checks and `--release` run (running at the time of writing; see Release 1.2), and `make drc-extra` on both release 1.2 GDS files (not run: the release runs held the cores until this was written).
+- Release 1.2: `make drc-extra` on revision B's release 1.2 GDS ended every extra set with 0 markers (set 0 in 159 min, set 4 in 228 min); on A's, sets 1, 2, 3 and 5 and the main rules ended with 0 markers, and sets 0 and 4 had not ended (81 minutes in) when this was written, so they stay not run (`runs/release_1_2.rst`, Extra DRC rule sets). The density rules were not run.
 - The patch is routed by the detailed router among held wiring, which the
   router treats as special nets. The router's RECT patches are read from
   the DEF (without them, sign-off's routing check found minimum-area and
