@@ -176,7 +176,7 @@ Open at the release: the items below.
   was ended by the kernel's out-of-memory killer, and set 4 had not ended
   after 69 minutes when the release was recorded
   (`runs/release_1_1.rst`). On the release 1.2 GDS, B's six sets ended
-  with 0 markers and A's sets 0 and 4 were not run (next item). The density
+  with 0 markers and A's sets 0 and 4 were not run (`runs/release_1_2.rst`). The density
   rules were not run.
 - Revision B's setup margin at sign-off is +0.0146 ns (release 1.0:
   +0.0516 ns), and its farthest logic cell lies 246.5 um from a spare flop
