@@ -201,7 +201,8 @@ def data_packet(group, dbn, clk, mpf, subframes):
 
 
 def control_packet(group):
-    udw = [0x00, 0x01, 0x0F, 0, 0, 0, 0, 0, 0, 0, 0]
+    # AF, RATE (48 kHz, asx and asy set), ACT, six delay words, two reserved words
+    udw = [0x00, 0x11, 0x0F, 0, 0, 0, 0, 0, 0, 0, 0]
     words = list(ADF) + [anc_word(CONTROL_DID[group]), anc_word(0), anc_word(len(udw))]
     words += [anc_word(value) for value in udw]
     words.append(checksum(words[3:]))

@@ -79,6 +79,13 @@ module margam_sdi_sink #(
   logic [31:0] last_instant [4];
   bit last_known [4];
   int last_dbn [4];
+  int rate_checked [4];
+  int checksum_checked [4];
+
+  // RATE and CS words of the control packet as the interface note gives them, kept apart from
+  // the encoder so that one slip cannot hide in both
+  localparam logic [9:0] CONTROL_RATE = 10'h211;
+  localparam logic [9:0] CONTROL_CHECKSUM [4] = '{10'h10E, 10'h20D, 10'h20C, 10'h10B};
 
   // After a link enable or a video reset no set from before it may be sent
   bit fresh_only = 1'b0;
@@ -125,6 +132,10 @@ module margam_sdi_sink #(
         line_data[i][group] = 0;
         line_control[i][group] = 0;
       end
+    end
+    for (int group = 0; group < 4; group++) begin
+      rate_checked[group] = 0;
+      checksum_checked[group] = 0;
     end
     for (int stream = 0; stream < 2; stream++) begin
       capturing[stream] = 1'b0;
@@ -311,6 +322,14 @@ module margam_sdi_sink #(
 
     control_packets++;
     group = control_group(words[3]);
+    rate_checked[group - 1]++;
+    if (words[7] != CONTROL_RATE)
+      report_error($sformatf("%s line %0d: group %0d control packet RATE word is 0x%03h, expected 0x%03h",
+                             where(), number, group, words[7], CONTROL_RATE));
+    checksum_checked[group - 1]++;
+    if (words[17] != CONTROL_CHECKSUM[group - 1])
+      report_error($sformatf("%s line %0d: group %0d control packet checksum word is 0x%03h, expected 0x%03h",
+                             where(), number, group, words[17], CONTROL_CHECKSUM[group - 1]));
     encode_control_packet(group, expected);
     for (int i = 0; i < CONTROL_PACKET_WORDS; i++)
       if (words[i] != expected[i]) begin

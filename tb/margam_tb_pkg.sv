@@ -169,7 +169,8 @@ package margam_tb_pkg;
   endfunction
 
   // CONTROL PACKET
-  // Contents are fixed: no frame numbering, 48 kHz asynchronous, four channels active, no delay.
+  // Contents are fixed: no frame numbering, both channel pairs 48 kHz asynchronous, four channels
+  // active, no delay.
   function automatic void encode_control_packet(int group, output logic [9:0] words []);
     words = new[CONTROL_PACKET_WORDS];
     words[0] = 10'h000;
@@ -180,7 +181,7 @@ package margam_tb_pkg;
     words[5] = anc_word(8'd11);
     for (int i = 6; i < 17; i++)
       words[i] = anc_word(8'h00);
-    words[7] = anc_word(8'h01);
+    words[7] = anc_word(8'h11);
     words[8] = anc_word(8'h0F);
     words[17] = anc_checksum(words, 3, 16);
   endfunction
