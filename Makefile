@@ -16,7 +16,7 @@ rparen = )
 RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
 CONSTRAINTS = flow/config.mk flow/constraints/margam_func.sdc flow/constraints/margam_shift.sdc
 
-.PHONY: all synth floorplan place cts grt route eco final views write-views ci-flow bench signoff signoff-base drc-extra ci \
+.PHONY: all synth floorplan place cts grt route eco final views write-views ci-flow bench signoff drc-extra ci \
   check-floorplan check-floorplan-bad placed-timing placed-timing-bad clock-report congestion pictures unit-cells \
   model clean
 
@@ -242,11 +242,7 @@ bench:
 
 # Sign-off runs every check even after a failure, and fails at the end if any did. It reads the
 # final database, not the views, so a fault in the views does not stop it.
-# make signoff signs off release 1.2, the ECO on the rebuilt release 1.1 database; make
-# signoff-base signs off release 1.1's own configuration.
-signoff: signoff-eco
-
-signoff-base: final
+signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D results=$(RESULTS) $(SIGNOFF_ARGS) || status=1; \
@@ -266,15 +262,12 @@ drc-extra:
 	signoff run build/drc_extra/margam_$(REVISION).toml -D results=$(RESULTS) --only drc \
 	  -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra_$(REVISION)
 
-# The RTL checks and the release 1.2 bench on its patched copy run beside the flow, since none
-# needs another, and each signoff run writes to a folder of its own.
+# The RTL checks run beside the flow, since neither needs the other, and each signoff run writes
+# to a folder of its own.
 ci:
 	@mkdir -p build/ci
 	@signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/ci/function > build/ci/function.log 2>&1 & \
 	function_pid=$$!; \
-	{ $(MAKE) --no-print-directory eco-copy && \
-	  signoff run signoff/margam_a_eco.toml --only lock,design,bench --out build/ci/eco; } > build/ci/eco.log 2>&1 & \
-	eco_pid=$$!; \
 	passed=0; failed=0; \
 	for step in "$(MAKE) --no-print-directory ci-flow" \
 	            "signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early" \
@@ -286,9 +279,6 @@ ci:
 	echo "== signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)"; \
 	if wait $$function_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	cat build/ci/function.log; \
-	echo "== signoff run signoff/margam_a_eco.toml --only lock,design,bench"; \
-	if wait $$eco_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	cat build/ci/eco.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -323,86 +313,3 @@ clean:
 
 # OWN CHECKS
 include scripts/checks.mk
-
-# RELEASE 1.2
-include eco/eco.mk
-
-# ECO LAYOUT
-# The patch of eco/rate_word.tcl goes onto the rebuilt release 1.1 database, which must first
-# equal release 1.1's views. Only the patch nets are routed: in a scratch database read from the
-# patched DEF every other net is made special with its wiring, and the patch nets' new wiring is
-# then encoded into the patched database. The flow's final report and GDS steps run on it as the
-# variant REVISION_eco.
-ECO_VARIANT = $(REVISION)_eco
-ECO_WORK = build/eco_work/$(REVISION)
-ECO_THREADS ?= 8
-ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-  RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
-eco-layout_INPUTS = $(CONSTRAINTS) eco/rate_word.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.py flow/scripts/eco_route_pass.tcl \
-  flow/scripts/fastroute.tcl flow/scripts/eco_splice.py flow/scripts/eco_splice.tcl
-
-.PHONY: eco-base eco-layout eco-layout-run signoff-eco eco-views
-
-# The base is compared with release 1.1's views before anything is built on it.
-eco-base: final
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory check-base
-
-eco-layout: eco-base
-	@mkdir -p $(ECO_RESULTS) $(ECO_WORK)
-	@hash=$$( (cat $(RESULTS)/final.inputs; sha1sum $(eco-layout_INPUTS)) | sha1sum | cut -c1-40); \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" ]; then \
-	  echo "eco-layout: inputs unchanged, $(ECO_RESULTS)/6_final.gds kept"; \
-	else \
-	  rm -f $(ECO_RESULTS)/eco.inputs && $(MAKE) --no-print-directory eco-layout-run && echo $$hash > $(ECO_RESULTS)/eco.inputs; \
-	fi
-
-eco-layout-run:
-	rm -f $(ECO_WORK)/* $(ECO_RESULTS)/*
-	MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_PATCH=eco/rate_word.tcl MARGAM_EDIT=$(ECO_WORK)/edit \
-	  $(OPENROAD) flow/scripts/eco_patch.tcl 2>&1 | tee $(ECO_WORK)/patch.log
-	MARGAM_EDIT=$(ECO_WORK)/edit MARGAM_ROUTED=$(ECO_WORK)/routed.def MARGAM_LEFS="$(ECO_LEFS)" \
-	  MARGAM_BASE_ODB=$(RESULTS)/6_final.odb MARGAM_BASE_DEF=$(RESULTS)/6_final.def MARGAM_THREADS=$(ECO_THREADS) MARGAM_SCRIPTS=$(CURDIR)/flow/scripts \
-	  openroad -python -no_init -exit flow/scripts/eco_route.py > $(ECO_WORK)/route.log 2>&1 \
-	  || { tail -20 $(ECO_WORK)/route.log; exit 1; }
-	grep "held nets\|^violations" $(ECO_WORK)/route.log
-	@if [ ! -f $(ECO_WORK)/routed.def.violations ] || grep -q "violation type" $(ECO_WORK)/routed.def.violations; then \
-	  cat $(ECO_WORK)/routed.def.violations; echo "FAIL eco-layout: the patch nets route with violations"; exit 1; \
-	fi
-	python3 flow/scripts/eco_splice.py $(ECO_WORK)/routed.def $(ECO_WORK)/edit.nets $(ECO_WORK)/wires.txt
-	MARGAM_EDIT=$(ECO_WORK)/edit MARGAM_WIRES=$(ECO_WORK)/wires.txt MARGAM_ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(OPENROAD) flow/scripts/eco_splice.tcl
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-
-# Views of the ECO database, for the chip.
-eco-views: eco-layout
-	$(MAKE) --no-print-directory write-views RESULTS=$(ECO_RESULTS) VIEWS=build/views/$(ECO_VARIANT) \
-	  VIEWS_WORK=build/views_work/$(ECO_VARIANT)
-
-# Slack of every path through the patch, with the ECO views' parasitics: each mode at each corner
-# in a session of its own. A report for the record, not a check.
-.PHONY: eco-paths
-eco-paths: eco-views
-	@mkdir -p build/eco_paths
-	for corner in slow fast; do for mode in func shift; do \
-	  MARGAM_ODB=$(ECO_RESULTS)/6_final.odb MARGAM_CORNER=$$corner MARGAM_PATCH=eco/rate_word.tcl \
-	    MARGAM_SDC=build/views/$(ECO_VARIANT)/margam_aemb_$$mode.sdc MARGAM_SPEF=build/views/$(ECO_VARIANT)/margam_aemb_$$corner.spef \
-	    $(OPENROAD) scripts/eco_paths.tcl > build/eco_paths/$(REVISION)_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 build/eco_paths/$(REVISION)_$${mode}_$$corner.log; exit 1; }; \
-	  grep "^design" build/eco_paths/$(REVISION)_$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
-	done; done
-
-# Every own check runs on the ECO database as well, with the spares of the patch in use, and
-# then the ECO checks against the base and between the revisions.
-signoff-eco: eco-layout eco-synth
-	@status=0; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	signoff run signoff/margam_$(REVISION)_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CHECKS_WORK=build/checks/$(ECO_VARIANT) \
-	  CHECK_USED_SPARES=eco/rate_word.tcl FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb || status=1; \
-	$(MAKE) --no-print-directory check-masks || status=1; \
-	if [ "$(REVISION)" = b ]; then $(MAKE) --no-print-directory check-patch || status=1; fi; \
-	exit $$status

@@ -121,7 +121,7 @@ SPARE_CLUSTERS = 79
 SPARE_REACH = 250
 
 # On an ECO database, CHECK_USED_SPARES names the file whose spare_* words are the spares in use
-# (the ECO script). It stays empty for release 1.1's databases.
+# (the ECO script). It stays empty for a database that the flow built.
 CHECK_USED_SPARES ?=
 
 check-spares:
@@ -282,82 +282,3 @@ check-views-bad: $(addsuffix /margam_aemb_func.sdc,$(addprefix $(VIEW_BAD)_,unma
 	$(call expect_failure,check-views,$(VIEW_BAD_ARGS) VIEW_SDC_DIR=$(VIEW_BAD)_unmatched VIEW_CHECK_LOGS=$(VIEW_BAD)_unmatched,^FAIL views_sdc func slow: [0-9]+ objects match nothing)
 	$(call expect_failure,check-views,$(VIEW_BAD_ARGS) VIEW_SDC_DIR=$(VIEW_BAD)_unconstrained VIEW_CHECK_LOGS=$(VIEW_BAD)_unconstrained,^FAIL views_sdc func slow: [0-9]+ unconstrained endpoints)
 	$(call expect_failure,check-views,$(VIEW_BAD_ARGS) VIEW_SDC_DIR=$(VIEW_BAD)_violation VIEW_CHECK_LOGS=$(VIEW_BAD)_violation,^FAIL views_sdc func slow: setup -)
-
-# RELEASE 1.2
-# Release 1.2 patches release 1.1's final databases in metal alone. check-base holds a rebuilt
-# base to release 1.1's views before the ECO starts. The ECO checks compare each revision's base
-# and ECO layouts and the two revisions' patches. The spares in use are the spare_* words of the
-# ECO script.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/$(REVISION)_eco
-ECO_SCRIPT ?= eco/rate_word.tcl
-ECO_CHECKS = check-masks check-patch
-
-.PHONY: check-base check-base-bad base-reference $(ECO_CHECKS) $(addsuffix -bad,$(ECO_CHECKS))
-
-# BASE AGAINST RELEASE 1.1
-# The reference holds release 1.1's manifest with the masked sums of its GDS and SPEF, written by
-# make base-reference from the released views.
-BASE_VIEWS ?= $(VIEWS)
-BASE_REFERENCE = eco/release_1_1_$(REVISION).manifest
-
-check-base:
-	timeout 600 python3 scripts/checks/base_compare.py $(BASE_REFERENCE) $(BASE_VIEWS)
-
-base-reference:
-	test -n "$(RELEASE_VIEWS)"
-	python3 scripts/checks/base_compare.py reference $(RELEASE_VIEWS) $(BASE_REFERENCE)
-
-$(CHECKS_WORK)/bad/base_views/margam_aemb.gds: $(BASE_VIEWS)/margam_aemb.gds tests/cases/bad_base.py
-	@mkdir -p $(@D)
-	python3 tests/cases/bad_base.py $(BASE_VIEWS) $(@D)
-
-check-base-bad: $(CHECKS_WORK)/bad/base_views/margam_aemb.gds
-	$(call expect_failure,check-base,BASE_VIEWS=$(<D),^FAIL base: .* 1 of [0-9]+ views differ \(margam_aemb.gds\))
-
-# MASKS
-# Every layer below Metal1 equal by XOR and every cell in its place, in the GDS. Then, in the DEF,
-# the wiring of every net outside the patch, clock nets included. Patch nets are those on a pin
-# of a spare in use, and those whose pins the ECO changed.
-BASE_GDS ?= $(RESULTS)/6_final.gds
-BASE_DEF ?= $(RESULTS)/6_final.def
-ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
-ECO_DEF ?= $(ECO_RESULTS)/6_final.def
-KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-
-check-masks:
-	@status=0; \
-	timeout 1800 $(CHECK_PYTHON) scripts/checks/mask_compare.py $(BASE_GDS) $(ECO_GDS) $(KIT_LAYERS) 4 || status=1; \
-	timeout 900 python3 scripts/checks/wire_compare.py $(BASE_DEF) $(ECO_DEF) $(ECO_SCRIPT) || status=1; \
-	exit $$status
-
-$(CHECKS_WORK)/bad/masks_%.gds: $(BASE_GDS) tests/cases/bad_masks.py
-	@mkdir -p $(@D)
-	$(CHECK_PYTHON) tests/cases/bad_masks.py $< $@ $*
-
-$(CHECKS_WORK)/bad/wires.def: $(BASE_DEF) tests/cases/bad_wires.py
-	@mkdir -p $(@D)
-	python3 tests/cases/bad_wires.py $< $@
-
-check-masks-bad: $(CHECKS_WORK)/bad/masks_poly.gds $(CHECKS_WORK)/bad/masks_moved.gds $(CHECKS_WORK)/bad/wires.def
-	$(call expect_failure,check-masks,ECO_GDS=$< ECO_DEF=$(BASE_DEF),^FAIL masks: GatPoly.drawing 5/0 differs$$)
-	$(call expect_failure,check-masks,ECO_GDS=$(word 2,$^) ECO_DEF=$(BASE_DEF),^FAIL masks: .*1 of [0-9]+ cell placements moved)
-	$(call expect_failure,check-masks,ECO_GDS=$(BASE_GDS) ECO_DEF=$(word 3,$^),^FAIL wires: 1 of [0-9]+ nets outside the patch)
-
-# PATCH OF REVISION B
-# Revision B's final netlist must carry revision A's patch: the same spares, each pin on the same
-# functional net.
-PATCH_A ?= $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/a_eco/6_final.v
-PATCH_B ?= $(FLOW_WORK)/results/ihp-sg13g2/margam_aemb/b_eco/6_final.v
-KIT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-  RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
-
-check-patch:
-	timeout 600 tclsh scripts/checks/patch_compare.tcl $(PATCH_A) $(PATCH_B) $(ECO_SCRIPT) $(KIT_LEFS)
-
-$(CHECKS_WORK)/bad/patch_b.v: $(PATCH_B) $(ECO_SCRIPT) tests/cases/bad_patch.py
-	@mkdir -p $(@D)
-	python3 tests/cases/bad_patch.py $(PATCH_B) $(ECO_SCRIPT) $@
-
-check-patch-bad: $(CHECKS_WORK)/bad/patch_b.v
-	$(call expect_failure,check-patch,PATCH_B=$<,^FAIL patch: [0-9]+ differences)
