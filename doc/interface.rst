@@ -35,7 +35,8 @@ Port                       Dir    Width  Clock       Edge   Function
 ``s_axil_awaddr``          in     12     clk_fabric  south  AXI4-Lite write address
 ``s_axil_awvalid``         in     1      clk_fabric  south
 ``s_axil_wdata``           in     32     clk_fabric  south
-``s_axil_wstrb``           in     4      clk_fabric  south  Ignored, every write is a full word
+``s_axil_wstrb``           in     4      clk_fabric  south  A write with every strobe low is ignored, and
+                                                            any other writes the full word
 ``s_axil_wvalid``          in     1      clk_fabric  south
 ``s_axil_bready``          in     1      clk_fabric  south
 ``s_axil_araddr``          in     12     clk_fabric  south  AXI4-Lite read address
@@ -131,8 +132,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at word-aligned byte addresses, and ``awaddr[1:0]``
-and ``araddr[1:0]`` are ignored. ``wstrb`` is ignored, so software must use
-32-bit writes. Unused bits read 0. An address that no register owns reads 0
+and ``araddr[1:0]`` are ignored. A write with every strobe low has no effect
+and answers OKAY at any address. Any other write sets the full word. Unused
+bits read 0. An address that no register owns reads 0
 with OKAY, and a write to it is ignored with OKAY. Writes to read-only
 registers are ignored, except where the table says that a write clears the
 register. Counters are 16 bits wide, wrap, read zero-extended and are cleared
