@@ -222,8 +222,9 @@ Offset           Name            Access  Contents
 +0x40            LINK_SILENCE    RO      Samples played as silence (write clears)
 +0x44            LINK_MISSED     RO      Sample sets dropped after missing their line
                                          (write clears)
-+0x48            LINK_CUT        RO      Audio packets cut by an input TRS or ancillary
-                                         data flag (write clears)
++0x48            LINK_CUT        RO      Audio data and control packets cut by an input
+                                         TRS or ancillary data flag, where a word that
+                                         cuts one of each counts once (write clears)
 +0x4C            LINK_SENT       RO      Audio data packets sent complete (write clears)
 +0x50            LINK_VIDEO      RO      [0] locked, [1] interlaced, [13:2] words per line
 ===============  ==============  ======  ==================================================
@@ -264,9 +265,9 @@ decides:
    counted in FRAMES_UNMATCHED. The lowest matching entry is used.
 #. IPv4 version not 4, IHL not 5, a fragment (MF set or nonzero offset), RTP
    version not 2, RTP padding bit set, payload length not a whole number of
-   sample sets of the entry's format and channel count, channel base plus
-   channel count over 64, or a frame that ends before the UDP length:
-   counted in FRAMES_MALFORMED.
+   sample sets of the entry's format and channel count, a payload of no
+   sample set, channel base plus channel count over 64, or a frame that
+   ends before the UDP length: counted in FRAMES_MALFORMED.
 #. SSRC other than FLOW_SSRC: counted in SSRC_MISMATCH.
 #. Sequence check, with ``d`` = (sequence number minus the last sequence
    number) mod 65536 and only when the entry's sequence valid bit is set:
@@ -274,9 +275,13 @@ decides:
    is a late or reordered frame, which is accepted and counted in SEQ_LATE,
    and ``d`` from 2 to 32767 is accepted and counted in SEQ_GAP. A late frame
    is kept because the jitter buffer exists to absorb reordering. Its samples
-   are written only if they still lie in the write window.
+   are written only if they still lie in the write window. A late or gap
+   frame still needs room under rule 6, and only an accepted one counts in
+   SEQ_LATE or SEQ_GAP.
 #. Too little space in the packet FIFO for the header and payload: counted
-   in FIFO_OVERFLOW.
+   in FIFO_OVERFLOW. The FIFO holds 256 words besides the up to three that
+   its read side has fetched, so while the unpacker reads nothing it takes
+   259.
 #. Otherwise counted in FRAMES_ACCEPTED and written to the packet FIFO.
 
 An accepted frame sets the entry's sequence valid bit and, unless it is
@@ -362,7 +367,10 @@ cycle while its bank write is granted.
 
 While ``media_valid`` is 0 on the video side the unpacker reads no packets.
 They wait in the packet FIFO, and frames that find it full are counted in
-FIFO_OVERFLOW. After a video reset the unpacker also waits for the first
+FIFO_OVERFLOW. When ``media_valid`` falls or a step comes, a packet that the
+unpacker is reading is finished against the new count, and the samples being
+judged at that moment (at most two) are dropped and counted in
+WINDOW_DROPPED. After a video reset the unpacker also waits for the first
 link configuration to arrive, because ``W`` is unknown until then. A change
 of ``W`` (an enable or an offset written) takes effect within 2 us, and a
 sample judged in that time may be held against the old or the new value.
@@ -398,8 +406,9 @@ first reaches that instant.
 A step, and the rise of ``media_valid``, restart every builder at the new
 count and clear every flow's newest valid bit, so samples written before the
 step are never played after it. While ``media_valid`` is 0 no data packets
-are sent. No data packet starts later than 32 ``clk_fabric`` cycles (256 ns)
-after ``ptp_valid`` falls at the port.
+are sent. Control packets do not depend on ``media_valid``. No data packet
+starts later than 32 ``clk_fabric`` cycles (256 ns) after ``ptp_valid``
+falls at the port.
 
 Playout
 -------
@@ -499,7 +508,9 @@ b9 = NOT b8.
 
 CLK is the audio clock phase, 13 bits. It counts valid words from the first
 word of the EAV of the line in which the sample instant fell to the instant
-as seen by the builder. The tick reaches the builder up to 10 ``clk_video``
+as seen by the builder. The EAV and the tick are both taken at the inserter's
+decision stage, which holds the word that was at ``vinN`` five ``clk_video``
+cycles earlier. The tick reaches the builder up to 10 ``clk_video``
 cycles after the PTP time at the ports passes the instant, and the testbench
 allows that much. mpf is 0 when the packet is on the line whose EAV first
 follows the instant and 1 when it is on the line after that.
@@ -559,7 +570,8 @@ before SAV.
 
 - Insertion needs lock: two consecutive lines of equal length and equal SAV
   position since the last TRS loss or change. LINK_VIDEO[0] shows it, and
-  LINK_VIDEO[13:2] gives the words per line.
+  LINK_VIDEO[13:2] gives the words per line. Lock and LINK_VIDEO keep their
+  values while ``vinN_valid`` stays 0.
 - A packet opens at the first HANC word of its stream that follows every
   existing ancillary packet, when the words left before the SAV predicted
   from the previous line are at least the packet length.
@@ -570,7 +582,10 @@ before SAV.
   its instant, with mpf 0. If that line does not carry it, because it is a
   switching line, its HANC is full or the packet was cut, the set goes on
   the next line with mpf 1, ahead of that line's own sets. Otherwise it is
-  dropped and counted in LINK_MISSED.
+  dropped and counted in LINK_MISSED. Each group's packet is placed on its
+  own, so the groups of a set that a line cannot carry go on the next line
+  with mpf 1, and the set counts once in LINK_MISSED when any of its packets
+  is dropped.
 - Each line carries at most two data packets per group. The packets of one
   sample set go in group order 1, 2, 3, 4, and sets go in time order.
 - No data packets go on line 8, nor on line 570 when the input is interlaced
@@ -584,7 +599,8 @@ before SAV.
   after a TRS loss, a media step and the rise of ``media_valid``. Its
   staging is emptied, and the first set it sends is that of the first
   instant that ticks after the restart, because the phase of an earlier
-  instant is no longer known.
+  instant is no longer known. A restart discards its due sets without
+  counting them in LINK_MISSED.
 
 Requests that meet
 ------------------
@@ -600,8 +616,10 @@ Builder read and unpacker write to one bank    The read wins and returns the old
                                                waits and is retried in the next cycle.
 Two builders on one bank                       Round robin between the links. The loser retries in the
                                                next cycle.
-Flow entry written during a frame of it        If the write lands after the frame's lookup, the frame is
-                                               dropped at ``tlast`` and counted in FRAMES_UNMATCHED. The
+Flow entry written during a frame of it        For a write whose address and data are accepted between the
+                                               frame's first beat and 16 ``clk_fabric`` cycles after its
+                                               ``tlast``, the frame is judged by the old or the new entry,
+                                               or dropped at ``tlast`` and counted in FRAMES_UNMATCHED. The
                                                entry's sequence valid bit is cleared either way.
 Link configuration written during traffic      The fabric copy changes at once. The video copy reaches
                                                each builder between packets, so a packet never mixes old
