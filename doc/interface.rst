@@ -405,10 +405,12 @@ first reaches that instant.
 
 A step, and the rise of ``media_valid``, restart every builder at the new
 count and clear every flow's newest valid bit, so samples written before the
-step are never played after it. While ``media_valid`` is 0 no data packets
-are sent. Control packets do not depend on ``media_valid``. No data packet
-starts later than 32 ``clk_fabric`` cycles (256 ns) after ``ptp_valid``
-falls at the port.
+step are never played after it. An instant that the PTP time passes while
+the count aligns is not ticked. The count after the step or the rise of
+``media_valid`` is that of the PTP time when it is issued. While
+``media_valid`` is 0 no data packets are sent. Control packets do not depend
+on ``media_valid``. No data packet starts later than 32 ``clk_fabric``
+cycles (256 ns) after ``ptp_valid`` falls at the port.
 
 Playout
 -------
@@ -600,7 +602,8 @@ before SAV.
   staging is emptied, and the first set it sends is that of the first
   instant that ticks after the restart, because the phase of an earlier
   instant is no longer known. A restart discards its due sets without
-  counting them in LINK_MISSED.
+  counting them in LINK_MISSED. A data packet that is going out when its
+  link restarts ends whole with its set's samples.
 
 Requests that meet
 ------------------
@@ -621,10 +624,13 @@ Flow entry written during a frame of it        For a write whose address and dat
                                                ``tlast``, the frame is judged by the old or the new entry,
                                                or dropped at ``tlast`` and counted in FRAMES_UNMATCHED. The
                                                entry's sequence valid bit is cleared either way.
-Link configuration written during traffic      The fabric copy changes at once. The video copy reaches
-                                               each builder between packets, so a packet never mixes old
-                                               and new settings. A change of enable or offset restarts the
-                                               link and empties its staging (see Placement).
+Link configuration written during traffic      The fabric copy changes at once. Enable and offset reach the
+                                               builder at its first point between packets, at the latest
+                                               when the HANC in progress ends. The map, channel status and
+                                               mode are taken once for each set as the builder fetches it,
+                                               so the sets already staged keep the values they were fetched
+                                               with. A change of enable or offset restarts the link and
+                                               empties its staging (see Placement).
 Link configuration written in video reset      Accepted with OKAY and sent after the video side leaves
                                                reset.
 =============================================  ============================================================
