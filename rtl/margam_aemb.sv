@@ -59,40 +59,44 @@ module margam_aemb
 );
 
   // RESETS
+  // Each crossing reset is asserted at once by its own domain's pin and on its own clock by the
+  // other pin. Registers of one domain must never see the other pin fall between their edges,
+  // since those that the crossing reset clears feed others that it does not.
   logic rst_video_sync_n;
   logic rst_fabric_sync_n;
   logic rst_xv_n;
   logic rst_xf_n;
-  logic rst_both_n;
-
-  assign rst_both_n = rst_video_n & rst_fabric_n;
 
   margam_reset_sync u_video_reset_sync (
-    .clk       (clk_video),
-    .rst_in_n  (rst_video_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_video_sync_n)
+    .clk           (clk_video),
+    .rst_in_n      (rst_video_n),
+    .rst_clocked_n (1'b1),
+    .scan_mode     (scan_mode),
+    .rst_out_n     (rst_video_sync_n)
   );
 
   margam_reset_sync u_fabric_reset_sync (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_fabric_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_fabric_sync_n)
+    .clk           (clk_fabric),
+    .rst_in_n      (rst_fabric_n),
+    .rst_clocked_n (1'b1),
+    .scan_mode     (scan_mode),
+    .rst_out_n     (rst_fabric_sync_n)
   );
 
   margam_reset_sync u_video_cross_reset_sync (
-    .clk       (clk_video),
-    .rst_in_n  (rst_both_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_xv_n)
+    .clk           (clk_video),
+    .rst_in_n      (rst_video_n),
+    .rst_clocked_n (rst_fabric_n),
+    .scan_mode     (scan_mode),
+    .rst_out_n     (rst_xv_n)
   );
 
   margam_reset_sync u_fabric_cross_reset_sync (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_both_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_xf_n)
+    .clk           (clk_fabric),
+    .rst_in_n      (rst_fabric_n),
+    .rst_clocked_n (rst_video_n),
+    .scan_mode     (scan_mode),
+    .rst_out_n     (rst_xf_n)
   );
 
   // Chains are stitched by the flow

@@ -198,6 +198,7 @@ module margam_config_bridge
   // HANDSHAKE, FABRIC SIDE
   logic        request_toggle;
   logic        acknowledge_toggle;
+  logic        acknowledge_early;
   logic        acknowledge_sync;
   logic        outstanding;
   logic        outstanding_access;
@@ -212,8 +213,18 @@ module margam_config_bridge
     .clk   (fabric_clk),
     .rst_n (fabric_xrst_n),
     .d     (acknowledge_toggle),
-    .q     (acknowledge_sync)
+    .q     (acknowledge_early)
   );
+
+  // A third stage on the acknowledge. A video reset clears the toggle, which could read as a
+  // return, and the crossing reset must hold this side before the cleared toggle gets through.
+  always_ff @(posedge fabric_clk or negedge fabric_xrst_n) begin
+    if (!fabric_xrst_n) begin
+      acknowledge_sync <= 1'b0;
+    end else begin
+      acknowledge_sync <= acknowledge_early;
+    end
+  end
 
   margam_sync u_ready_sync (
     .clk   (fabric_clk),
@@ -241,9 +252,6 @@ module margam_config_bridge
       outstanding <= 1'b0;
       outstanding_access <= 1'b0;
       access_sent <= 1'b0;
-      request_code <= '0;
-      request_write <= 1'b0;
-      request_data <= '0;
     end else begin
       if (send_access || send_config) begin
         request_toggle <= !request_toggle;
@@ -254,17 +262,24 @@ module margam_config_bridge
       end
       if (send_access) begin
         access_sent <= 1'b1;
-        request_code <= access_code;
-        request_write <= access_write;
-        request_data <= access_data;
-      end else if (send_config) begin
-        request_code <= {sender_link, sender_register};
-        request_write <= 1'b1;
-        request_data <= select_word;
       end
       if (returned && outstanding_access) begin
         access_sent <= 1'b0;
       end
+    end
+  end
+
+  // The request words have no reset. A fabric reset reaches the video side a few video cycles
+  // later, and until then a request may still be sampled there, so the words must not change.
+  always_ff @(posedge fabric_clk) begin
+    if (send_access) begin
+      request_code <= access_code;
+      request_write <= access_write;
+      request_data <= access_data;
+    end else if (send_config) begin
+      request_code <= {sender_link, sender_register};
+      request_write <= 1'b1;
+      request_data <= select_word;
     end
   end
 
@@ -439,18 +454,22 @@ module margam_config_bridge
   always_ff @(posedge video_clk or negedge video_rst_n) begin
     if (!video_rst_n) begin
       acknowledge_toggle <= 1'b0;
-      acknowledge_data <= '0;
       configured <= 1'b0;
       video_alive <= 1'b0;
     end else begin
       video_alive <= 1'b1;
       acknowledge_toggle <= request_sync;
-      if (arrived && !request_write) begin
-        acknowledge_data <= video_read;
-      end
       if (arrived && request_write && (arrived_register == REGISTER_COMPLETE)) begin
         configured <= 1'b1;
       end
+    end
+  end
+
+  // The answer has no reset either, since the fabric side may still be taking it when a video
+  // reset starts.
+  always_ff @(posedge video_clk) begin
+    if (arrived && !request_write) begin
+      acknowledge_data <= video_read;
     end
   end
 

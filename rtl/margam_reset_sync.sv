@@ -1,7 +1,8 @@
-// Reset synchronizer, asserted at once and released after two clocks.
+// Reset synchronizer, asserted at once or on the clock and released after two clocks.
 module margam_reset_sync (
   input  logic clk,
-  input  logic rst_in_n,
+  input  logic rst_in_n,                       // asserts the output at once
+  input  logic rst_clocked_n,                  // asserts the output on the clock
   input  logic scan_mode,
   output logic rst_out_n
 );
@@ -14,7 +15,7 @@ module margam_reset_sync (
       stage_first <= 1'b0;
       stage_last <= 1'b0;
     end else begin
-      stage_first <= 1'b1;
+      stage_first <= rst_clocked_n;
       stage_last <= stage_first;
     end
   end

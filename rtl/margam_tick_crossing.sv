@@ -51,21 +51,24 @@ module margam_tick_crossing (
       pending_tick <= 1'b0;
       pending_step <= 1'b0;
       sent_valid <= 1'b0;
-      held_count <= '0;
-      held_tick <= 1'b0;
-      held_step <= 1'b0;
-      held_valid <= 1'b0;
     end else begin
       pending_tick <= (tick || pending_tick) && !send;
       pending_step <= (step || pending_step) && !send;
       if (send) begin
         request_toggle <= !request_toggle;
         sent_valid <= valid;
-        held_count <= count;
-        held_tick <= tick || pending_tick;
-        held_step <= step || pending_step;
-        held_valid <= valid;
       end
+    end
+  end
+
+  // The held fields have no reset. A fabric reset reaches the video side a few video cycles
+  // later, and until then a request may still be sampled there, so the fields must not change.
+  always_ff @(posedge fabric_clk) begin
+    if (send) begin
+      held_count <= count;
+      held_tick <= tick || pending_tick;
+      held_step <= step || pending_step;
+      held_valid <= valid;
     end
   end
 
