@@ -19,8 +19,8 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
   $(addprefix $(KIT_SRAMS)/,RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
-OWN_CHECKS = check-scan-shift check-reset-state check-video-latency check-layout check-topmetal2 \
-  check-clock-tree check-antenna check-outline check-spares check-clock-pins
+OWN_CHECKS = check-scan-shift check-reset-state check-reset-domains check-video-latency check-layout \
+  check-topmetal2 check-clock-tree check-antenna check-outline check-spares check-clock-pins
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-views-bad
 
@@ -81,6 +81,16 @@ check-scan-shift: $(CHECKS_WORK)/cells.v $(CHECK_NETLIST)
 # RESET STATE
 check-reset-state: $(CHECKS_WORK)/cells.v $(CHECK_NETLIST)
 	$(call simulate,reset_state,300)
+
+# RESET DOMAINS
+# Read from the RTL in functional mode. Every asynchronous reset of a clock's registers may be
+# asserted between that clock's edges only by its own reset pin.
+CHECK_RTL ?= $(RTL)
+
+check-reset-domains:
+	@mkdir -p $(CHECKS_DIR)/reset_domains
+	MARGAM_RTL="$(CHECK_RTL)" MARGAM_WORK=$(CHECKS_DIR)/reset_domains \
+	  timeout 300 yosys -q -l $(CHECKS_DIR)/reset_domains/yosys.log -c scripts/checks/reset_domains.tcl
 
 # VIDEO LATENCY
 check-video-latency: $(CHECKS_WORK)/cells.v $(CHECK_NETLIST)
@@ -218,6 +228,13 @@ check-scan-shift-bad: $(CHECKS_WORK)/bad/scan_shift.v
 
 check-reset-state-bad: $(CHECKS_WORK)/bad/reset_state.v
 	$(call expect_failure,check-reset-state,CHECK_NETLIST=$<,^unknown: s_axis_tready)
+
+$(CHECKS_WORK)/bad/margam_aemb.sv: rtl/margam_aemb.sv tests/cases/bad_reset_domains.tcl
+	@mkdir -p $(@D)
+	tclsh tests/cases/bad_reset_domains.tcl $< $@
+
+check-reset-domains-bad: $(CHECKS_WORK)/bad/margam_aemb.sv
+	$(call expect_failure,check-reset-domains,CHECK_RTL="$(subst rtl/margam_aemb.sv,$<,$(RTL))",^FAIL reset_domains: clk_video$(comma) [0-9]+ registers reset by rst_xv_n$(comma) which rst_fabric_n)
 
 check-video-latency-bad: $(CHECKS_WORK)/bad/video_latency.v
 	$(call expect_failure,check-video-latency,CHECK_NETLIST=$<,^FAIL video_latency: latencies)
