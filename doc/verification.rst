@@ -27,8 +27,13 @@ reset_video       Boot order with configuration written before the video
                   release. Video reset alone in traffic, swept over 40 cycles
                   of a packet crossing, and an access in the first cycle after.
                   The output of every link is checked on each edge from 1 to 9
-                  after each of the 43 video releases.
-reset_fabric      The same for the fabric reset.
+                  after each of the 55 video releases.
+                  A video-side access started in each of 12 fabric cycles
+                  around a video reset is always answered, with SLVERR where
+                  the port takes it during the reset.
+reset_fabric      The same for the fabric reset. After it, with the media count
+                  valid again and the links not yet configured, no link sends a
+                  data packet for two media periods and every LINK_SENT reads 0.
 reset_both        Both resets at the minimum length from random registers and
                   SRAM contents, swept over packet and tick crossings.
 packet_faults     ``tuser``, truncation, overflow, SSRC and sequence errors,
@@ -119,6 +124,9 @@ names the damage.
    * - ``check-reset-state``
      - No control output unknown during or after either reset (Icarus, four-state)
      - The buffer that drives ``s_axis_tready`` loses its input
+   * - ``check-reset-domains``
+     - On the RTL in functional mode, every asynchronous reset of a clock's registers is asserted between that clock's edges only by its own reset pin, never by the other pin or a register of the other clock. Zero-delay simulation takes all registers of a domain at one value on each edge, so the bench cannot show a crossing reset that breaks this
+     - Both crossing resets taken from the AND of the two pins, asserted at once
    * - ``check-video-latency``
      - 6 video cycles on every link, at 3G and 1.5G rates
      - Link 2 one register longer

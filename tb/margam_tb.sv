@@ -1078,6 +1078,60 @@ module margam_tb;
     expect_audio_resumes(16, {"after the ", name, " sweep"});
   endtask
 
+  // With the media count valid again and every link still disabled, no builder may send.
+  task automatic expect_idle_links(string when);
+    int packets [4];
+    logic [31:0] sent;
+    ptp_lock();
+    for (int link = 0; link < 4; link++)
+      packets[link] = sink_results(link).data_packets;
+    wait_instants(2);
+    for (int link = 0; link < 4; link++) begin
+      if (sink_results(link).data_packets != packets[link])
+        report_error($sformatf("%s: link %0d sent %0d data packets while disabled", when, link,
+                               sink_results(link).data_packets - packets[link]));
+      read_value(link_register(link, LINK_SENT), sent);
+      if (sent != 32'd0)
+        report_error($sformatf("%s: link %0d LINK_SENT %0d while disabled", when, link, sent));
+    end
+  endtask
+
+  // A video-side access starts in each fabric cycle from 4 before a video reset to 7 after it. The
+  // reset is asserted between edges 4 and 5 and released after edge 12, and the port takes each
+  // access two edges after its start. Every access is answered. One taken while the reset is
+  // asserted answers SLVERR, and one taken before or after may also answer normally.
+  task automatic sweep_video_accesses();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [1:0] response;
+    for (int start = 0; start < 12; start++) begin
+      address = start % 3 == 2 ? WINDOW_DROPPED : link_register(start % 4, LINK_SENT);
+      fork
+        begin
+          fabric_cycles(start);
+          #1;
+          if (start % 2 == 0) begin
+            u_axil.read(address, value, response, 1'b1);
+          end else begin
+            value = '0;
+            u_axil.write(address, 32'd0, response, 1'b1);
+          end
+        end
+        begin
+          fabric_cycles(4);
+          pulse_reset(1'b1, 1'b0, 8);
+        end
+      join
+      if (response != SLVERR && (response != OKAY || (start >= 3 && start <= 10)))
+        report_error($sformatf("video-side access 0x%03h from cycle %0d of the video reset sweep: response %0d",
+                               address, start, response));
+      if (response == SLVERR && value != 32'd0)
+        report_error($sformatf("video-side read 0x%03h with SLVERR gave 0x%08h", address, value));
+      wait_video_ready();
+      video_cycles(12);
+    end
+  endtask
+
   // TEST: ONE RESET ALONE
   // The video run starts in boot order, with the video side released after the fabric side has
   // been configured. Each run then resets its domain in full traffic, where the held beat and a
@@ -1189,6 +1243,8 @@ module margam_tb;
           report_error("link configuration survived the fabric reset");
         wait_video_ready();
         expect_register(link_register(2, LINK_SENT), 32'd0, "LINK_SENT after the fabric reset");
+        if (!idle)
+          expect_idle_links("after the fabric reset");
         configure_flows();
         configure_links(1'b1);
         ptp_lock();
@@ -1218,6 +1274,8 @@ module margam_tb;
       u_axil.write_ok(IRQ_ENABLE, 32'h0);
     end
 
+    if (video)
+      sweep_video_accesses();
     sweep_packet_resets(video, !video, name);
 
     // release checks on every link
