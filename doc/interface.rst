@@ -68,15 +68,17 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously in their
 own clock domain. Each reset is also carried into the other domain, where it
-holds every clock crossing in reset: both sides of the packet FIFO, the media
-tick crossing and the configuration bridge. The unpacker sits behind the
-crossing reset as well, so a reset of either domain flushes every packet in
-flight and the packet framing can never slip.
+is asserted and released on that domain's clock, 2 or 3 of its cycles after
+the pin changes. There it holds every clock crossing in reset: both sides of
+the packet FIFO, the media tick crossing and the configuration bridge. The
+unpacker sits behind the crossing reset as well, so a reset of either domain
+flushes every packet in flight and the packet framing can never slip.
 
 The minimum reset length is 8 cycles of ``clk_fabric`` (64 ns, about 10
 cycles of ``clk_video``), with both clocks running. This covers the two-flop
-release synchronizers in both domains and the handshake of the crossings. In
-shift mode the synchronizers are bypassed and the reset pins act directly.
+synchronizers in both domains and the handshake of the crossings. In shift
+mode the synchronizers are bypassed, and each domain is reset by its own pin
+alone.
 
 The video side leaves reset on an exact cycle. Count as edge 1 the first
 rising edge of ``clk_video`` at which ``rst_video_n`` is sampled high. The
@@ -108,16 +110,23 @@ Packet FIFO, unpacker      Reset on both sides.                                R
 Link configuration         Video copy reset. Resent from the fabric copy       Fabric copy reset to 0, so every link ends
                            after release, so links resume as configured.       disabled. The zero configuration is sent.
 Inserters                  Reset. Output is 0 until released.                  Keep passing video. No audio is inserted.
-Builders, jitter buffer    Reset.                                              Builders go idle as their links are disabled.
+Builders, jitter buffer    Reset.                                              Builders go idle as their links are disabled,
+                                                                               and play again once the links are configured.
 Video-side counters        Reset to 0.                                         Reset to 0.
 =========================  ==================================================  ==================================================
+
+An access to a video-side register that the port takes while
+``rst_video_n`` is asserted answers SLVERR, and so does every later one until
+``STATUS`` bit 1 shows the video side ready. An access taken before the assertion
+answers either normally or with SLVERR. Every access is answered.
 
 While the packet FIFO write side is in reset the parser still accepts beats.
 A frame that starts while the write side is in reset, or that is in progress
 when it goes into reset, is dropped at its ``tlast`` and counted in
-FIFO_OVERFLOW. The next frame that starts after the release is parsed
-normally, because the parser itself kept track of the frame boundaries.
-After the parser's own reset it cannot know where the stream stands, so it
+FIFO_OVERFLOW. A frame that starts within 4 ``clk_fabric`` cycles after
+``rst_video_n`` rises may also be dropped and counted in FIFO_OVERFLOW. Later
+frames are parsed normally, because the parser itself kept track of the frame
+boundaries. After the parser's own reset it cannot know where the stream stands, so it
 discards beats up to and including the next ``tlast``, and that frame is
 not counted in any register.
 

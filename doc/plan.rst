@@ -87,22 +87,37 @@ Inside the video domain the four builder clocks are gated by
 builder is idle, and the test enable is ``scan_enable``.
 
 ``rst_video_n`` and ``rst_fabric_n`` are asserted asynchronously and released
-through ``margam_reset_sync`` in their own domain. The crossing resets are the
-AND of both resets, synchronized into each domain::
+through ``margam_reset_sync`` in their own domain. Each domain also has a
+crossing reset, asserted at once by its own pin and on its own clock by the
+other pin, and released on its own clock::
 
-    rst_xv_n = reset_sync(rst_video_n & rst_fabric_n) on clk_video
-    rst_xf_n = reset_sync(rst_fabric_n & rst_video_n) on clk_fabric
+    rst_xv_n = reset_sync(at once rst_video_n, on clk_video rst_fabric_n)
+    rst_xf_n = reset_sync(at once rst_fabric_n, on clk_fabric rst_video_n)
 
 They hold both sides of the packet FIFO, the tick crossing, the configuration
 bridge and the unpacker, so either reset alone flushes everything in flight.
 What each reset does alone is tabled in the interface note.
 
-The minimum reset length is 8 cycles of ``clk_fabric``, 64 ns. The longest
-chain that a reset must clear is its own release synchronizer (2 cycles)
-followed by the crossing synchronizer on the other side (2 cycles of the
-other clock) and the toggle and request handshakes, which restart from their
-reset state. Assertion is asynchronous everywhere, so 64 ns, which is 9.5
-``clk_video`` cycles, leaves a margin of at least two cycles on either clock.
+Registers on a crossing reset feed registers on the domain's own reset
+(``link_enable`` into the builders' read counters, ``video_ready`` into the
+bus answer), so the other pin must never clear them between edges. We take
+it through two flops of the receiving clock, and ``make check-reset-domains``
+holds this on the RTL. The receiving side of a crossing then enters reset 2
+or 3 cycles after the sending side, which brings two more rules:
+
+- The words that a toggle qualifies (the tick crossing's held count and
+  events, the bridge's request and answer words) have no reset, so that a
+  reset of the sending side never changes a word that is being taken.
+- The bridge's acknowledge has a third stage on the fabric side. A video
+  reset clears the acknowledge toggle, and ``rst_xf_n`` must hold the fabric
+  side before that can read as a return and answer an access with OKAY.
+
+The minimum reset length is 8 cycles of ``clk_fabric``, 64 ns. A crossing
+reset follows the pin 2 or 3 cycles late at both ends, so with 64 ns (9.5
+``clk_video`` cycles) both sides of every crossing are held together for at
+least 53 ns, over 6 cycles of either clock. That covers the release
+synchronizers and the toggle and request handshakes, which restart from their
+reset state.
 
 Modes and scan
 --------------

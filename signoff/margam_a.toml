@@ -50,7 +50,7 @@ reason = "Registers are 32 bits wide and word aligned, so the two byte-address b
 scheme = "reset"
 from = ["rst_video_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "Both resets are asserted asynchronously and released through margam_reset_sync in each domain."
+reason = "Each reset is asserted asynchronously in its own domain and on the clock in the other, and released through margam_reset_sync in both."
 
 # SYNCHRONIZED CONTROL
 [[crossing]]
