@@ -80,8 +80,9 @@ set_max_delay 6.734 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # RESETS
-# Both reset pins are asserted asynchronously and released through a synchronizer in each
-# domain, so they keep a bound of one video period and no hold check.
+# Each reset pin is asserted asynchronously in its own domain and through a synchronizer in the
+# other, and released through a synchronizer in each, so both keep a bound of one video period
+# and no hold check.
 set_max_delay 6.734 -ignore_clock_latency -from [get_ports {rst_video_n rst_fabric_n}]
 # Asynchronous reset pins: see the bound above.
 set_false_path -hold -from [get_ports {rst_video_n rst_fabric_n}]
