@@ -240,6 +240,38 @@ ci-flow: place
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench
 
+# BENCH AT OTHER STAGING DEPTHS
+# The sign-off bench runs the design at its own staging depth. Each other depth that the plan
+# accepts is benched on a copy of the sources whose package sets it, with every run. Any failed
+# copy or run fails the target once all depths have run. DEPTH_SOURCE names another tree to copy.
+BENCH_DEPTHS ?= 2 3
+DEPTH_SOURCE ?= .
+DEPTH_WORK = build/depths
+DEPTH_CORES ?= 3
+
+.PHONY: bench-depths depth-copy
+
+bench-depths:
+	@failed=""; \
+	for depth in $(BENCH_DEPTHS); do \
+	  echo "== staging depth $$depth"; \
+	  if $(MAKE) --no-print-directory depth-copy DEPTH=$$depth && \
+	    signoff run signoff/margam_depth.toml -D copy=$(DEPTH_WORK)/$$depth --only design,bench \
+	      -j $(DEPTH_CORES) --out build/signoff/depth_$$depth; then :; else failed="$$failed $$depth"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL bench_depths: staging depth$$failed"; exit 1; fi; \
+	echo "PASS bench_depths: staging depth $(BENCH_DEPTHS)"
+
+depth-copy:
+	rm -rf $(DEPTH_WORK)/$(DEPTH)
+	mkdir -p $(DEPTH_WORK)/$(DEPTH)/tests
+	cp -r $(DEPTH_SOURCE)/rtl $(DEPTH_SOURCE)/tb $(DEPTH_SOURCE)/model $(DEPTH_WORK)/$(DEPTH)/
+	cp -r $(DEPTH_SOURCE)/tests/cases $(DEPTH_WORK)/$(DEPTH)/tests/
+	sed -i 's/^\( *localparam int STAGING_DEPTH = \)[0-9]*;/\1$(DEPTH);/' $(DEPTH_WORK)/$(DEPTH)/rtl/margam_pkg.sv
+	@grep -q '^ *localparam int STAGING_DEPTH = $(DEPTH);' $(DEPTH_WORK)/$(DEPTH)/rtl/margam_pkg.sv \
+	  || { echo "FAIL depth_copy: STAGING_DEPTH not set to $(DEPTH) in the package copy"; exit 1; }
+	python3 scripts/depth_design.py $(DEPTH_WORK)/$(DEPTH) > $(DEPTH_WORK)/$(DEPTH)/design.json
+
 # Sign-off runs every check even after a failure, and fails at the end if any did. It reads the
 # final database, not the views, so a fault in the views does not stop it.
 # make signoff signs off release 1.2, the ECO on the rebuilt release 1.1 database; make

@@ -49,6 +49,11 @@ ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
 
 Every row of the design review names the run that covers it.
 
+The sign-off bench runs the design at its own staging depth of 1.
+``make bench-depths`` runs all twelve runs again at depths 2 and 3, each on a
+copy of the sources under ``build/depths/`` whose package sets the depth,
+and fails if any run at either depth fails.
+
 Mutants and coverage
 --------------------
 

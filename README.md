@@ -285,6 +285,7 @@ SIGNOFF PASS signs the design off.
 |---|---|
 | `make ci` | The test command. `signoff` on the lock, design, bench, mutants and coverage, beside the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan check and the placed-timing check. About 13 minutes (see CI time) |
 | `make bench` | The twelve bench runs on the RTL |
+| `make bench-depths` | The twelve bench runs at staging depths 2 and 3, each on a copy of the sources |
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, a stand-alone SDC per mode, pin list, and a manifest of their SHA-256 sums and sizes; fails when `make check-views` does |
 | `make check-views` | Each view SDC in a fresh OpenSTA session at each corner with the view netlist and SPEF; fails on an unmatched object, an unconstrained endpoint or a violation |
