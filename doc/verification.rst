@@ -33,6 +33,9 @@ reset_both        Both resets at the minimum length from random registers and
                   SRAM contents, swept over packet and tick crossings.
 packet_faults     ``tuser``, truncation, overflow, SSRC and sequence errors,
                   late and reordered frames, with every counter read back.
+                  Then one frame at a time, with IRQ_STATUS cleared before
+                  each and compared after it: the unmatched kinds, each
+                  error and the sequence faults.
 flow_stop         Flows stopped and restarted, 171 lost packets, old slots and
                   stale channels played as silence with V set.
 hanc              1080i60 at 1.5G with two sets per line, lines 9 and 571,

@@ -808,7 +808,7 @@ module margam_parser
       event_sequence <= 1'b0;
       event_overflow <= 1'b0;
     end else begin
-      event_dropped <= outcome_valid && !outcome[OUTCOME_ACCEPTED];
+      event_dropped <= outcome_valid && (outcome[OUTCOME_MALFORMED] || outcome[OUTCOME_ERRORED] || outcome[OUTCOME_SSRC]);
       event_sequence <= accept_gap || accept_late || (outcome_valid && outcome[OUTCOME_DUPLICATE]);
       event_overflow <= outcome_valid && outcome[OUTCOME_OVERFLOW];
     end

@@ -1392,6 +1392,7 @@ module margam_tb;
     u_flows.base[0] = 0;
     u_flows.channels[0] = 64;
     configure_flow(0, 1'b1);
+    u_axil.write_ok(IRQ_STATUS, 32'h1F);
     for (int packet = 0; packet < 6; packet++) begin
       frame = u_flows.make_frame(0, u_ptp.count - 32'd6 + 32'(packet), u_flows.sequence_number[0], u_flows.ssrc[0]);
       frame.space_unknown = 1'b1;
@@ -1405,8 +1406,76 @@ module margam_tb;
     if (overflowed == 0)
       report_error("six 64-channel frames back to back overflowed nothing");
     read_value(IRQ_STATUS, value);
-    if (!value[2])
-      report_error("IRQ_STATUS shows no FIFO overflow");
+    if (!value[2] || value[0])
+      report_error($sformatf("IRQ_STATUS 0x%02h after the overflow, expected bit 2 and not bit 0", value));
+
+    frames_one_by_one();
+    check_parser_counters("single frames");
+  endtask
+
+  // One frame alone on the stream, then the IRQ_STATUS bits that its counter sets
+  task automatic expect_frame_irq(margam_frame frame, logic [4:0] expected, string kind);
+    logic [31:0] value;
+    u_axil.write_ok(IRQ_STATUS, 32'h1F);
+    u_axis.send(frame);
+    while (!frame.done)
+      @(posedge clk_fabric);
+    fabric_cycles(24);
+    read_value(IRQ_STATUS, value);
+    if (value != {27'd0, expected})
+      report_error($sformatf("IRQ_STATUS 0x%02h after %s, expected 0x%02h", value, kind, expected));
+  endtask
+
+  // Frames of every kind one at a time, each with IRQ_STATUS cleared before it
+  task automatic frames_one_by_one();
+    byte unsigned payload [$];
+    margam_frame frame;
+    logic [15:0] number;
+
+    // unmatched kinds raise nothing
+    u_flows.payload(1, u_ptp.count, payload);
+    frame = u_axis.build_rtp(u_flows.address[1], u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload,
+                             1'b0, 0, 0);
+    frame.data[13] = 8'hDD;
+    frame.data[12] = 8'h86;
+    expect_frame_irq(frame, 5'h00, "an IPv6 frame");
+    frame = u_axis.build_rtp(u_flows.address[1], u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload,
+                             1'b1, 0, 0);
+    frame.data.insert(12, 8'h64);
+    frame.data.insert(12, 8'h00);
+    frame.data.insert(12, 8'hA8);
+    frame.data.insert(12, 8'h88);
+    expect_frame_irq(frame, 5'h00, "a QinQ frame");
+    frame = u_axis.build_rtp(u_flows.address[1], u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload,
+                             1'b0, 0, 0);
+    frame.data[23] = 8'd6;
+    expect_frame_irq(frame, 5'h00, "a TCP frame");
+    frame = u_axis.build_rtp(32'hEF0A0099, u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload, 1'b0, 0, 0);
+    expect_frame_irq(frame, 5'h00, "a frame to an unknown address");
+    frame = u_axis.build_rtp(u_flows.address[1], 16'd7001, u_flows.ssrc[1], 16'd1, 32'd0, payload, 1'b0, 0, 0);
+    expect_frame_irq(frame, 5'h00, "a frame to an unknown port");
+    configure_flow(7, 1'b0);
+    expect_frame_irq(u_flows.make_frame(7, u_ptp.count - 32'd6, u_flows.sequence_number[7], u_flows.ssrc[7]),
+                     5'h00, "a frame of a disabled entry");
+
+    // errors and sequence faults on flow 1, which last accepted sequence_number - 1
+    number = u_flows.sequence_number[1];
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h00, "an accepted frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h02, "a duplicate frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number - 16'd5, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h02, "a late frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number + 16'd3, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h02, "a frame after a gap");
+    u_flows.sequence_number[1] = number + 16'd4;
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, u_flows.sequence_number[1], u_flows.ssrc[1]);
+    frame.error = 1'b1;
+    frame.verdict = COUNT_ERRORED;
+    expect_frame_irq(frame, 5'h01, "an errored frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, u_flows.sequence_number[1], u_flows.ssrc[1] ^ 32'h1);
+    frame.verdict = COUNT_SSRC;
+    expect_frame_irq(frame, 5'h01, "an SSRC mismatch");
   endtask
 
   // TEST: FLOW STOPPED AND STARTED
