@@ -35,7 +35,9 @@ packet_faults     ``tuser``, truncation, overflow, SSRC and sequence errors,
                   late and reordered frames, with every counter read back.
                   Then one frame at a time, with IRQ_STATUS cleared before
                   each and compared after it: the unmatched kinds, each
-                  error and the sequence faults.
+                  error, the sequence faults, and the three malformed entries
+                  of classification rule 3 (a payload that is not whole sets,
+                  channels past 64, format 3).
 flow_stop         Flows stopped and restarted, 171 lost packets, old slots and
                   stale channels played as silence with V set.
 hanc              1080i60 at 1.5G with two sets per line, lines 9 and 571,

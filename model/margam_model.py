@@ -97,12 +97,26 @@ def decode_sample(fmt, data, timestamp):
     raise ValueError("reserved format")
 
 
-def decode_payload(fmt, payload, channel_count, rtp_timestamp):
+def payload_malformed(fmt, payload_bytes, channel_base, channel_count):
+    """True when the flow entry and payload length break classification rule 3.
+
+    The format is reserved, the channels run past 64, or the payload is not a
+    whole number of sample sets (none at all included).
+    """
+    if fmt not in SAMPLE_BYTES:
+        return True
+    if channel_base + channel_count > CHANNELS:
+        return True
+    set_bytes = SAMPLE_BYTES[fmt] * channel_count
+    return payload_bytes == 0 or payload_bytes % set_bytes != 0
+
+
+def decode_payload(fmt, payload, channel_base, channel_count, rtp_timestamp):
     """List of sample sets, each a list of subframe words by channel."""
+    if payload_malformed(fmt, len(payload), channel_base, channel_count):
+        raise ValueError("malformed frame")
     size = SAMPLE_BYTES[fmt]
     set_bytes = size * channel_count
-    if len(payload) == 0 or len(payload) % set_bytes:
-        raise ValueError("payload is not a whole number of sample sets")
     sets = []
     for s in range(len(payload) // set_bytes):
         timestamp = (rtp_timestamp + s) & 0xFFFFFFFF
@@ -129,10 +143,10 @@ def fifo_payload_words(payload):
 
 
 def slot(channel_base, channel, timestamp):
-    """Jitter-buffer slot of one sample, or None when the channel is out of range."""
+    """Jitter-buffer slot of one sample of an accepted frame."""
     buffer_channel = channel_base + channel
     if buffer_channel >= CHANNELS:
-        return None
+        raise ValueError("channel past 64, so the frame is malformed")
     pair = buffer_channel // 2
     return {
         "pair": pair,
@@ -381,6 +395,12 @@ def self_check():
     assert media_count(0, instant_ns(1)) == 1
     assert media_count(0, instant_ns(1) - 1) == 0
     assert hanc_words(2200, 1920) == 268
+    assert not payload_malformed(FORMAT_L24, 6 * 48, 8, 16)
+    assert payload_malformed(FORMAT_L24, 6 * 48 + 3, 8, 16)
+    assert payload_malformed(FORMAT_L24, 0, 8, 16)
+    assert payload_malformed(FORMAT_AM824, 6 * 32, 60, 8)
+    assert not payload_malformed(FORMAT_AM824, 6 * 32, 56, 8)
+    assert payload_malformed(3, 6 * 32, 0, 8)
     return True
 
 

@@ -1,6 +1,8 @@
 // RTP stream parser with the flow table, feeding the packet FIFO.
 module margam_parser
   import margam_pkg::FLOWS;
+  import margam_pkg::FORMAT_L16;
+  import margam_pkg::FORMAT_L24;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -382,6 +384,9 @@ module margam_parser
   logic [15:0] check_sequence;
   logic [31:0] check_timestamp;
   logic [16:0] check_udp_end;
+  logic        check_format_ok;
+  logic        check_range_ok;
+  logic [8:0]  check_set_bytes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,6 +413,13 @@ module margam_parser
     check_sequence <= sequence_number;
     check_timestamp <= timestamp;
     check_udp_end <= udp_end;
+    check_format_ok <= select_format != 2'd3;
+    check_range_ok <= ({1'b0, select_base} + {1'b0, select_count}) < 7'd64;
+    case (select_format)
+      FORMAT_L16: check_set_bytes <= {2'd0, select_count, 1'b0} + 9'd2;
+      FORMAT_L24: check_set_bytes <= {2'd0, select_count, 1'b0} + {3'd0, select_count} + 9'd3;
+      default: check_set_bytes <= {1'b0, select_count, 2'b00} + 9'd4;
+    endcase
   end
 
   // VERDICT
@@ -434,6 +446,50 @@ module margam_parser
 
   assign payload_ok = (check_payload[19:11] == '0) && (check_payload[10:0] != '0);
 
+  // SAMPLE SETS
+  // The payload is whole sets when it is 0 modulo the set size. The remainder starts at the
+  // payload's low three bits and adds 8 once a cycle for each 8 bytes above them. The payload
+  // words reach the writer at most one a cycle and the first of them after the verdict, so
+  // the remainder is final by the frame's last word. check_set_bytes holds until the next
+  // frame's lookup, which comes later still. A frame of broken sets may therefore start its
+  // write, and is rewound at its end like a truncated one.
+  // Sizes below 9 (2, 3, 4, 6 and 8) are counted modulo 24, a multiple of each, so that a
+  // single subtraction always keeps the remainder in range.
+  logic       set_small;
+  logic [8:0] set_modulus;
+  logic [7:0] set_remainder;
+  logic [7:0] set_words_left;
+  logic [8:0] set_sum;
+  logic       sets_whole;
+
+  assign set_small = check_set_bytes < 9'd9;
+  assign set_modulus = set_small ? 9'd24 : check_set_bytes;
+  assign set_sum = {1'b0, set_remainder} + 9'd8;
+
+  always_comb begin
+    if (!set_small) begin
+      sets_whole = set_remainder == '0;
+    end else begin
+      case (check_set_bytes[3:0])
+        4'd2: sets_whole = !set_remainder[0];
+        4'd3: sets_whole = set_remainder inside {8'd0, 8'd3, 8'd6, 8'd9, 8'd12, 8'd15, 8'd18, 8'd21};
+        4'd4: sets_whole = set_remainder[1:0] == '0;
+        4'd6: sets_whole = set_remainder inside {8'd0, 8'd6, 8'd12, 8'd18};
+        default: sets_whole = set_remainder[2:0] == '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      set_remainder <= {5'd0, check_payload[2:0]};
+      set_words_left <= check_payload[10:3];
+    end else if (set_words_left != '0) begin
+      set_remainder <= (set_sum >= set_modulus) ? 8'(set_sum - set_modulus) : set_sum[7:0];
+      set_words_left <= set_words_left - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_new <= 1'b0;
@@ -445,7 +501,7 @@ module margam_parser
   always_ff @(posedge clk) begin
     if (check_valid) begin
       verdict_unmatched <= !check_type_ok || !check_hit;
-      verdict_malformed <= !check_ip_ok || !check_rtp_ok || !payload_ok;
+      verdict_malformed <= !check_ip_ok || !check_rtp_ok || !payload_ok || !check_format_ok || !check_range_ok;
       verdict_ssrc_bad <= !check_ssrc_ok;
       verdict_duplicate <= check_sequence_valid && (check_difference == 16'd0);
       verdict_gap <= check_sequence_valid && !check_difference[15] && (check_difference > 16'd1);
@@ -638,7 +694,7 @@ module margam_parser
       outcome[OUTCOME_MALFORMED] = 1'b1;
     end else if (verdict_unmatched || touched) begin
       outcome[OUTCOME_UNMATCHED] = 1'b1;
-    end else if (verdict_malformed || truncated) begin
+    end else if (verdict_malformed || truncated || !sets_whole) begin
       outcome[OUTCOME_MALFORMED] = 1'b1;
     end else if (verdict_ssrc_bad) begin
       outcome[OUTCOME_SSRC] = 1'b1;

@@ -192,8 +192,6 @@ module margam_scoreboard;
       end
       for (int channel = 0; channel < frame.channels; channel++) begin
         buffer = frame.base + channel;
-        if (buffer >= 64)
-          continue;
         if (!kept) begin
           if (lost && outcome == 1)
             window_least++;

@@ -1426,11 +1426,32 @@ module margam_tb;
       report_error($sformatf("IRQ_STATUS 0x%02h after %s, expected 0x%02h", value, kind, expected));
   endtask
 
-  // Frames of every kind one at a time, each with IRQ_STATUS cleared before it
+  function automatic margam_frame flow_frame(int flow, logic [15:0] number, byte unsigned payload [$],
+                                             int verdict);
+    margam_frame frame;
+    frame = u_axis.build_rtp(u_flows.address[flow], u_flows.port[flow], u_flows.ssrc[flow], number,
+                             u_ptp.count - 32'd6, payload, u_flows.vlan[flow], u_flows.csrc[flow],
+                             u_flows.extension[flow]);
+    frame.flow = flow;
+    frame.format = u_flows.format[flow];
+    frame.base = u_flows.base[flow];
+    frame.channels = u_flows.channels[flow];
+    frame.timestamp = u_ptp.count - 32'd6;
+    frame.samples = u_flows.samples[flow];
+    frame.verdict = verdict;
+    return frame;
+  endfunction
+
+  // Frames of every kind one at a time, each with IRQ_STATUS cleared before it. Flow 7 then
+  // takes the entries that classification rule 3 finds malformed.
   task automatic frames_one_by_one();
     byte unsigned payload [$];
     margam_frame frame;
     logic [15:0] number;
+    int base_and_count [4][2] = '{'{60, 8}, '{57, 8}, '{56, 32}, '{63, 4}};
+    int extra [4] = '{1, 3, 24, 47};
+    int small_sets [6][2] = '{'{FORMAT_L16, 1}, '{FORMAT_L24, 1}, '{FORMAT_L16, 2}, '{FORMAT_L16, 3},
+                              '{FORMAT_L24, 2}, '{FORMAT_AM824, 2}};
 
     // unmatched kinds raise nothing
     u_flows.payload(1, u_ptp.count, payload);
@@ -1476,6 +1497,65 @@ module margam_tb;
     frame = u_flows.make_frame(1, u_ptp.count - 32'd6, u_flows.sequence_number[1], u_flows.ssrc[1] ^ 32'h1);
     frame.verdict = COUNT_SSRC;
     expect_frame_irq(frame, 5'h01, "an SSRC mismatch");
+
+    // payload of 6 sets of 16 L24 channels and a few bytes more
+    u_flows.format[7] = FORMAT_L24;
+    u_flows.base[7] = 40;
+    u_flows.channels[7] = 16;
+    configure_flow(7, 1'b1);
+    foreach (extra[i]) begin
+      u_flows.payload(7, u_ptp.count - 32'd6, payload);
+      repeat (extra[i])
+        payload.push_back(8'h5A);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a payload of 6 sets and %0d bytes", extra[i]));
+    end
+
+    // sets of 2 to 8 bytes, whole and with a byte more
+    u_flows.base[7] = 56;
+    foreach (small_sets[i]) begin
+      u_flows.format[7] = small_sets[i][0];
+      u_flows.channels[7] = small_sets[i][1];
+      configure_flow(7, 1'b1);
+      u_flows.payload(7, u_ptp.count - 32'd6, payload);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_ACCEPTED), 5'h00,
+                       $sformatf("a frame of %0d-byte sets", payload.size() / 6));
+      u_flows.sequence_number[7]++;
+      payload.push_back(8'h5A);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a frame of %0d-byte sets and a byte", payload.size() / 6));
+    end
+
+    // channels past 64
+    foreach (base_and_count[i]) begin
+      u_flows.base[7] = base_and_count[i][0];
+      u_flows.channels[7] = base_and_count[i][1];
+      configure_flow(7, 1'b1);
+      u_flows.payload(7, u_ptp.count - 32'd6, payload);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a frame at base %0d with %0d channels", base_and_count[i][0],
+                                 base_and_count[i][1]));
+    end
+
+    // reserved format, with 2, 3 and 4 bytes a sample
+    u_flows.format[7] = 3;
+    u_flows.base[7] = 56;
+    u_flows.channels[7] = 8;
+    configure_flow(7, 1'b1);
+    for (int bytes = 2; bytes <= 4; bytes++) begin
+      payload.delete();
+      repeat (6 * 8 * bytes)
+        payload.push_back(8'hA5);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a frame of format 3 with %0d bytes a sample", bytes));
+    end
+
+    // the same entry with a whole number of sets is accepted again
+    u_flows.format[7] = FORMAT_L24;
+    configure_flow(7, 1'b1);
+    expect_frame_irq(u_flows.make_frame(7, u_ptp.count - 32'd6, u_flows.sequence_number[7], u_flows.ssrc[7]),
+                     5'h00, "a frame of flow 7");
+    u_flows.sequence_number[7]++;
   endtask
 
   // TEST: FLOW STOPPED AND STARTED
