@@ -49,7 +49,9 @@ rate_1g5          720p and interlaced formats at a word every other cycle.
 link_enable       Link disabled in each of 40 cycles after an enable, other
                   links unaffected, DBN restart.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
-                  count wrap, and a forward step of 1 ms.
+                  count wrap, and a forward step of 1 ms. Steps to 80 and
+                  176 ns before an instant, and PTP found again 80 ns before
+                  one, with the CLK of the first sets checked on every link.
 ================= =============================================================
 
 Every row of the design review names the run that covers it.

@@ -130,7 +130,9 @@ module margam_media_clock (
 
   // ALIGNMENT
   // Long division of the thirds by 62500 gives the period within the second, and a
-  // shift-and-add multiply gives seconds * 48000, one bit per cycle each.
+  // shift-and-add multiply gives seconds * 48000, one bit per cycle each. The aligned count
+  // goes out with the step at the first compare after it, one higher if the PTP time has
+  // passed the next instant meanwhile, and that instant is not ticked.
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_DIVIDE,
@@ -161,6 +163,9 @@ module margam_media_clock (
   logic [15:0] align_high_more;                // align_thirds[31:16] + 1
   logic        realign;                        // alignment replaces a running count
   logic        settle;                         // compare flags lag the instants by a cycle
+  logic        step_due;                       // aligned count not yet issued
+  logic        instant_close;
+  logic        issue_step;
   logic [16:0] trial;
   logic [15:0] trial_less;
   logic        trial_fits;
@@ -169,6 +174,15 @@ module margam_media_clock (
   assign trial = {remainder, dividend[15]};
   assign trial_less = trial[15:0] - PERIOD[15:0];
   assign trial_fits = trial >= {1'b0, PERIOD[15:0]};
+
+  // An aligned time less than 1060 thirds (353 ns) before the next instant holds its step
+  // back until that instant, since a tick right after a step would wait for the step's
+  // handshake in the tick crossing and reach the builders late.
+  localparam logic [15:0] CLOSE_THIRDS = 16'd61440;
+
+  assign instant_close = remainder >= CLOSE_THIRDS;
+  assign issue_step = (state == STATE_RUN) && compare_valid && !settle && step_due && !below_base && !reached_far
+                      && (reached_near || !instant_close);
   assign shift_instants = (state == STATE_SHIFT_FIRST) || (state == STATE_SHIFT_SECOND)
                           || ((state == STATE_RUN) && compare_valid && !settle && reached_near
                               && !below_base && !reached_far);
@@ -183,6 +197,7 @@ module margam_media_clock (
       valid <= 1'b0;
       realign <= 1'b0;
       settle <= 1'b0;
+      step_due <= 1'b0;
       event_step <= 1'b0;
       event_ptp_invalid <= 1'b0;
     end else begin
@@ -195,6 +210,7 @@ module margam_media_clock (
       if (!compare_valid) begin
         state <= STATE_IDLE;
         valid <= 1'b0;
+        step_due <= 1'b0;
         event_ptp_invalid <= valid;
       end else begin
         case (state)
@@ -222,19 +238,23 @@ module margam_media_clock (
           STATE_SHIFT_SECOND: begin
             state <= STATE_RUN;
             count <= {aligned_high, aligned_low[15:0]};
-            valid <= 1'b1;
-            step <= 1'b1;
-            event_step <= realign;
+            step_due <= 1'b1;
           end
 
           default: begin
             if (!settle && (below_base || reached_far)) begin
               state <= STATE_DIVIDE;
               iteration <= '0;
-              realign <= 1'b1;
+              realign <= valid;
             end else if (!settle && reached_near) begin
               count <= {count_low_next[16] ? count_high_next : count[31:16], count_low_next[15:0]};
-              tick <= 1'b1;
+              tick <= !step_due;
+            end
+            if (issue_step) begin
+              valid <= 1'b1;
+              step <= 1'b1;
+              step_due <= 1'b0;
+              event_step <= realign;
             end
           end
         endcase
@@ -243,7 +263,7 @@ module margam_media_clock (
   end
 
   // Both halves of count + 1 are ready a cycle after count changes, which is always in time
-  // because a tick is never issued in the cycle after count is written.
+  // because count is never written in two cycles in a row.
   always_ff @(posedge clk) begin
     count_low_next <= {1'b0, count[15:0]} + 17'd1;
     count_high_next <= count[31:16] + 16'd1;

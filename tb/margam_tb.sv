@@ -627,13 +627,15 @@ module margam_tb;
   endtask
 
   // A reset or a media step loses every sample in flight. Those written well before it are
-  // never played afterwards, and the settle time covers the recovery.
-  task automatic losing_samples(time settle);
+  // never played afterwards, and the settle time covers the recovery. Links kept strict still
+  // have the line and CLK of every packet checked.
+  task automatic losing_samples(time settle, bit keep_strict = 1'b0);
     realtime moment;
     moment = $realtime;
     u_scoreboard.forget_all();
     u_scoreboard.uncertain_until = $time + settle;
-    u_scoreboard.relax_all($time + settle);
+    if (!keep_strict)
+      u_scoreboard.relax_all($time + settle);
     fork
       begin
         #2us;
@@ -1887,9 +1889,42 @@ module margam_tb;
     expect_window_dropped("link enable");
   endtask
 
+  // Away from HANC on every link, since the links start together, so that a restart in the
+  // next few microseconds meets no packet. Returns at a falling fabric edge, where a PTP time
+  // set takes effect at the next edge.
+  task automatic wait_mid_line();
+    @(posedge g_link[0].eav);
+    video_cycles(800);
+    @(negedge clk_fabric);
+  endtask
+
+  // Every link sends a set of data packets, each checked for its line and CLK, within three
+  // instants of packets_from
+  int packets_before [4];
+
+  function automatic void packets_from();
+    for (int link = 0; link < 4; link++)
+      packets_before[link] = sink_results(link).data_packets;
+  endfunction
+
+  task automatic expect_packets_checked(string when);
+    int waited;
+    waited = 0;
+    for (int link = 0; link < 4; link++)
+      while (sink_results(link).data_packets < packets_before[link] + 4 && waited < 3 * 2604) begin
+        @(posedge clk_fabric);
+        waited++;
+      end
+    for (int link = 0; link < 4; link++)
+      if (sink_results(link).data_packets < packets_before[link] + 4)
+        report_error($sformatf("%s: link %0d sent %0d data packets", when, link,
+                               sink_results(link).data_packets - packets_before[link]));
+  endtask
+
   // TEST: PTP STEPS
   task automatic run_ptp_step();
     logic [31:0] value;
+    longint unsigned leads [2] = '{80, 176};
 
     // the count wraps through 2^32 during the run
     power_on(64'd89478, 64'h1CED9955 - 64'd120000, 1'b0);
@@ -1907,6 +1942,17 @@ module margam_tb;
     wait_instants(8);
     expect_window_dropped("across the count wrap");
 
+    // Steps to a time just before an instant, which the PTP time passes while the count aligns
+    // or just after. The links stay strict, so the first sets after each step must carry the CLK
+    // of an instant that ticked in time.
+    foreach (leads[i]) begin
+      wait_mid_line();
+      u_ptp.set_time(u_ptp.seconds + 1, 64'(next_instant_ns(30'd2000000)) - leads[i] - 64'd8);
+      restart_after_step(1'b1);
+      packets_from();
+      expect_packets_checked($sformatf("after the step to %0d ns before an instant", leads[i]));
+    end
+
     // Backward by 24 frames, so that the newest timestamps stay within reach of the new count,
     // backward by 1.5 s across the wrap, then forward
     u_ptp.step(-64'sd500000);
@@ -1919,17 +1965,17 @@ module margam_tb;
     restart_after_step();
     expect_audio_resumes(16, "after the forward step");
 
-    expect_register(MEDIA_STEPS, 32'd3, "MEDIA_STEPS");
+    expect_register(MEDIA_STEPS, 32'(3 + $size(leads)), "MEDIA_STEPS");
     read_value(IRQ_STATUS, value);
     if (!value[3])
       report_error("IRQ_STATUS shows no media step");
 
-    // PTP lost and found again
+    // PTP lost, and found again 80 ns before an instant with the links kept strict
     u_ptp.set_valid(1'b0);
     media_lost();
     u_scoreboard.forget_all();
     u_scoreboard.uncertain_until = $time + 200us;
-    u_scoreboard.relax_all($time + 200us);
+    u_scoreboard.relax_all($time + 2us);
     fabric_cycles(500);
     read_value(STATUS, value);
     if (value[0])
@@ -1938,18 +1984,24 @@ module margam_tb;
     if (!value[4])
       report_error("IRQ_STATUS shows no PTP loss");
     stop_flows();
+    wait_mid_line();
+    for (int link = 0; link < 4; link++)
+      sink_restart(link, 1'b0);
+    u_ptp.set_time(u_ptp.seconds + 1, 64'(next_instant_ns(30'd2000000)) - 64'd88);
     ptp_lock();
     start_flows(8'hFF);
+    packets_from();
     expect_audio_resumes(16, "after PTP returned");
+    expect_packets_checked("after PTP returned");
     stop_flows();
     wait_stream_idle();
     check_parser_counters("PTP steps");
     expect_window_dropped("PTP steps");
   endtask
 
-  task automatic restart_after_step();
+  task automatic restart_after_step(bit keep_strict = 1'b0);
     stop_flows();
-    losing_samples(60us);
+    losing_samples(60us, keep_strict);
     for (int link = 0; link < 4; link++)
       sink_restart(link, 1'b0);
     fabric_cycles(20);
