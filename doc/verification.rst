@@ -52,6 +52,8 @@ ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
                   count wrap, and a forward step of 1 ms. Steps to 80 and
                   176 ns before an instant, and PTP found again 80 ns before
                   one, with the CLK of the first sets checked on every link.
+                  The last 60 us of PTP second 2^48 - 1 and the wrap to second
+                  0, with MEDIA_STEPS read after it.
 ================= =============================================================
 
 Every row of the design review names the run that covers it.

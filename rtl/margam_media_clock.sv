@@ -109,10 +109,19 @@ module margam_media_clock (
   assign after_index = far_wrap ? 16'd0 : far_index + 16'd1;
 
   // COMPARE
+  // Seconds wrap at 2^48, so an instant in the next second may read 0. The seconds are
+  // compared by the sign of their difference modulo 2^48 to keep that wrap in order.
   logic below_base;
   logic reached_near;
   logic reached_far;
   logic compare_valid;
+  logic seconds_before_base;
+  logic seconds_before_near;
+  logic seconds_before_far;
+
+  assign seconds_before_base = (now_seconds[46:0] < base_seconds[46:0]) ^ now_seconds[47] ^ base_seconds[47];
+  assign seconds_before_near = (now_seconds[46:0] < near_seconds[46:0]) ^ now_seconds[47] ^ near_seconds[47];
+  assign seconds_before_far = (now_seconds[46:0] < far_seconds[46:0]) ^ now_seconds[47] ^ far_seconds[47];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,9 +131,9 @@ module margam_media_clock (
       reached_far <= 1'b0;
     end else begin
       compare_valid <= now_valid;
-      below_base <= {now_seconds, now_thirds} < {base_seconds, base_thirds};
-      reached_near <= {now_seconds, now_thirds} >= {near_seconds, near_thirds};
-      reached_far <= {now_seconds, now_thirds} >= {far_seconds, far_thirds};
+      below_base <= seconds_before_base || ((now_seconds == base_seconds) && (now_thirds < base_thirds));
+      reached_near <= !(seconds_before_near || ((now_seconds == near_seconds) && (now_thirds < near_thirds)));
+      reached_far <= !(seconds_before_far || ((now_seconds == far_seconds) && (now_thirds < far_thirds)));
     end
   end
 

@@ -1970,6 +1970,26 @@ module margam_tb;
     if (!value[3])
       report_error("IRQ_STATUS shows no media step");
 
+    // The last 60 us of PTP second 2^48 - 1 and on into second 0 run with no step. The links
+    // are off until the PTP time is set again, since the timestamps they would play wrap
+    // through 2^32 there.
+    wait_mid_line();
+    for (int link = 0; link < 4; link++)
+      write_link_control(link, 1'b0);
+    stop_flows();
+    u_ptp.set_time(64'hFFFF_FFFF_FFFF, 64'd999940000);
+    losing_samples(60us);
+    fabric_cycles(200);
+    u_axil.write_ok(MEDIA_STEPS, 32'd0);
+    u_axil.write_ok(IRQ_STATUS, 32'h1F);
+    while (ptp_seconds != '0)
+      @(posedge clk_fabric);
+    fabric_cycles(200);
+    expect_register(MEDIA_STEPS, 32'd0, "MEDIA_STEPS across the PTP seconds wrap");
+    read_value(IRQ_STATUS, value);
+    if (value[3])
+      report_error("IRQ_STATUS shows a media step across the PTP seconds wrap");
+
     // PTP lost, and found again 80 ns before an instant with the links kept strict
     u_ptp.set_valid(1'b0);
     media_lost();
@@ -1983,7 +2003,8 @@ module margam_tb;
     read_value(IRQ_STATUS, value);
     if (!value[4])
       report_error("IRQ_STATUS shows no PTP loss");
-    stop_flows();
+    for (int link = 0; link < 4; link++)
+      write_link_control(link, 1'b1);
     wait_mid_line();
     for (int link = 0; link < 4; link++)
       sink_restart(link, 1'b0);
