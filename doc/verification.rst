@@ -38,6 +38,11 @@ reset_both        Both resets at the minimum length from random registers and
                   SRAM contents, swept over packet and tick crossings.
 packet_faults     ``tuser``, truncation, overflow, SSRC and sequence errors,
                   late and reordered frames, with every counter read back.
+                  Then one frame at a time, with IRQ_STATUS cleared before
+                  each and compared after it: the unmatched kinds, each
+                  error, the sequence faults, and the three malformed entries
+                  of classification rule 3 (a payload that is not whole sets,
+                  channels past 64, format 3).
 flow_stop         Flows stopped and restarted, 171 lost packets, old slots and
                   stale channels played as silence with V set.
 hanc              1080i60 at 1.5G with two sets per line, lines 9 and 571,
@@ -49,7 +54,11 @@ rate_1g5          720p and interlaced formats at a word every other cycle.
 link_enable       Link disabled in each of 40 cycles after an enable, other
                   links unaffected, DBN restart.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
-                  count wrap, and a forward step of 1 ms.
+                  count wrap, and a forward step of 1 ms. Steps to 80 and
+                  176 ns before an instant, and PTP found again 80 ns before
+                  one, with the CLK of the first sets checked on every link.
+                  The last 60 us of PTP second 2^48 - 1 and the wrap to second
+                  0, with MEDIA_STEPS read after it.
 ================= =============================================================
 
 Every row of the design review names the run that covers it.

@@ -627,13 +627,15 @@ module margam_tb;
   endtask
 
   // A reset or a media step loses every sample in flight. Those written well before it are
-  // never played afterwards, and the settle time covers the recovery.
-  task automatic losing_samples(time settle);
+  // never played afterwards, and the settle time covers the recovery. Links kept strict still
+  // have the line and CLK of every packet checked.
+  task automatic losing_samples(time settle, bit keep_strict = 1'b0);
     realtime moment;
     moment = $realtime;
     u_scoreboard.forget_all();
     u_scoreboard.uncertain_until = $time + settle;
-    u_scoreboard.relax_all($time + settle);
+    if (!keep_strict)
+      u_scoreboard.relax_all($time + settle);
     fork
       begin
         #2us;
@@ -1450,6 +1452,7 @@ module margam_tb;
     u_flows.base[0] = 0;
     u_flows.channels[0] = 64;
     configure_flow(0, 1'b1);
+    u_axil.write_ok(IRQ_STATUS, 32'h1F);
     for (int packet = 0; packet < 6; packet++) begin
       frame = u_flows.make_frame(0, u_ptp.count - 32'd6 + 32'(packet), u_flows.sequence_number[0], u_flows.ssrc[0]);
       frame.space_unknown = 1'b1;
@@ -1463,8 +1466,156 @@ module margam_tb;
     if (overflowed == 0)
       report_error("six 64-channel frames back to back overflowed nothing");
     read_value(IRQ_STATUS, value);
-    if (!value[2])
-      report_error("IRQ_STATUS shows no FIFO overflow");
+    if (!value[2] || value[0])
+      report_error($sformatf("IRQ_STATUS 0x%02h after the overflow, expected bit 2 and not bit 0", value));
+
+    frames_one_by_one();
+    check_parser_counters("single frames");
+  endtask
+
+  // One frame alone on the stream, then the IRQ_STATUS bits that its counter sets
+  task automatic expect_frame_irq(margam_frame frame, logic [4:0] expected, string kind);
+    logic [31:0] value;
+    u_axil.write_ok(IRQ_STATUS, 32'h1F);
+    u_axis.send(frame);
+    while (!frame.done)
+      @(posedge clk_fabric);
+    fabric_cycles(24);
+    read_value(IRQ_STATUS, value);
+    if (value != {27'd0, expected})
+      report_error($sformatf("IRQ_STATUS 0x%02h after %s, expected 0x%02h", value, kind, expected));
+  endtask
+
+  function automatic margam_frame flow_frame(int flow, logic [15:0] number, byte unsigned payload [$],
+                                             int verdict);
+    margam_frame frame;
+    frame = u_axis.build_rtp(u_flows.address[flow], u_flows.port[flow], u_flows.ssrc[flow], number,
+                             u_ptp.count - 32'd6, payload, u_flows.vlan[flow], u_flows.csrc[flow],
+                             u_flows.extension[flow]);
+    frame.flow = flow;
+    frame.format = u_flows.format[flow];
+    frame.base = u_flows.base[flow];
+    frame.channels = u_flows.channels[flow];
+    frame.timestamp = u_ptp.count - 32'd6;
+    frame.samples = u_flows.samples[flow];
+    frame.verdict = verdict;
+    return frame;
+  endfunction
+
+  // Frames of every kind one at a time, each with IRQ_STATUS cleared before it. Flow 7 then
+  // takes the entries that classification rule 3 finds malformed.
+  task automatic frames_one_by_one();
+    byte unsigned payload [$];
+    margam_frame frame;
+    logic [15:0] number;
+    int base_and_count [4][2] = '{'{60, 8}, '{57, 8}, '{56, 32}, '{63, 4}};
+    int extra [4] = '{1, 3, 24, 47};
+    int small_sets [6][2] = '{'{FORMAT_L16, 1}, '{FORMAT_L24, 1}, '{FORMAT_L16, 2}, '{FORMAT_L16, 3},
+                              '{FORMAT_L24, 2}, '{FORMAT_AM824, 2}};
+
+    // unmatched kinds raise nothing
+    u_flows.payload(1, u_ptp.count, payload);
+    frame = u_axis.build_rtp(u_flows.address[1], u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload,
+                             1'b0, 0, 0);
+    frame.data[13] = 8'hDD;
+    frame.data[12] = 8'h86;
+    expect_frame_irq(frame, 5'h00, "an IPv6 frame");
+    frame = u_axis.build_rtp(u_flows.address[1], u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload,
+                             1'b1, 0, 0);
+    frame.data.insert(12, 8'h64);
+    frame.data.insert(12, 8'h00);
+    frame.data.insert(12, 8'hA8);
+    frame.data.insert(12, 8'h88);
+    expect_frame_irq(frame, 5'h00, "a QinQ frame");
+    frame = u_axis.build_rtp(u_flows.address[1], u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload,
+                             1'b0, 0, 0);
+    frame.data[23] = 8'd6;
+    expect_frame_irq(frame, 5'h00, "a TCP frame");
+    frame = u_axis.build_rtp(32'hEF0A0099, u_flows.port[1], u_flows.ssrc[1], 16'd1, 32'd0, payload, 1'b0, 0, 0);
+    expect_frame_irq(frame, 5'h00, "a frame to an unknown address");
+    frame = u_axis.build_rtp(u_flows.address[1], 16'd7001, u_flows.ssrc[1], 16'd1, 32'd0, payload, 1'b0, 0, 0);
+    expect_frame_irq(frame, 5'h00, "a frame to an unknown port");
+    configure_flow(7, 1'b0);
+    expect_frame_irq(u_flows.make_frame(7, u_ptp.count - 32'd6, u_flows.sequence_number[7], u_flows.ssrc[7]),
+                     5'h00, "a frame of a disabled entry");
+
+    // errors and sequence faults on flow 1, which last accepted sequence_number - 1
+    number = u_flows.sequence_number[1];
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h00, "an accepted frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h02, "a duplicate frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number - 16'd5, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h02, "a late frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, number + 16'd3, u_flows.ssrc[1]);
+    expect_frame_irq(frame, 5'h02, "a frame after a gap");
+    u_flows.sequence_number[1] = number + 16'd4;
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, u_flows.sequence_number[1], u_flows.ssrc[1]);
+    frame.error = 1'b1;
+    frame.verdict = COUNT_ERRORED;
+    expect_frame_irq(frame, 5'h01, "an errored frame");
+    frame = u_flows.make_frame(1, u_ptp.count - 32'd6, u_flows.sequence_number[1], u_flows.ssrc[1] ^ 32'h1);
+    frame.verdict = COUNT_SSRC;
+    expect_frame_irq(frame, 5'h01, "an SSRC mismatch");
+
+    // payload of 6 sets of 16 L24 channels and a few bytes more
+    u_flows.format[7] = FORMAT_L24;
+    u_flows.base[7] = 40;
+    u_flows.channels[7] = 16;
+    configure_flow(7, 1'b1);
+    foreach (extra[i]) begin
+      u_flows.payload(7, u_ptp.count - 32'd6, payload);
+      repeat (extra[i])
+        payload.push_back(8'h5A);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a payload of 6 sets and %0d bytes", extra[i]));
+    end
+
+    // sets of 2 to 8 bytes, whole and with a byte more
+    u_flows.base[7] = 56;
+    foreach (small_sets[i]) begin
+      u_flows.format[7] = small_sets[i][0];
+      u_flows.channels[7] = small_sets[i][1];
+      configure_flow(7, 1'b1);
+      u_flows.payload(7, u_ptp.count - 32'd6, payload);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_ACCEPTED), 5'h00,
+                       $sformatf("a frame of %0d-byte sets", payload.size() / 6));
+      u_flows.sequence_number[7]++;
+      payload.push_back(8'h5A);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a frame of %0d-byte sets and a byte", payload.size() / 6));
+    end
+
+    // channels past 64
+    foreach (base_and_count[i]) begin
+      u_flows.base[7] = base_and_count[i][0];
+      u_flows.channels[7] = base_and_count[i][1];
+      configure_flow(7, 1'b1);
+      u_flows.payload(7, u_ptp.count - 32'd6, payload);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a frame at base %0d with %0d channels", base_and_count[i][0],
+                                 base_and_count[i][1]));
+    end
+
+    // reserved format, with 2, 3 and 4 bytes a sample
+    u_flows.format[7] = 3;
+    u_flows.base[7] = 56;
+    u_flows.channels[7] = 8;
+    configure_flow(7, 1'b1);
+    for (int bytes = 2; bytes <= 4; bytes++) begin
+      payload.delete();
+      repeat (6 * 8 * bytes)
+        payload.push_back(8'hA5);
+      expect_frame_irq(flow_frame(7, u_flows.sequence_number[7], payload, COUNT_MALFORMED), 5'h01,
+                       $sformatf("a frame of format 3 with %0d bytes a sample", bytes));
+    end
+
+    // the same entry with a whole number of sets is accepted again
+    u_flows.format[7] = FORMAT_L24;
+    configure_flow(7, 1'b1);
+    expect_frame_irq(u_flows.make_frame(7, u_ptp.count - 32'd6, u_flows.sequence_number[7], u_flows.ssrc[7]),
+                     5'h00, "a frame of flow 7");
+    u_flows.sequence_number[7]++;
   endtask
 
   // TEST: FLOW STOPPED AND STARTED
@@ -1796,9 +1947,42 @@ module margam_tb;
     expect_window_dropped("link enable");
   endtask
 
+  // Away from HANC on every link, since the links start together, so that a restart in the
+  // next few microseconds meets no packet. Returns at a falling fabric edge, where a PTP time
+  // set takes effect at the next edge.
+  task automatic wait_mid_line();
+    @(posedge g_link[0].eav);
+    video_cycles(800);
+    @(negedge clk_fabric);
+  endtask
+
+  // Every link sends a set of data packets, each checked for its line and CLK, within three
+  // instants of packets_from
+  int packets_before [4];
+
+  function automatic void packets_from();
+    for (int link = 0; link < 4; link++)
+      packets_before[link] = sink_results(link).data_packets;
+  endfunction
+
+  task automatic expect_packets_checked(string when);
+    int waited;
+    waited = 0;
+    for (int link = 0; link < 4; link++)
+      while (sink_results(link).data_packets < packets_before[link] + 4 && waited < 3 * 2604) begin
+        @(posedge clk_fabric);
+        waited++;
+      end
+    for (int link = 0; link < 4; link++)
+      if (sink_results(link).data_packets < packets_before[link] + 4)
+        report_error($sformatf("%s: link %0d sent %0d data packets", when, link,
+                               sink_results(link).data_packets - packets_before[link]));
+  endtask
+
   // TEST: PTP STEPS
   task automatic run_ptp_step();
     logic [31:0] value;
+    longint unsigned leads [2] = '{80, 176};
 
     // the count wraps through 2^32 during the run
     power_on(64'd89478, 64'h1CED9955 - 64'd120000, 1'b0);
@@ -1816,6 +2000,17 @@ module margam_tb;
     wait_instants(8);
     expect_window_dropped("across the count wrap");
 
+    // Steps to a time just before an instant, which the PTP time passes while the count aligns
+    // or just after. The links stay strict, so the first sets after each step must carry the CLK
+    // of an instant that ticked in time.
+    foreach (leads[i]) begin
+      wait_mid_line();
+      u_ptp.set_time(u_ptp.seconds + 1, 64'(next_instant_ns(30'd2000000)) - leads[i] - 64'd8);
+      restart_after_step(1'b1);
+      packets_from();
+      expect_packets_checked($sformatf("after the step to %0d ns before an instant", leads[i]));
+    end
+
     // Backward by 24 frames, so that the newest timestamps stay within reach of the new count,
     // backward by 1.5 s across the wrap, then forward
     u_ptp.step(-64'sd500000);
@@ -1828,17 +2023,37 @@ module margam_tb;
     restart_after_step();
     expect_audio_resumes(16, "after the forward step");
 
-    expect_register(MEDIA_STEPS, 32'd3, "MEDIA_STEPS");
+    expect_register(MEDIA_STEPS, 32'(3 + $size(leads)), "MEDIA_STEPS");
     read_value(IRQ_STATUS, value);
     if (!value[3])
       report_error("IRQ_STATUS shows no media step");
 
-    // PTP lost and found again
+    // The last 60 us of PTP second 2^48 - 1 and on into second 0 run with no step. The links
+    // are off until the PTP time is set again, since the timestamps they would play wrap
+    // through 2^32 there.
+    wait_mid_line();
+    for (int link = 0; link < 4; link++)
+      write_link_control(link, 1'b0);
+    stop_flows();
+    u_ptp.set_time(64'hFFFF_FFFF_FFFF, 64'd999940000);
+    losing_samples(60us);
+    fabric_cycles(200);
+    u_axil.write_ok(MEDIA_STEPS, 32'd0);
+    u_axil.write_ok(IRQ_STATUS, 32'h1F);
+    while (ptp_seconds != '0)
+      @(posedge clk_fabric);
+    fabric_cycles(200);
+    expect_register(MEDIA_STEPS, 32'd0, "MEDIA_STEPS across the PTP seconds wrap");
+    read_value(IRQ_STATUS, value);
+    if (value[3])
+      report_error("IRQ_STATUS shows a media step across the PTP seconds wrap");
+
+    // PTP lost, and found again 80 ns before an instant with the links kept strict
     u_ptp.set_valid(1'b0);
     media_lost();
     u_scoreboard.forget_all();
     u_scoreboard.uncertain_until = $time + 200us;
-    u_scoreboard.relax_all($time + 200us);
+    u_scoreboard.relax_all($time + 2us);
     fabric_cycles(500);
     read_value(STATUS, value);
     if (value[0])
@@ -1846,19 +2061,26 @@ module margam_tb;
     read_value(IRQ_STATUS, value);
     if (!value[4])
       report_error("IRQ_STATUS shows no PTP loss");
-    stop_flows();
+    for (int link = 0; link < 4; link++)
+      write_link_control(link, 1'b1);
+    wait_mid_line();
+    for (int link = 0; link < 4; link++)
+      sink_restart(link, 1'b0);
+    u_ptp.set_time(u_ptp.seconds + 1, 64'(next_instant_ns(30'd2000000)) - 64'd88);
     ptp_lock();
     start_flows(8'hFF);
+    packets_from();
     expect_audio_resumes(16, "after PTP returned");
+    expect_packets_checked("after PTP returned");
     stop_flows();
     wait_stream_idle();
     check_parser_counters("PTP steps");
     expect_window_dropped("PTP steps");
   endtask
 
-  task automatic restart_after_step();
+  task automatic restart_after_step(bit keep_strict = 1'b0);
     stop_flows();
-    losing_samples(60us);
+    losing_samples(60us, keep_strict);
     for (int link = 0; link < 4; link++)
       sink_restart(link, 1'b0);
     fabric_cycles(20);
