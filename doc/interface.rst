@@ -164,7 +164,7 @@ Offset   Name            Access  Contents
                                  [17:16] ``STAGING_DEPTH``
 0x008    STATUS          RO      [0] media count valid (fabric side),
                                  [1] video side ready (configuration bridge out of reset)
-0x00C    IRQ_STATUS      W1C     [0] frame dropped, [1] sequence error, [2] FIFO overflow,
+0x00C    IRQ_STATUS      W1C     [0] frame fault, [1] sequence error, [2] FIFO overflow,
                                  [3] media count step, [4] PTP lost while media count valid
 0x010    IRQ_ENABLE      RW      [4:0] enables, ``irq`` = OR of (IRQ_STATUS and IRQ_ENABLE)
 =======  ==============  ======  ===========================================================
@@ -416,7 +416,11 @@ A step, and the rise of ``media_valid``, restart every builder at the new
 count and clear every flow's newest valid bit, so samples written before the
 step are never played after it. An instant that the PTP time passes while
 the count aligns is not ticked. The count after the step or the rise of
-``media_valid`` is that of the PTP time when it is issued. While
+``media_valid`` is that of the PTP time when it is issued, and the next tick
+is that of the count plus one. A step or rise that would be issued less than
+353 ns before an instant is held until that instant. ``ptp_seconds`` counts
+modulo 2^48, so the wrap from second 2^48 - 1 to second 0 is normal
+operation and the count runs on through it. While
 ``media_valid`` is 0 no data packets are sent. Control packets do not depend
 on ``media_valid``. No data packet starts later than 32 ``clk_fabric``
 cycles (256 ns) after ``ptp_valid`` falls at the port.
