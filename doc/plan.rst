@@ -674,6 +674,34 @@ After line 8 the missing capacity is made up over the next few lines, with
 each set moved by at most one line. At 1080i50 these moved sets arrive up to
 two lines, 3.4 sample periods, after their instants.
 
+Each builder keeps the instants that have ticked, and whose sets have not
+yet gone out or been dropped, in a due queue. An instant that falls in line
+``L`` may go out on lines ``L + 1`` and ``L + 2`` and is dropped at the EAV of
+line ``L + 3``, so it stays at most three line periods, however full the
+HANC is. The longest line of the formats above is that of 1080i50 at 1.5G,
+2,640 words at a word every other cycle, or 35.56 us. Three such lines last
+106.7 us, and instants 20.83 us apart fit at most six times into that span:
+
+=========== ============ ================ ==================
+Format      Line (us)    Three lines (us) Instants at most
+=========== ============ ================ ==================
+1080i50     35.56        106.7            6
+1080i59.94  29.66        89.0             5
+1080i60     29.63        88.9             5
+720p50      26.67        80.0             4
+720p59.94   22.24        66.7             4
+720p60      22.22        66.7             4
+1080p50     17.78        53.3             3
+1080p59.94  14.83        44.5             3
+1080p60     14.81        44.4             3
+=========== ============ ================ ==================
+
+The queue therefore has six entries. Staging fetches sets ahead of their
+instants and no entry waits for it, so the same six hold at every staging
+depth, and they cover the ``STAGING_DEPTH + 1`` entries that the offer looks
+at. The head leaves the queue a few cycles after the EAV that ends its
+third line, which is 18 us before a seventh instant could tick.
+
 Packet FIFO and jitter buffer
 -----------------------------
 

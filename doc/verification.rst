@@ -38,7 +38,10 @@ flow_stop         Flows stopped and restarted, 171 lost packets, old slots and
 hanc              1080i60 at 1.5G with two sets per line, lines 9 and 571,
                   existing packets in both streams, full lines.
 switching         1080p and 1080i inputs, switching lines and their mpf rules,
-                  flows at odd channel bases.
+                  flows at odd channel bases. Link 3 then runs 1080i50 at 1.5G
+                  with two instants early in line 6, a full line 7 and six
+                  instants due in line 8. LINK_MISSED must read exactly 2, and
+                  lines 9 and 10 must carry the other four sets with mpf 1.
 line_change       TRS loss and format changes, lock after two equal lines.
 rate_1g5          720p and interlaced formats at a word every other cycle.
 link_enable       Link disabled in each of 40 cycles after an enable, other
@@ -70,8 +73,8 @@ through against the specification:
 - Read enable of bank 5 during a write. The macro output changes, but it is
   captured only in the cycle after a read, and a read never follows a write
   in that cycle.
-- The fourth staging entry of builder 3. At staging depth 1 the queue has
-  three entries and its head never reaches the fourth.
+- The fourth staging entry of builder 3. At staging depth 1 the queue of
+  that RTL had three entries and its head never reached the fourth.
 - The EAV term of the C-stream room limit in inserter 2. The limit is read
   only in HANC, and where the mutant loads it at SAV instead of EAV the
   value is the same or the link is out of lock.

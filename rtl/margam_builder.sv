@@ -42,7 +42,7 @@ module margam_builder (
 );
 
   localparam int DEPTH = margam_pkg::STAGING_DEPTH;
-  localparam int QUEUE = margam_pkg::STAGING_DEPTH + 2;     // due instants kept, staged or not
+  localparam int QUEUE = 6;     // due instants kept, staged or not (three 1080i50 lines at 1.5G)
   localparam int QW = $clog2(QUEUE);
   localparam int SW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int NW = $clog2(QUEUE + 1);

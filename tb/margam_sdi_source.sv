@@ -37,6 +37,7 @@ module margam_sdi_source #(
   int override_from = -1;
   int override_to = -1;
   int override_dc = 0;
+  int override_count = 1;            // packets of override_dc, back to back
 
   // TRS LOSS AND LINE NUMBER JUMP
   int trs_loss_from = -1;
@@ -56,13 +57,13 @@ module margam_sdi_source #(
   logic [8:0] y_sum = '0;
   int lines_started = 0;
 
-  // Existing packet plan of the current line: start word and length of up to two packets per stream
-  int c_start [2];
-  int c_length [2];
-  int c_dc [2];
-  int y_start [2];
-  int y_length [2];
-  int y_dc [2];
+  // Existing packet plan of the current line: start word and length of up to three packets per stream
+  int c_start [3];
+  int c_length [3];
+  int c_dc [3];
+  int y_start [3];
+  int y_length [3];
+  int y_dc [3];
 
   initial begin
     data = '0;
@@ -74,7 +75,7 @@ module margam_sdi_source #(
     line_index = 0;
     line_number = 0;
     cycles_per_word = 1;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       c_start[i] = 0;
       c_length[i] = 0;
       c_dc[i] = 0;
@@ -115,26 +116,27 @@ module margam_sdi_source #(
     line_trs = !(index >= trs_loss_from && index < trs_loss_to);
     hanc = line_words - 1920 - 12;
     existing = line_trs && existing_every > 0 && (index % existing_every) == 0;
-    for (int i = 0; i < 2; i++) begin
-      c_dc[i] = existing ? c_existing_dc[i] : 0;
-      y_dc[i] = existing ? y_existing_dc[i] : 0;
+    for (int i = 0; i < 3; i++) begin
+      c_dc[i] = existing && i < 2 ? c_existing_dc[i] : 0;
+      y_dc[i] = existing && i < 2 ? y_existing_dc[i] : 0;
     end
-    if (line_trs && index >= override_from && index < override_to) begin
-      c_dc[0] = override_dc;
-      c_dc[1] = 0;
-    end
+    if (line_trs && index >= override_from && index < override_to)
+      for (int i = 0; i < 3; i++)
+        c_dc[i] = i < override_count ? override_dc : 0;
     c_start[0] = 8;
     y_start[0] = 8;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       c_length[i] = c_dc[i] > 0 ? c_dc[i] + 7 : 0;
       y_length[i] = y_dc[i] > 0 ? y_dc[i] + 7 : 0;
     end
-    c_start[1] = c_start[0] + c_length[0] + existing_gap;
-    y_start[1] = y_start[0] + y_length[0] + existing_gap;
-    if (c_start[1] + c_length[1] > 8 + hanc)
-      c_length[1] = 0;
-    if (y_start[1] + y_length[1] > 8 + hanc)
-      y_length[1] = 0;
+    for (int i = 1; i < 3; i++) begin
+      c_start[i] = c_start[i - 1] + c_length[i - 1] + existing_gap;
+      y_start[i] = y_start[i - 1] + y_length[i - 1] + existing_gap;
+      if (c_start[i] + c_length[i] > 8 + hanc)
+        c_length[i] = 0;
+      if (y_start[i] + y_length[i] > 8 + hanc)
+        y_length[i] = 0;
+    end
   endfunction
 
   // Word of an existing packet at offset within it, with a running checksum
@@ -159,23 +161,17 @@ module margam_sdi_source #(
   endfunction
 
   function automatic logic [9:0] stream_word(bit chroma, int at, output bit free);
-    int start0;
-    int start1;
-    int length0;
-    int length1;
-    int dc0;
-    int dc1;
-    start0 = chroma ? c_start[0] : y_start[0];
-    start1 = chroma ? c_start[1] : y_start[1];
-    length0 = chroma ? c_length[0] : y_length[0];
-    length1 = chroma ? c_length[1] : y_length[1];
-    dc0 = chroma ? c_dc[0] : y_dc[0];
-    dc1 = chroma ? c_dc[1] : y_dc[1];
+    int start;
+    int length;
+    int dc;
     free = 1'b0;
-    if (length0 > 0 && at >= start0 && at < start0 + length0)
-      return chroma ? packet_word(at - start0, dc0, c_sum) : packet_word(at - start0, dc0, y_sum);
-    if (length1 > 0 && at >= start1 && at < start1 + length1)
-      return chroma ? packet_word(at - start1, dc1, c_sum) : packet_word(at - start1, dc1, y_sum);
+    for (int i = 0; i < 3; i++) begin
+      start = chroma ? c_start[i] : y_start[i];
+      length = chroma ? c_length[i] : y_length[i];
+      dc = chroma ? c_dc[i] : y_dc[i];
+      if (length > 0 && at >= start && at < start + length)
+        return chroma ? packet_word(at - start, dc, c_sum) : packet_word(at - start, dc, y_sum);
+    end
     free = line_trs;
     return chroma ? BLANK_C : BLANK_Y;
   endfunction

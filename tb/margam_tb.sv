@@ -328,27 +328,31 @@ module margam_tb;
     endcase
   endfunction
 
-  function automatic void source_override(int link, int from, int to, int dc);
+  function automatic void source_override(int link, int from, int to, int dc, int count = 1);
     case (link)
       0: begin
         g_link[0].u_source.override_from = from;
         g_link[0].u_source.override_to = to;
         g_link[0].u_source.override_dc = dc;
+        g_link[0].u_source.override_count = count;
       end
       1: begin
         g_link[1].u_source.override_from = from;
         g_link[1].u_source.override_to = to;
         g_link[1].u_source.override_dc = dc;
+        g_link[1].u_source.override_count = count;
       end
       2: begin
         g_link[2].u_source.override_from = from;
         g_link[2].u_source.override_to = to;
         g_link[2].u_source.override_dc = dc;
+        g_link[2].u_source.override_count = count;
       end
       default: begin
         g_link[3].u_source.override_from = from;
         g_link[3].u_source.override_to = to;
         g_link[3].u_source.override_dc = dc;
+        g_link[3].u_source.override_count = count;
       end
     endcase
   endfunction
@@ -1591,7 +1595,44 @@ module margam_tb;
   endtask
 
   // TEST: SWITCHING LINES
+  // 1080i50 at 1.5G from a restart of the link's source, timed so that two instants fall early in
+  // line 6. Line 7's C HANC is full and line 8 is a switching line, so six instants are due at
+  // once late in line 8. Line 6's sets have no line left and are dropped, line 7's go on line 9
+  // and line 8's on line 10, both with mpf 1.
+  task automatic fill_switching_backlog(int link);
+    realtime line_time;
+    realtime start;
+    int first;
+    sink_results_t earlier;
+    sink_results_t later;
+
+    line_time = 2640.0 * 2.0 * video_period;
+    start = u_ptp.instant(u_ptp.count) - 1200.0 - 4.0 * line_time;
+    while (start < $realtime + 100.0)
+      start += 1.0e9 / 48000.0;
+    u_scoreboard.relax(link, $time + 500us);
+    #(start - $realtime);
+    first = source_line(link);
+    source_jump(link, first + 4, 6);
+    source_override(link, first + 5, first + 6, 228, 3);
+    source_start(link, 1124, 1'b1, 2640, 1'b1);
+
+    while (source_line(link) < first + 5)
+      @(posedge clk_fabric);
+    u_axil.write_ok(link_register(link, LINK_MISSED), 32'd0);
+    earlier = sink_results(link);
+    while (source_line(link) < first + 9)
+      @(posedge clk_fabric);
+    video_cycles(20);
+    later = sink_results(link);
+    expect_register(link_register(link, LINK_MISSED), 32'd2, "LINK_MISSED after lines 6 to 10 of 1080i50");
+    if (later.skipped - earlier.skipped != 2 || later.resent - earlier.resent < 16)
+      report_error($sformatf("link %0d lines 6 to 10 of 1080i50: %0d sets skipped and %0d packets with mpf 1, expected 2 and at least 16",
+                             link, later.skipped - earlier.skipped, later.resent - earlier.resent));
+  endtask
+
   task automatic run_switching();
+    sink_results_t results;
     // odd channel base
     u_flows.channels[0] = 3;
     u_flows.base[1] = 3;
@@ -1612,13 +1653,20 @@ module margam_tb;
     for (int link = 0; link < 4; link++)
       wait_locked(link);
     go_strict(0);
+
+    // link 3 is progressive from line 564 to 573, so it has no line 571, and then runs 1080i50
+    while (source_line(3) < 10)
+      @(posedge clk_fabric);
+    results = sink_results(3);
+    if (results.control_packets != 0)
+      report_error($sformatf("link 3 sent %0d control packets on progressive lines", results.control_packets));
+    fill_switching_backlog(3);
+
     while (source_line(0) < 22 || source_line(2) < 22)
       @(posedge clk_fabric);
-    // link 3 is progressive from line 564 on, so it never reaches line 9 and has no line 571
     for (int link = 0; link < 4; link++) begin
-      sink_results_t results;
       results = sink_results(link);
-      if (link < 3 ? results.control_packets < 4 : results.control_packets != 0)
+      if (results.control_packets < 4)
         report_error($sformatf("link %0d sent %0d control packets", link, results.control_packets));
       expect_audio(link, 64, "switching");
     end
