@@ -45,7 +45,8 @@ switching         1080p and 1080i inputs, switching lines and their mpf rules,
 line_change       TRS loss and format changes, lock after two equal lines.
 rate_1g5          720p and interlaced formats at a word every other cycle.
 link_enable       Link disabled in each of 40 cycles after an enable, other
-                  links unaffected, DBN restart.
+                  links unaffected, DBN restart. An offset written while the
+                  link plays, after which it must play at the new offset.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
                   count wrap, and a forward step of 1 ms.
 ================= =============================================================

@@ -96,6 +96,7 @@ module margam_builder (
 
   // RESTART
   logic enable_before;
+  logic [5:0] offset_before;
   logic locked_before;
   logic media_valid_before;
   logic queue_overflow;
@@ -104,10 +105,12 @@ module margam_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_before <= 1'b0;
+      offset_before <= 6'd0;
       locked_before <= 1'b0;
       media_valid_before <= 1'b0;
     end else begin
       enable_before <= enable_sampled;
+      offset_before <= offset_sampled;
       locked_before <= line_locked;
       media_valid_before <= media_valid;
     end
@@ -115,6 +118,7 @@ module margam_builder (
 
   assign restart = !enable_sampled
                 || !enable_before
+                || offset_sampled != offset_before
                 || !media_valid
                 || media_step
                 || (line_locked && !locked_before)

@@ -1762,6 +1762,12 @@ module margam_tb;
     end
     wait_instants(4);
 
+    // an offset written while the link plays restarts it at the new offset
+    link_offsets[1] = 15;
+    write_link_control(1, 1'b1);
+    u_scoreboard.relax(1, $time + 50us);
+    expect_audio_resumes(8, "after link 1's offset changed");
+
     // An enable restarts the link, which then reads its first set. The disable that follows lands
     // in each cycle of that read in turn, while the other links must keep playing.
     u_axil.random_timing = 1'b0;
