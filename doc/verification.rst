@@ -48,7 +48,12 @@ link_enable       Link disabled in each of 40 cycles after an enable, other
                   links unaffected, DBN restart. An offset written while the
                   link plays, after which it must play at the new offset.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
-                  count wrap, and a forward step of 1 ms.
+                  count wrap, and a forward step of 1 ms. Three steps aimed at
+                  the cycle before the fourth packet of a set opens, on links
+                  whose lines start one cycle apart, each 300 ns before an
+                  instant whose set then finds room for three packets only.
+                  C alternates, so a group a set out of step shows in every
+                  packet.
 ================= =============================================================
 
 Every row of the design review names the run that covers it.

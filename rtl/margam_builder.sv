@@ -328,6 +328,8 @@ module margam_builder (
 
   // The offer registers change every cycle. An open always refers to the
   // offer of the cycle before, which is kept in the previous-offer copy.
+  // An offer that stands in a restart cycle can still open, and its packet
+  // goes out as staged, but its entry is gone, so the copy drops it.
   logic          offer_valid;
   logic [QW-1:0] offer_entry;
   logic [SW-1:0] offer_slot;
@@ -352,7 +354,7 @@ module margam_builder (
       offer_entry <= candidate_entry;
       offer_slot <= candidate_slot;
       offer_group <= candidate_group;
-      previous_valid <= offer_valid;
+      previous_valid <= offer_valid && !restart;
       previous_entry <= offer_entry;
       previous_slot <= offer_slot;
       previous_group <= offer_group;

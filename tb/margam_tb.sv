@@ -481,6 +481,34 @@ module margam_tb;
     return results;
   endfunction
 
+  // Whether a sink has seen every group of its link end on one instant
+  function automatic bit sink_groups_level(int link);
+    logic [31:0] instant [4];
+    bit known [4];
+    case (link)
+      0: begin
+        instant = g_link[0].u_sink.last_instant;
+        known = g_link[0].u_sink.last_known;
+      end
+      1: begin
+        instant = g_link[1].u_sink.last_instant;
+        known = g_link[1].u_sink.last_known;
+      end
+      2: begin
+        instant = g_link[2].u_sink.last_instant;
+        known = g_link[2].u_sink.last_known;
+      end
+      default: begin
+        instant = g_link[3].u_sink.last_instant;
+        known = g_link[3].u_sink.last_known;
+      end
+    endcase
+    for (int group = 1; group < 4; group++)
+      if (!known[group] || instant[group] != instant[0])
+        return 1'b0;
+    return known[0];
+  endfunction
+
   // Control packets whose RATE and CS words a sink compared, by group
   function automatic int sink_control_checked(int link, int group, bit checksum);
     case (link)
@@ -600,6 +628,7 @@ module margam_tb;
   // SETTINGS OF THE RUN
   string test = "workload";
   int link_offsets [4] = '{10, 12, 14, 16};
+  bit link_cs_alternating = 1'b0;     // LINK_CS bits 1, 0, 1, ... instead of random ones
   bit link_cs_payload [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
   int watchdog_us = 3000;
 
@@ -745,7 +774,7 @@ module margam_tb;
     u_axil.write_ok(link_register(link, LINK_MAP0), map[0]);
     u_axil.write_ok(link_register(link, LINK_MAP1), map[1]);
     for (int word = 0; word < 6; word++) begin
-      status = $urandom;
+      status = link_cs_alternating ? 32'h5555_5555 : $urandom;
       for (int i = 0; i < 32; i++)
         u_scoreboard.link_cs[link][32 * word + i] = status[i];
       u_axil.write_ok(link_register(link, LINK_CS0 + 12'(4 * word)), status);
@@ -861,6 +890,35 @@ module margam_tb;
       waited++;
     end
     fabric_cycles(20);
+  endtask
+
+  // Waits for the DID word of a group's data packet at a link's output
+  task automatic wait_data_packet(int link, int group);
+    logic [9:0] words [4];
+    for (int i = 0; i < 4; i++)
+      words[i] = '0;
+    do begin
+      @(posedge clk_video);
+      if (vout_valid[link]) begin
+        for (int i = 0; i < 3; i++)
+          words[i] = words[i + 1];
+        words[3] = vout_data[link][19:10];
+      end
+    end while (!(words[0] == 10'h000 && words[1] == 10'h3FF && words[2] == 10'h3FF &&
+                 words[3] == anc_word(data_did(group))));
+  endtask
+
+  // A forward step of whole periods to a point past an instant (negative: before it). The default
+  // of 5 us keeps every instant clear of the 20 fabric cycles in which the media count aligns.
+  task automatic step_media(int periods, int past = 5000);
+    longint now;
+    longint count;
+    longint target;
+    now = longint'(u_ptp.nanoseconds) + 8 + longint'(u_ptp.extra_ns);
+    count = now * 48000 / 1000000000;
+    target = ((count + periods) * 1000000000 + 47999) / 48000 + past;
+    note($sformatf("media step of %0d ns", target - now));
+    u_ptp.step(target - now);
   endtask
 
   // COMMON START
@@ -1796,9 +1854,15 @@ module margam_tb;
   task automatic run_ptp_step();
     logic [31:0] value;
 
-    // the count wraps through 2^32 during the run
+    // The count wraps through 2^32 during the run. Link l's lines start l cycles after link 0's,
+    // and C alternates from sample to sample.
+    link_cs_alternating = 1'b1;
     power_on(64'd89478, 64'h1CED9955 - 64'd120000, 1'b0);
-    start_links(1'b0, 2200, 1'b0, 1100);
+    for (int link = 0; link < 4; link++) begin
+      @(posedge clk_video);
+      #1;
+      source_start(link, 1100, 1'b0, 2200, 1'b0);
+    end
     configure_flows();
     configure_links(1'b1);
     ptp_lock();
@@ -1848,9 +1912,44 @@ module margam_tb;
     expect_audio_resumes(16, "after PTP returned");
     stop_flows();
     wait_stream_idle();
+    steps_at_packet_boundaries();
     check_parser_counters("PTP steps");
     expect_window_dropped("PTP steps");
   endtask
+
+  // Steps aimed at the cycle before the fourth packet of a set opens, with PTP running at twice
+  // the rate. A step reaches the builders about 33 video cycles after the port, and the four
+  // links' packets open one cycle apart, so each step meets that cycle on one link if its delay
+  // is within a cycle or two of the aim. Three steps cover 29 to 38 cycles. Each lands 300 ns
+  // before an instant, whose tick then follows the restart while that packet still goes out,
+  // and an existing packet on the next line leaves room for three audio packets, so that the
+  // instant's fourth group must wait a line. The links play silence, whose C alternates, so a
+  // group that runs a set ahead shows in each of its packets. Before each step, and after the
+  // last, every link must have sent all four groups of its last set.
+  task automatic steps_at_packet_boundaries();
+    u_ptp.extra_ns = 8;
+    for (int delay = 52; delay < 61; delay += 3) begin
+      wait_data_packet(0, 1);
+      expect_sets_whole();
+      video_cycles(delay);
+      step_media(40, -300);
+      for (int link = 0; link < 4; link++)
+        source_override(link, source_line(link) + 1, source_line(link) + 2, 150);
+      video_cycles(200);
+      for (int link = 0; link < 4; link++)
+        sink_restart(link, 1'b0);
+      wait_data_packet(0, 1);
+    end
+    wait_data_packet(0, 1);
+    expect_sets_whole();
+    u_ptp.extra_ns = 0;
+  endtask
+
+  function automatic void expect_sets_whole();
+    for (int link = 0; link < 4; link++)
+      if (!sink_groups_level(link))
+        report_error($sformatf("link %0d: the four groups have not all sent the last set", link));
+  endfunction
 
   task automatic restart_after_step();
     stop_flows();
