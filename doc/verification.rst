@@ -44,6 +44,8 @@ switching         1080p and 1080i inputs, switching lines and their mpf rules,
                   lines 9 and 10 must carry the other four sets with mpf 1.
 line_change       TRS loss and format changes, lock after two equal lines.
 rate_1g5          720p and interlaced formats at a word every other cycle.
+                  Two media steps while link 2's group 2 packet goes out, whose
+                  samples must stay those it started with.
 link_enable       Link disabled in each of 40 cycles after an enable, other
                   links unaffected, DBN restart. An offset written while the
                   link plays, after which it must play at the new offset.

@@ -550,9 +550,11 @@ module margam_builder (
   logic        accept;
 
   // A set is fetched into a free slot, or into the head's slot once the head has ticked.
-  // Each pair read then waits until its group of the slot is free.
+  // Each pair read then waits until its group of the slot is free. A restart frees every group
+  // at once, so a read also waits while a packet still streams from its slot and group.
   assign fetch_room = (staged_sets < NW'(DEPTH)) || (staged_sets == NW'(DEPTH) && head_ticked);
-  assign group_free = !group_ready[fill_slot][issue_pair[2:1]];
+  assign group_free = !group_ready[fill_slot][issue_pair[2:1]]
+                   && !(c_streaming && current_slot == fill_slot && current_group == issue_pair[2:1]);
   assign fetch_start = fetch_room
                     && !fetch_active
                     && block_ready

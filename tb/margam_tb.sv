@@ -1794,6 +1794,21 @@ module margam_tb;
     wait_instants(20);
     for (int link = 0; link < 4; link++)
       expect_audio(link, 128, "1.5G");
+
+    // Media steps while link 2's group 2 packet goes out, which must end with the samples it
+    // started with. A step reaches the builders about 33 video cycles after the port. The flows
+    // stop first, so no frame meets the step, and the checks stay strict.
+    stop_flows();
+    wait_stream_idle();
+    for (int delay = 28; delay < 44; delay += 8) begin
+      wait_data_packet(2, 1);
+      video_cycles(delay);
+      step_media(40);
+      video_cycles(200);
+      for (int link = 0; link < 4; link++)
+        sink_restart(link, 1'b0);
+      wait_instants(1);
+    end
   endtask
 
   // TEST: LINK ENABLE
