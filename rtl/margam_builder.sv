@@ -42,7 +42,7 @@ module margam_builder (
 );
 
   localparam int DEPTH = margam_pkg::STAGING_DEPTH;
-  localparam int QUEUE = margam_pkg::STAGING_DEPTH + 2;     // due instants kept, staged or not
+  localparam int QUEUE = 6;     // due instants kept, staged or not (three 1080i50 lines at 1.5G)
   localparam int QW = $clog2(QUEUE);
   localparam int SW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int NW = $clog2(QUEUE + 1);
@@ -96,6 +96,7 @@ module margam_builder (
 
   // RESTART
   logic enable_before;
+  logic [5:0] offset_before;
   logic locked_before;
   logic media_valid_before;
   logic queue_overflow;
@@ -104,10 +105,12 @@ module margam_builder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_before <= 1'b0;
+      offset_before <= 6'd0;
       locked_before <= 1'b0;
       media_valid_before <= 1'b0;
     end else begin
       enable_before <= enable_sampled;
+      offset_before <= offset_sampled;
       locked_before <= line_locked;
       media_valid_before <= media_valid;
     end
@@ -115,6 +118,7 @@ module margam_builder (
 
   assign restart = !enable_sampled
                 || !enable_before
+                || offset_sampled != offset_before
                 || !media_valid
                 || media_step
                 || (line_locked && !locked_before)
@@ -324,6 +328,8 @@ module margam_builder (
 
   // The offer registers change every cycle. An open always refers to the
   // offer of the cycle before, which is kept in the previous-offer copy.
+  // An offer that stands in a restart cycle can still open, and its packet
+  // goes out as staged, but its entry is gone, so the copy drops it.
   logic          offer_valid;
   logic [QW-1:0] offer_entry;
   logic [SW-1:0] offer_slot;
@@ -348,7 +354,7 @@ module margam_builder (
       offer_entry <= candidate_entry;
       offer_slot <= candidate_slot;
       offer_group <= candidate_group;
-      previous_valid <= offer_valid;
+      previous_valid <= offer_valid && !restart;
       previous_entry <= offer_entry;
       previous_slot <= offer_slot;
       previous_group <= offer_group;
@@ -544,9 +550,11 @@ module margam_builder (
   logic        accept;
 
   // A set is fetched into a free slot, or into the head's slot once the head has ticked.
-  // Each pair read then waits until its group of the slot is free.
+  // Each pair read then waits until its group of the slot is free. A restart frees every group
+  // at once, so a read also waits while a packet still streams from its slot and group.
   assign fetch_room = (staged_sets < NW'(DEPTH)) || (staged_sets == NW'(DEPTH) && head_ticked);
-  assign group_free = !group_ready[fill_slot][issue_pair[2:1]];
+  assign group_free = !group_ready[fill_slot][issue_pair[2:1]]
+                   && !(c_streaming && current_slot == fill_slot && current_group == issue_pair[2:1]);
   assign fetch_start = fetch_room
                     && !fetch_active
                     && block_ready

@@ -328,27 +328,31 @@ module margam_tb;
     endcase
   endfunction
 
-  function automatic void source_override(int link, int from, int to, int dc);
+  function automatic void source_override(int link, int from, int to, int dc, int count = 1);
     case (link)
       0: begin
         g_link[0].u_source.override_from = from;
         g_link[0].u_source.override_to = to;
         g_link[0].u_source.override_dc = dc;
+        g_link[0].u_source.override_count = count;
       end
       1: begin
         g_link[1].u_source.override_from = from;
         g_link[1].u_source.override_to = to;
         g_link[1].u_source.override_dc = dc;
+        g_link[1].u_source.override_count = count;
       end
       2: begin
         g_link[2].u_source.override_from = from;
         g_link[2].u_source.override_to = to;
         g_link[2].u_source.override_dc = dc;
+        g_link[2].u_source.override_count = count;
       end
       default: begin
         g_link[3].u_source.override_from = from;
         g_link[3].u_source.override_to = to;
         g_link[3].u_source.override_dc = dc;
+        g_link[3].u_source.override_count = count;
       end
     endcase
   endfunction
@@ -477,6 +481,34 @@ module margam_tb;
     return results;
   endfunction
 
+  // Whether a sink has seen every group of its link end on one instant
+  function automatic bit sink_groups_level(int link);
+    logic [31:0] instant [4];
+    bit known [4];
+    case (link)
+      0: begin
+        instant = g_link[0].u_sink.last_instant;
+        known = g_link[0].u_sink.last_known;
+      end
+      1: begin
+        instant = g_link[1].u_sink.last_instant;
+        known = g_link[1].u_sink.last_known;
+      end
+      2: begin
+        instant = g_link[2].u_sink.last_instant;
+        known = g_link[2].u_sink.last_known;
+      end
+      default: begin
+        instant = g_link[3].u_sink.last_instant;
+        known = g_link[3].u_sink.last_known;
+      end
+    endcase
+    for (int group = 1; group < 4; group++)
+      if (!known[group] || instant[group] != instant[0])
+        return 1'b0;
+    return known[0];
+  endfunction
+
   // Control packets whose RATE and CS words a sink compared, by group
   function automatic int sink_control_checked(int link, int group, bit checksum);
     case (link)
@@ -596,6 +628,7 @@ module margam_tb;
   // SETTINGS OF THE RUN
   string test = "workload";
   int link_offsets [4] = '{10, 12, 14, 16};
+  bit link_cs_alternating = 1'b0;     // LINK_CS bits 1, 0, 1, ... instead of random ones
   bit link_cs_payload [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
   int watchdog_us = 3000;
 
@@ -743,7 +776,7 @@ module margam_tb;
     u_axil.write_ok(link_register(link, LINK_MAP0), map[0]);
     u_axil.write_ok(link_register(link, LINK_MAP1), map[1]);
     for (int word = 0; word < 6; word++) begin
-      status = $urandom;
+      status = link_cs_alternating ? 32'h5555_5555 : $urandom;
       for (int i = 0; i < 32; i++)
         u_scoreboard.link_cs[link][32 * word + i] = status[i];
       u_axil.write_ok(link_register(link, LINK_CS0 + 12'(4 * word)), status);
@@ -859,6 +892,35 @@ module margam_tb;
       waited++;
     end
     fabric_cycles(20);
+  endtask
+
+  // Waits for the DID word of a group's data packet at a link's output
+  task automatic wait_data_packet(int link, int group);
+    logic [9:0] words [4];
+    for (int i = 0; i < 4; i++)
+      words[i] = '0;
+    do begin
+      @(posedge clk_video);
+      if (vout_valid[link]) begin
+        for (int i = 0; i < 3; i++)
+          words[i] = words[i + 1];
+        words[3] = vout_data[link][19:10];
+      end
+    end while (!(words[0] == 10'h000 && words[1] == 10'h3FF && words[2] == 10'h3FF &&
+                 words[3] == anc_word(data_did(group))));
+  endtask
+
+  // A forward step of whole periods to a point past an instant (negative: before it). The default
+  // of 5 us keeps every instant clear of the 20 fabric cycles in which the media count aligns.
+  task automatic step_media(int periods, int past = 5000);
+    longint now;
+    longint count;
+    longint target;
+    now = longint'(u_ptp.nanoseconds) + 8 + longint'(u_ptp.extra_ns);
+    count = now * 48000 / 1000000000;
+    target = ((count + periods) * 1000000000 + 47999) / 48000 + past;
+    note($sformatf("media step of %0d ns", target - now));
+    u_ptp.step(target - now);
   endtask
 
   // COMMON START
@@ -1800,7 +1862,44 @@ module margam_tb;
   endtask
 
   // TEST: SWITCHING LINES
+  // 1080i50 at 1.5G from a restart of the link's source, timed so that two instants fall early in
+  // line 6. Line 7's C HANC is full and line 8 is a switching line, so six instants are due at
+  // once late in line 8. Line 6's sets have no line left and are dropped, line 7's go on line 9
+  // and line 8's on line 10, both with mpf 1.
+  task automatic fill_switching_backlog(int link);
+    realtime line_time;
+    realtime start;
+    int first;
+    sink_results_t earlier;
+    sink_results_t later;
+
+    line_time = 2640.0 * 2.0 * video_period;
+    start = u_ptp.instant(u_ptp.count) - 1200.0 - 4.0 * line_time;
+    while (start < $realtime + 100.0)
+      start += 1.0e9 / 48000.0;
+    u_scoreboard.relax(link, $time + 500us);
+    #(start - $realtime);
+    first = source_line(link);
+    source_jump(link, first + 4, 6);
+    source_override(link, first + 5, first + 6, 228, 3);
+    source_start(link, 1124, 1'b1, 2640, 1'b1);
+
+    while (source_line(link) < first + 5)
+      @(posedge clk_fabric);
+    u_axil.write_ok(link_register(link, LINK_MISSED), 32'd0);
+    earlier = sink_results(link);
+    while (source_line(link) < first + 9)
+      @(posedge clk_fabric);
+    video_cycles(20);
+    later = sink_results(link);
+    expect_register(link_register(link, LINK_MISSED), 32'd2, "LINK_MISSED after lines 6 to 10 of 1080i50");
+    if (later.skipped - earlier.skipped != 2 || later.resent - earlier.resent < 16)
+      report_error($sformatf("link %0d lines 6 to 10 of 1080i50: %0d sets skipped and %0d packets with mpf 1, expected 2 and at least 16",
+                             link, later.skipped - earlier.skipped, later.resent - earlier.resent));
+  endtask
+
   task automatic run_switching();
+    sink_results_t results;
     // odd channel base
     u_flows.channels[0] = 3;
     u_flows.base[1] = 3;
@@ -1821,13 +1920,20 @@ module margam_tb;
     for (int link = 0; link < 4; link++)
       wait_locked(link);
     go_strict(0);
+
+    // link 3 is progressive from line 564 to 573, so it has no line 571, and then runs 1080i50
+    while (source_line(3) < 10)
+      @(posedge clk_fabric);
+    results = sink_results(3);
+    if (results.control_packets != 0)
+      report_error($sformatf("link 3 sent %0d control packets on progressive lines", results.control_packets));
+    fill_switching_backlog(3);
+
     while (source_line(0) < 22 || source_line(2) < 22)
       @(posedge clk_fabric);
-    // link 3 is progressive from line 564 on, so it never reaches line 9 and has no line 571
     for (int link = 0; link < 4; link++) begin
-      sink_results_t results;
       results = sink_results(link);
-      if (link < 3 ? results.control_packets < 4 : results.control_packets != 0)
+      if (results.control_packets < 4)
         report_error($sformatf("link %0d sent %0d control packets", link, results.control_packets));
       expect_audio(link, 64, "switching");
     end
@@ -1897,6 +2003,21 @@ module margam_tb;
     wait_instants(20);
     for (int link = 0; link < 4; link++)
       expect_audio(link, 128, "1.5G");
+
+    // Media steps while link 2's group 2 packet goes out, which must end with the samples it
+    // started with. A step reaches the builders about 33 video cycles after the port. The flows
+    // stop first, so no frame meets the step, and the checks stay strict.
+    stop_flows();
+    wait_stream_idle();
+    for (int delay = 28; delay < 44; delay += 8) begin
+      wait_data_packet(2, 1);
+      video_cycles(delay);
+      step_media(40);
+      video_cycles(200);
+      for (int link = 0; link < 4; link++)
+        sink_restart(link, 1'b0);
+      wait_instants(1);
+    end
   endtask
 
   // TEST: LINK ENABLE
@@ -1922,6 +2043,12 @@ module margam_tb;
       u_scoreboard.relax(1, $time + 60us);
     end
     wait_instants(4);
+
+    // an offset written while the link plays restarts it at the new offset
+    link_offsets[1] = 15;
+    write_link_control(1, 1'b1);
+    u_scoreboard.relax(1, $time + 50us);
+    expect_audio_resumes(8, "after link 1's offset changed");
 
     // An enable restarts the link, which then reads its first set. The disable that follows lands
     // in each cycle of that read in turn, while the other links must keep playing.
@@ -1984,9 +2111,15 @@ module margam_tb;
     logic [31:0] value;
     longint unsigned leads [2] = '{80, 176};
 
-    // the count wraps through 2^32 during the run
+    // The count wraps through 2^32 during the run. Link l's lines start l cycles after link 0's,
+    // and C alternates from sample to sample.
+    link_cs_alternating = 1'b1;
     power_on(64'd89478, 64'h1CED9955 - 64'd120000, 1'b0);
-    start_links(1'b0, 2200, 1'b0, 1100);
+    for (int link = 0; link < 4; link++) begin
+      @(posedge clk_video);
+      #1;
+      source_start(link, 1100, 1'b0, 2200, 1'b0);
+    end
     configure_flows();
     configure_links(1'b1);
     ptp_lock();
@@ -2074,9 +2207,44 @@ module margam_tb;
     expect_packets_checked("after PTP returned");
     stop_flows();
     wait_stream_idle();
+    steps_at_packet_boundaries();
     check_parser_counters("PTP steps");
     expect_window_dropped("PTP steps");
   endtask
+
+  // Steps aimed at the cycle before the fourth packet of a set opens, with PTP running at twice
+  // the rate. A step reaches the builders about 33 video cycles after the port, and the four
+  // links' packets open one cycle apart, so each step meets that cycle on one link if its delay
+  // is within a cycle or two of the aim. Three steps cover 29 to 38 cycles. Each lands 300 ns
+  // before an instant, whose tick then follows the restart while that packet still goes out,
+  // and an existing packet on the next line leaves room for three audio packets, so that the
+  // instant's fourth group must wait a line. The links play silence, whose C alternates, so a
+  // group that runs a set ahead shows in each of its packets. Before each step, and after the
+  // last, every link must have sent all four groups of its last set.
+  task automatic steps_at_packet_boundaries();
+    u_ptp.extra_ns = 8;
+    for (int delay = 52; delay < 61; delay += 3) begin
+      wait_data_packet(0, 1);
+      expect_sets_whole();
+      video_cycles(delay);
+      step_media(40, -300);
+      for (int link = 0; link < 4; link++)
+        source_override(link, source_line(link) + 1, source_line(link) + 2, 150);
+      video_cycles(200);
+      for (int link = 0; link < 4; link++)
+        sink_restart(link, 1'b0);
+      wait_data_packet(0, 1);
+    end
+    wait_data_packet(0, 1);
+    expect_sets_whole();
+    u_ptp.extra_ns = 0;
+  endtask
+
+  function automatic void expect_sets_whole();
+    for (int link = 0; link < 4; link++)
+      if (!sink_groups_level(link))
+        report_error($sformatf("link %0d: the four groups have not all sent the last set", link));
+  endfunction
 
   task automatic restart_after_step(bit keep_strict = 1'b0);
     stop_flows();
