@@ -258,7 +258,7 @@ Releases 1.0 and 1.1 send RATE 0x101 (checksums 0x1FE, 0x2FD, 0x2FC,
 0x1FB), which flags channels 3 and 4 of every group as synchronous. Software
 or a de-embedder that reads the flags per channel pair sees both pairs
 asynchronous from release 1.2 on; nothing else on any port changes, and no
-register was added.
+register was added. From release 2.0 the RTL sends these words.
 
 The change is made in metal on release 1.1's databases. Every cell keeps its
 master and place, so the base layers are release 1.1's and only metal and
@@ -294,6 +294,33 @@ with 30 checks, and with 31 in its ``--release`` run); revision B's
 too (run ``release_1_2_b``: SIGNOFF PASS with 30 checks, and with 31 in
 its ``--release`` run). Every own check of the project passed on both ECO
 databases.
+
+Release 2.0: RTL mends
+----------------------
+
+Release 2.0 carries the RATE word of release 1.2 in its RTL and mends the
+faults in rows 30 to 43 of the design review. Both revisions are laid out
+again, so every view changes. The ports, the pin list and the register map
+stay as they are. What software and the chip can see:
+
+- IRQ_STATUS bit 0 rises only with FRAMES_MALFORMED, FRAMES_ERRORED and
+  SSRC_MISMATCH. Unmatched, duplicate and overflowing frames no longer set
+  it.
+- Frames whose payload is not a whole number of sample sets, whose channel
+  base plus count is over 64, or whose flow is set to format 3 are counted
+  in FRAMES_MALFORMED and written nowhere.
+- An offset written while a link is enabled restarts the link at the new
+  offset.
+- A reset of one side is taken into the other side on that side's clock, so
+  the other side enters reset two or three of its own cycles later. An
+  answer from the video side (configuration sent, video-side register read
+  or written) takes one ``clk_fabric`` cycle more than before. In shift mode
+  each crossing reset follows its own domain's reset pin only.
+- The media count no longer steps in the last 42 us of PTP second
+  2^48 - 1.
+
+The chain lengths, utilization and timing figures in these notes are
+release 1.1's and 1.2's until release 2.0's runs replace them.
 
 Sign-off status
 ---------------

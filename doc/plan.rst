@@ -503,7 +503,9 @@ that both channel pairs of a group are flagged asynchronous, and moves the
 checksum word 17 of each group by +0x110 (the interface note gives the
 words). The change is made on release 1.1's final databases of both
 revisions in metal alone: every cell keeps its master and place, fill
-included, and the base layers are those of release 1.1.
+included, and the base layers are those of release 1.1. From release 2.0
+the RTL carries the new words, and the scripts of this section run at
+commit 326a7ba only, where ``eco/eco.mk`` is part of the build.
 
 Function. The word register of ``margam_builder_control`` loads
 ``packet_word(group, next_index)`` when ``step`` is high and ``next_index``
@@ -633,8 +635,8 @@ breaks an antenna rule once spliced. The patch
 nets' wiring is then encoded into the patched database, and the flow's final
 report and GDS steps run on it as a flow variant of its own.
 
-Base. The flow's scripts stay as release 1.1's, so make rebuilds release
-1.1's databases, and ``make check-stages`` shows every stage input hash equal
+Base. At commit 326a7ba the flow's scripts are release 1.1's, so make
+rebuilds release 1.1's databases there, and ``make check-stages`` shows every stage input hash equal
 to those kept in a work area. Before the patch, the rebuilt base's views are
 compared with release 1.1's (``check-base``), and the run stops if they
 differ. The views write fixed dates into the GDS header and the SPEF, so two
@@ -810,8 +812,11 @@ Timing plan
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that adds this section. Later changes to
-the design are ECOs on the routed database of revision A.
+The RTL is frozen at the commit that adds this section. Changes to a
+released design are made in metal on its routed databases where spare
+cells allow, as release 1.2 was. Release 2.0 opens the RTL again for the
+faults in rows 30 to 43 of the design review, most of which need new
+registers, and both revisions are laid out again from it.
 
 ``STAGING_DEPTH`` is 1. The first synthesis with clock gates counted 41,347
 cells at depth 1, 48,471 at depth 2 and 52,163 at depth 3, without the
