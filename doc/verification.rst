@@ -66,9 +66,10 @@ ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
                   The last 60 us of PTP second 2^48 - 1 and the wrap to second
                   0, with MEDIA_STEPS read after it. Three steps aimed at the
                   cycle before the fourth packet of a set opens, on links whose
-                  lines start one cycle apart, each 300 ns before an instant
-                  whose set then finds room for three packets only. C
-                  alternates, so a group a set out of step shows in every
+                  lines start one cycle apart. Each goes to 400 ns before an
+                  instant, beyond the 353 ns hold-back, and that instant ticks
+                  right after the step and finds room for three packets only.
+                  C alternates, so a group a set out of step shows in every
                   packet.
 ================= =============================================================
 

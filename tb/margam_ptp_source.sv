@@ -10,6 +10,7 @@ module margam_ptp_source (
   import margam_tb_pkg::*;
 
   localparam int INSTANT_SLOTS = 4096;
+  localparam longint unsigned SECONDS_MASK = 64'hFFFF_FFFF_FFFF;
 
   longint unsigned seconds = 0;
   longint unsigned nanoseconds = 0;
@@ -58,6 +59,7 @@ module margam_ptp_source (
   always @(posedge clk) begin
     logic [31:0] seen;
     longint signed total;
+    longint signed carry;
 
     seen = media_count(ptp_seconds, ptp_nanoseconds);
     if (ptp_valid && count_known && seen == count + 1) begin
@@ -67,16 +69,24 @@ module margam_ptp_source (
     count_known = ptp_valid;
     count = seen;
 
+    // Seconds wrap at 2^48 as at the port. A step is added to the nanoseconds alone, since the
+    // whole time in nanoseconds overflows 64 bits past second 9.2e9.
     nanoseconds = nanoseconds + 8 + extra_ns;
     if (pending_step != 0) begin
-      total = longint'(seconds) * 1000000000 + longint'(nanoseconds) + pending_step;
-      seconds = longint'(total / 1000000000);
-      nanoseconds = longint'(total % 1000000000);
+      total = longint'(nanoseconds) + pending_step;
+      carry = total / 1000000000;
+      total = total % 1000000000;
+      if (total < 0) begin
+        total = total + 1000000000;
+        carry = carry - 1;
+      end
+      seconds = (seconds + carry) & SECONDS_MASK;
+      nanoseconds = longint'(total);
       pending_step = 0;
     end
     while (nanoseconds >= 1000000000) begin
       nanoseconds = nanoseconds - 1000000000;
-      seconds = seconds + 1;
+      seconds = (seconds + 1) & SECONDS_MASK;
     end
     ptp_seconds <= 48'(seconds);
     ptp_nanoseconds <= 30'(nanoseconds);

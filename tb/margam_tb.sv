@@ -2213,21 +2213,22 @@ module margam_tb;
   endtask
 
   // Steps aimed at the cycle before the fourth packet of a set opens, with PTP running at twice
-  // the rate. A step reaches the builders about 33 video cycles after the port, and the four
+  // the rate. A step reaches the builders about 35 video cycles after the port, and the four
   // links' packets open one cycle apart, so each step meets that cycle on one link if its delay
-  // is within a cycle or two of the aim. Three steps cover 29 to 38 cycles. Each lands 300 ns
-  // before an instant, whose tick then follows the restart while that packet still goes out,
-  // and an existing packet on the next line leaves room for three audio packets, so that the
-  // instant's fourth group must wait a line. The links play silence, whose C alternates, so a
-  // group that runs a set ahead shows in each of its packets. Before each step, and after the
-  // last, every link must have sent all four groups of its last set.
+  // is within a cycle or two of the aim. Three steps cover 31 to 40 cycles. Each lands 400 ns
+  // before an instant, just outside the 353 ns in which the media clock holds a step back, so
+  // the instant's tick follows the restart while that packet still goes out. An existing packet
+  // on the next line leaves room for three audio packets, so that the instant's fourth group
+  // must wait a line. The links play silence, whose C alternates, so a group that runs a set
+  // ahead shows in each of its packets. Before each step, and after the last, every link must
+  // have sent all four groups of its last set.
   task automatic steps_at_packet_boundaries();
     u_ptp.extra_ns = 8;
-    for (int delay = 52; delay < 61; delay += 3) begin
+    for (int delay = 50; delay < 59; delay += 3) begin
       wait_data_packet(0, 1);
       expect_sets_whole();
       video_cycles(delay);
-      step_media(40, -300);
+      step_media(40, -400);
       for (int link = 0; link < 4; link++)
         source_override(link, source_line(link) + 1, source_line(link) + 2, 150);
       video_cycles(200);
