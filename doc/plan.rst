@@ -83,8 +83,20 @@ synchronized toggle, and each is bounded by a maximum delay of 6.734 ns
 without clock latency, with its hold check removed.
 
 Inside the video domain the four builder clocks are gated by
-``margam_clock_gate`` (``sg13g2_slgcp_1``). A gate closes only when its
-builder is idle, and the test enable is ``scan_enable``.
+``margam_clock_gate`` (``sg13g2_slgcp_1``), and the test enable is
+``scan_enable``. A gate is open while its link is enabled. After a disable it
+stays open until the builder is idle, which is when all of these hold:
+
+- the disable has been sampled between packets and has restarted the builder,
+- no bank read is requested or outstanding,
+- no data or control packet is offered, opened or streaming,
+- no silence or sent count is still to be reported.
+
+The word counter, the line length and the pending control packets of each
+builder run on the ungated clock, because they must follow every line while
+the gate is closed. The first tick after an enable is then measured against
+the right line, and control packets left over from line 9 are dropped at the
+next EAV.
 
 ``rst_video_n`` and ``rst_fabric_n`` are asserted asynchronously and released
 through ``margam_reset_sync`` in their own domain. The crossing resets are the

@@ -43,6 +43,16 @@ line_change       TRS loss and format changes, lock after two equal lines.
 rate_1g5          720p and interlaced formats at a word every other cycle.
 link_enable       Link disabled in each of 40 cycles after an enable, other
                   links unaffected, DBN restart.
+                  Disables that land as the first data and control packets of
+                  line 9 open, aimed by a search on the control packets seen.
+                  Each packet must be whole, or the input unchanged.
+                  An enable more than a line after the last disable, at word
+                  100 of a line with an instant still to come. CLK and mpf of
+                  the first set are checked, and no control packet may follow
+                  on that line.
+                  A disable among a set's packets, two of whose channels are
+                  silent. LINK_SILENCE and LINK_SENT, cleared before these
+                  disables, must equal the sink's counts.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
                   count wrap, and a forward step of 1 ms.
 ================= =============================================================

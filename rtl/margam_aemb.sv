@@ -413,6 +413,7 @@ module margam_aemb
 
   margam_builder u_builder0 (
     .clk             (link_clk[0]),
+    .ungated_clk     (clk_video),
     .rst_n           (rst_video_sync_n),
     .enable          (link_enable[0]),
     .cs_from_payload (link_cs_from_payload[0]),
@@ -493,6 +494,7 @@ module margam_aemb
 
   margam_builder u_builder1 (
     .clk             (link_clk[1]),
+    .ungated_clk     (clk_video),
     .rst_n           (rst_video_sync_n),
     .enable          (link_enable[1]),
     .cs_from_payload (link_cs_from_payload[1]),
@@ -573,6 +575,7 @@ module margam_aemb
 
   margam_builder u_builder2 (
     .clk             (link_clk[2]),
+    .ungated_clk     (clk_video),
     .rst_n           (rst_video_sync_n),
     .enable          (link_enable[2]),
     .cs_from_payload (link_cs_from_payload[2]),
@@ -653,6 +656,7 @@ module margam_aemb
 
   margam_builder u_builder3 (
     .clk             (link_clk[3]),
+    .ungated_clk     (clk_video),
     .rst_n           (rst_video_sync_n),
     .enable          (link_enable[3]),
     .cs_from_payload (link_cs_from_payload[3]),

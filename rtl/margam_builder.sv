@@ -1,6 +1,7 @@
 // Per-link audio builder: due samples, staging and packet offers to the inserter.
 module margam_builder (
   input  logic         clk,
+  input  logic         ungated_clk,
   input  logic         rst_n,
   input  logic         enable,
   input  logic         cs_from_payload,
@@ -125,6 +126,8 @@ module margam_builder (
   // The inserter reports the EAV at its LN1 word (index 5), so ticks seen in
   // the five words before that already belong to the new line. They are
   // recognised by a count at or past the previous line length.
+  // The counters run on the ungated clock, so that the first tick after the
+  // gate opens again is measured against the line it falls in.
   logic [12:0] word_count;         // valid words since the EAV 3FF
   logic [12:0] line_length;
   logic        line_length_valid;
@@ -137,7 +140,7 @@ module margam_builder (
   assign tick_after_eav = line_length_valid && !line_eav && word_count >= line_length;
   assign tick_phase = (line_eav || tick_after_eav) ? word_count - line_length : word_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ungated_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= 13'd0;
       line_length <= 13'd0;
@@ -721,9 +724,20 @@ module margam_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Pending packets are dropped at the next EAV even while the gate is closed,
+  // so that a link enabled again later does not send them on another line.
+  always_ff @(posedge ungated_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_pending <= 4'd0;
+    end else if (line_eav) begin
+      control_pending <= (line_number == 11'd9 || (line_interlaced && line_number == 11'd571)) && enable_sampled ? 4'hF : 4'd0;
+    end else if (y_open) begin
+      control_pending[control_previous] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       control_offer <= 1'b0;
       control_group <= 2'd0;
       control_previous <= 2'd0;
@@ -733,12 +747,6 @@ module margam_builder (
       control_offer <= control_pending != 4'd0 && enable_sampled && line_locked && !line_eav;
       control_group <= control_lowest;
       control_previous <= control_group;
-
-      if (line_eav) begin
-        control_pending <= (line_number == 11'd9 || (line_interlaced && line_number == 11'd571)) && enable_sampled ? 4'hF : 4'd0;
-      end else if (y_open) begin
-        control_pending[control_previous] <= 1'b0;
-      end
 
       if (y_open) begin
         y_streaming <= 1'b1;
@@ -761,15 +769,24 @@ module margam_builder (
   );
 
   // CLOCK GATE HOLD
-  // The gate must stay open while a packet streams, an offer stands or a
-  // read is outstanding, and until a change of enable has been sampled.
+  // The gate must stay open while an offer stands, a packet opens or streams,
+  // a read is outstanding or a count is still to be reported, and until a
+  // change of enable has been sampled. An open reaches the builder a cycle
+  // after the offer it takes, so an offer that a disable withdraws can still
+  // open a packet. No term is needed for missed, which a restart clears while
+  // the enable terms still hold the gate.
   assign busy = read_request
              || issued
              || outstanding != 4'd0
-             || c_streaming
-             || y_streaming
              || c_offer
              || y_offer
+             || c_open
+             || y_open
+             || c_streaming
+             || y_streaming
+             || silence_pending != 3'd0
+             || silence
+             || sent
              || enable != enable_sampled
              || enable_sampled != enable_before;
 

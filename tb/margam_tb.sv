@@ -412,6 +412,16 @@ module margam_tb;
     endcase
   endfunction
 
+  // Words sent since the source started, for lines of equal length
+  function automatic int source_word(int link);
+    case (link)
+      0: return g_link[0].u_source.index * g_link[0].u_source.line_words + g_link[0].u_source.position;
+      1: return g_link[1].u_source.index * g_link[1].u_source.line_words + g_link[1].u_source.position;
+      2: return g_link[2].u_source.index * g_link[2].u_source.line_words + g_link[2].u_source.position;
+      default: return g_link[3].u_source.index * g_link[3].u_source.line_words + g_link[3].u_source.position;
+    endcase
+  endfunction
+
   function automatic void sink_restart(int link, bit numbering);
     case (link)
       0: g_link[0].u_sink.restart(numbering);
@@ -1692,6 +1702,10 @@ module margam_tb;
 
   // TEST: LINK ENABLE
   task automatic run_link_enable();
+    sink_results_t counted;
+
+    // buffer channels 28 to 31 stay silent
+    u_flows.channels[3] = 4;
     bring_up(1'b0, 2200, 1'b0, 1100);
     wait_instants(2);
 
@@ -1727,6 +1741,103 @@ module margam_tb;
     u_axil.random_timing = 1'b1;
     write_link_control(1, 1'b1);
     expect_audio_resumes(16, "after link 1 was toggled");
+
+    // Link 1's LINK_SILENCE and LINK_SENT start from 0 far from its packets, and must match the
+    // sink's counts after the phases below
+    while (source_word(1) % 2200 != 1000)
+      @(negedge clk_video);
+    u_axil.write_ok(link_register(1, LINK_SILENCE), 32'd0);
+    u_axil.write_ok(link_register(1, LINK_SENT), 32'd0);
+    counted = sink_results(1);
+
+    // Disables that land as the first data and control packets of a line open. Each line of link 1
+    // is numbered 9 for a while, so that each carries control packets. A line with no control
+    // packet shows that the disable landed before the packets would have opened, so the next one
+    // is written a little later, and otherwise a little earlier. The disables thus stay within a
+    // cycle of the opening, whatever the latency of the register path.
+    u_axil.random_timing = 1'b0;
+    begin
+      realtime lead;
+      realtime opening;
+      int line;
+      int packets;
+      lead = 57.0;
+      for (int trial = 0; trial < 6; trial++) begin
+        line = source_line(1) + 1;
+        source_jump(1, line, 9);
+        while (source_word(1) < line * 2200 - 20)
+          @(negedge clk_video);
+        opening = $realtime - video_period / 2.0 + real'(line * 2200 + 8 - (source_word(1) - 1)) * video_period;
+        packets = sink_results(1).control_packets;
+        #(opening - lead - $realtime);
+        write_link_control(1, 1'b0);
+        u_scoreboard.relax(1, $time + 20us);
+        while (source_word(1) < line * 2200 + 100)
+          @(negedge clk_video);
+        note($sformatf("link 1 disable %0.1f ns before the opening, %0d control packets", lead,
+                       sink_results(1).control_packets - packets));
+        lead += (sink_results(1).control_packets > packets) ? 2.0 : -2.0;
+        write_link_control(1, 1'b1);
+      end
+    end
+    u_axil.random_timing = 1'b1;
+
+    // One more line 9 of link 1 starts with an existing Y packet of 222 words, so that only two
+    // control packets fit. Link 1 is disabled later in that line and stays disabled for more than
+    // a line. It is then enabled at word 100 of a line, well away from the word at which it was
+    // disabled, ahead of an instant in that same line. Its first set is checked in full, CLK and
+    // mpf included, and no control packet may follow on that line.
+    begin
+      int line;
+      realtime instant;
+      logic [31:0] count;
+      sink_results_t finish;
+      logic [31:0] silence;
+      logic [31:0] sent;
+      line = source_line(1) + 1;
+      source_jump(1, line, 9);
+      source_existing(1, 0, 0, 215, 0, 0, 1);
+      while (source_word(1) < line * 2200 + 400)
+        @(negedge clk_video);
+      source_existing(1, 0, 0, 0, 0, 0, 0);
+      write_link_control(1, 1'b0);
+      u_scoreboard.relax(1, $time + 20us);
+      video_cycles(2200);
+      do begin
+        @(negedge clk_video);
+        while (source_word(1) % 2200 != 100)
+          @(negedge clk_video);
+        instant = u_ptp.instant(u_ptp.count) + 20833.3;
+      end while (instant < $realtime + 150.0 * video_period || instant > $realtime + 2050.0 * video_period);
+      write_link_control(1, 1'b1);
+      finish = sink_results(1);
+      repeat (3 * 2200) begin
+        @(negedge clk_video);
+        if (sink_results(1).data_packets > finish.data_packets)
+          break;
+      end
+
+      // A disable lands among the packets of the next set. Group 4 carries two silent channels,
+      // since flow 3 has only four, and each must count once.
+      do begin
+        count = u_ptp.count;
+        while (u_ptp.count == count)
+          @(posedge clk_fabric);
+      end while (source_word(1) % 2200 > 2150);
+      line = source_word(1) / 2200 + 1;
+      while (source_word(1) < line * 2200 + 20)
+        @(negedge clk_video);
+      #300;
+      write_link_control(1, 1'b0);
+      video_cycles(400);
+      read_value(link_register(1, LINK_SILENCE), silence);
+      read_value(link_register(1, LINK_SENT), sent);
+      finish = sink_results(1);
+      if (silence != 32'(finish.silent - counted.silent) || sent != 32'(finish.data_packets - counted.data_packets))
+        report_error($sformatf("link 1 LINK_SILENCE %0d and LINK_SENT %0d, sink saw %0d silent samples in %0d packets",
+                               silence, sent, finish.silent - counted.silent,
+                               finish.data_packets - counted.data_packets));
+    end
 
     // a disabled link passes video with no audio
     write_link_control(2, 1'b0);
