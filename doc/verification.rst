@@ -53,6 +53,9 @@ link_enable       Link disabled in each of 40 cycles after an enable, other
                   A disable among a set's packets, two of whose channels are
                   silent. LINK_SILENCE and LINK_SENT, cleared before these
                   disables, must equal the sink's counts.
+                  A map of link 0 swapped between the reads of pairs 0 and 1
+                  of a set, aimed by the same kind of search. Every packet
+                  must come through one map.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
                   count wrap, and a forward step of 1 ms.
 ================= =============================================================

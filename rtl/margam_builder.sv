@@ -538,6 +538,7 @@ module margam_builder (
   logic        fetch_c;
   logic        fetch_z;
   logic        fetch_from_payload;
+  logic [39:0] fetch_map;
   logic        issued;             // read granted in the cycle before
   logic [3:0]  outstanding;
   logic [3:0]  discard;
@@ -557,7 +558,7 @@ module margam_builder (
                     && !retire
                     && !restart;
   assign read_request = fetch_active && !fetch_prepare && !issue_finished && group_free && !restart;
-  assign read_pair = map[5*issue_pair +: 5];
+  assign read_pair = fetch_map[5*issue_pair +: 5];
   assign read_timestamp = fill_timestamp;
   assign accept = read_valid && discard == 4'd0;
   assign fetch_done = accept && fetch_active && return_pair == 3'd7;
@@ -572,6 +573,7 @@ module margam_builder (
       fetch_c <= 1'b0;
       fetch_z <= 1'b0;
       fetch_from_payload <= 1'b0;
+      fetch_map <= '0;
       issued <= 1'b0;
       outstanding <= 4'd0;
       discard <= 4'd0;
@@ -597,6 +599,7 @@ module margam_builder (
         issue_finished <= 1'b0;
         return_pair <= 3'd0;
         fetch_from_payload <= cs_from_payload;
+        fetch_map <= map;
       end else begin
         if (fetch_prepare) begin
           fetch_prepare <= 1'b0;

@@ -25,6 +25,8 @@ module margam_scoreboard;
   bit link_cs_payload [LINKS];
   int link_offset [LINKS];
   int link_map [LINKS][8];
+  int link_map_other [LINKS][8];    // a map just replaced, which a set fetched before may still use
+  bit map_changing [LINKS];
   bit link_cs [LINKS][192];
   time lenient_until [LINKS];
   bit strict [LINKS];
@@ -58,8 +60,11 @@ module margam_scoreboard;
       link_enabled[link] = 1'b0;
       link_cs_payload[link] = 1'b0;
       link_offset[link] = 0;
-      for (int pair = 0; pair < 8; pair++)
+      for (int pair = 0; pair < 8; pair++) begin
         link_map[link][pair] = 0;
+        link_map_other[link][pair] = 0;
+      end
+      map_changing[link] = 1'b0;
       for (int bit_index = 0; bit_index < 192; bit_index++)
         link_cs[link][bit_index] = 1'b0;
       lenient_until[link] = 0;
@@ -248,14 +253,28 @@ module margam_scoreboard;
       end
   endfunction
 
-  function automatic int buffer_channel(int link, int channel);
-    return 2 * link_map[link][channel / 2] + channel % 2;
+  function automatic int buffer_channel(int link, int channel, bit other = 1'b0);
+    return 2 * (other ? link_map_other[link][channel / 2] : link_map[link][channel / 2]) + channel % 2;
+  endfunction
+
+  // Which map a sample came through while the map changes: 0 unknown, 1 the new map, 2 the old one.
+  // The audio names its buffer channel.
+  function automatic int map_used(int link, int channel, sample_t seen);
+    logic [23:0] audio;
+    audio = sample_audio(seen);
+    if (!map_changing[link] || !audio[23] || buffer_channel(link, channel) == buffer_channel(link, channel, 1'b1))
+      return 0;
+    if (int'(audio[22:17]) == buffer_channel(link, channel))
+      return 1;
+    if (int'(audio[22:17]) == buffer_channel(link, channel, 1'b1))
+      return 2;
+    return 0;
   endfunction
 
   // CHECK ONE EMBEDDED SAMPLE
   // known is 0 when the sink could not tell the sample's instant.
   function automatic void check(int link, int channel, bit known, logic [31:0] instant, sample_t seen,
-                                string where);
+                                string where, bit old_map = 1'b0);
     int buffer;
     logic [31:0] timestamp;
     int slot;
@@ -269,7 +288,7 @@ module margam_scoreboard;
     logic [31:0] ahead;
     bit emptied;
 
-    buffer = buffer_channel(link, channel);
+    buffer = buffer_channel(link, channel, old_map);
 
     if (!known) begin
       if (!(sample_audio(seen) == '0 && sample_v(seen)) && sample_audio(seen)[22:17] != 6'(buffer))

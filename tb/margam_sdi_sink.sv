@@ -82,6 +82,10 @@ module margam_sdi_sink #(
   int rate_checked [4];
   int checksum_checked [4];
 
+  // Buffer pairs of CH1 and CH3 of group 1 by instant, -1 where silent
+  logic [31:0] first_group_instant [8];
+  int first_group_pairs [8][2];
+
   // RATE and CS words of the control packet as the interface note gives them, kept apart from
   // the encoder so that one slip cannot hide in both
   localparam logic [9:0] CONTROL_RATE = 10'h211;
@@ -136,6 +140,10 @@ module margam_sdi_sink #(
     for (int group = 0; group < 4; group++) begin
       rate_checked[group] = 0;
       checksum_checked[group] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      first_group_instant[i] = '0;
+      first_group_pairs[i] = '{-1, -1};
     end
     for (int stream = 0; stream < 2; stream++) begin
       capturing[stream] = 1'b0;
@@ -233,6 +241,7 @@ module margam_sdi_sink #(
     int reference;
     int expected_dbn;
     int next_line;
+    logic [2:0] maps_used;
 
     data_packets++;
     decode_data_packet(words, group, dbn, phase, mpf, samples);
@@ -307,11 +316,25 @@ module margam_sdi_sink #(
                                where(), number, group, instant, line_number_of[next_line % LINES]));
     end
 
+    // While the channel map changes, a packet comes through the old or the new map, never both
+    maps_used = '0;
+    for (int channel = 0; channel < 4; channel++)
+      maps_used[margam_tb.u_scoreboard.map_used(LINK, 4 * (group - 1) + channel, samples[channel])] = 1'b1;
+    if (maps_used[1] && maps_used[2])
+      report_error($sformatf("%s line %0d: group %0d instant %0d takes channels through the old and the new map",
+                             where(), number, group, instant));
+    if (group == 1 && known) begin
+      first_group_instant[instant % 8] = instant;
+      for (int pair = 0; pair < 2; pair++)
+        first_group_pairs[instant % 8][pair] = sample_audio(samples[2 * pair])[23]
+                                               ? int'(sample_audio(samples[2 * pair])[22:18]) : -1;
+    end
+
     for (int channel = 0; channel < 4; channel++) begin
       if (sample_audio(samples[channel]) == '0 && sample_v(samples[channel]))
         silent_samples++;
       margam_tb.u_scoreboard.check(LINK, 4 * (group - 1) + channel, known, instant, samples[channel],
-                                   $sformatf("line %0d", number));
+                                   $sformatf("line %0d", number), maps_used[2] && !maps_used[1]);
     end
   endfunction
 

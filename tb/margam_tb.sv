@@ -1750,36 +1750,92 @@ module margam_tb;
     u_axil.write_ok(link_register(1, LINK_SENT), 32'd0);
     counted = sink_results(1);
 
-    // Disables that land as the first data and control packets of a line open. Each line of link 1
-    // is numbered 9 for a while, so that each carries control packets. A line with no control
-    // packet shows that the disable landed before the packets would have opened, so the next one
-    // is written a little later, and otherwise a little earlier. The disables thus stay within a
-    // cycle of the opening, whatever the latency of the register path.
+    // Two phases run side by side, on links 0 and 1, with register writes at set times.
+    //
+    // Link 0's map of pairs 0 to 3 swaps between two values while its sets are read. With the
+    // staging full, pair 0 of the set being read follows the end of the head's group 1 packet, so
+    // each swap is aimed at the cycle between the reads of pairs 0 and 1. Group 1 of that set
+    // shows whether the swap landed before pair 0 or after pair 1, and later swaps move by 2 ns.
+    //
+    // Link 1 gets disables that land as the first data and control packets of a line open. Each of
+    // its lines is numbered 9 for a while, so that each carries control packets. A line with no
+    // control packet shows that the disable landed before the packets would have opened, so the
+    // next one is written a little later, and otherwise a little earlier. Both searches thus stay
+    // within a cycle of their aim, whatever the latency of the register path.
     u_axil.random_timing = 1'b0;
-    begin
-      realtime lead;
-      realtime opening;
-      int line;
-      int packets;
-      lead = 57.0;
-      for (int trial = 0; trial < 6; trial++) begin
-        line = source_line(1) + 1;
-        source_jump(1, line, 9);
-        while (source_word(1) < line * 2200 - 20)
-          @(negedge clk_video);
-        opening = $realtime - video_period / 2.0 + real'(line * 2200 + 8 - (source_word(1) - 1)) * video_period;
-        packets = sink_results(1).control_packets;
-        #(opening - lead - $realtime);
-        write_link_control(1, 1'b0);
-        u_scoreboard.relax(1, $time + 20us);
-        while (source_word(1) < line * 2200 + 100)
-          @(negedge clk_video);
-        note($sformatf("link 1 disable %0.1f ns before the opening, %0d control packets", lead,
-                       sink_results(1).control_packets - packets));
-        lead += (sink_results(1).control_packets > packets) ? 2.0 : -2.0;
-        write_link_control(1, 1'b1);
+    u_scoreboard.map_changing[0] = 1'b1;
+    fork
+      begin
+        logic [31:0] map [2];
+        logic [31:0] aimed [5];
+        int pairs [2][4];
+        int used;
+        realtime delay;
+        realtime opening;
+        logic [31:0] count;
+        int line;
+        map = '{'0, '0};
+        for (int pair = 0; pair < 4; pair++) begin
+          pairs[0][pair] = u_scoreboard.link_map[0][pair];
+          pairs[1][pair] = u_scoreboard.link_map[0][(pair + 1) % 4];
+          map[0][8 * pair +: 5] = 5'(pairs[0][pair]);
+          map[1][8 * pair +: 5] = 5'(pairs[1][pair]);
+        end
+        delay = 179.0;
+        used = 0;
+        for (int trial = 0; trial < 5; trial++) begin
+          do begin
+            count = u_ptp.count;
+            while (u_ptp.count == count)
+              @(posedge clk_fabric);
+          end while (source_word(0) % 2200 > 2150);
+          aimed[trial] = u_ptp.count + 32'(u_scoreboard.staging_depth);
+          line = source_word(0) / 2200 + 1;
+          while (used < trial && g_link[0].u_sink.first_group_instant[aimed[used] % 8] == aimed[used]) begin
+            if (g_link[0].u_sink.first_group_pairs[aimed[used] % 8][0] == pairs[(used + 1) % 2][0])
+              delay += 2.0;
+            else if (g_link[0].u_sink.first_group_pairs[aimed[used] % 8][1] == pairs[used % 2][1])
+              delay -= 2.0;
+            used++;
+          end
+          while (source_word(0) < line * 2200 - 20)
+            @(negedge clk_video);
+          opening = $realtime - video_period / 2.0 + real'(line * 2200 + 8 - (source_word(0) - 1)) * video_period;
+          #(opening + delay - $realtime);
+          note($sformatf("link 0 map swap %0.1f ns after the opening, set %0d", delay, aimed[trial]));
+          for (int pair = 0; pair < 4; pair++) begin
+            u_scoreboard.link_map_other[0][pair] = pairs[trial % 2][pair];
+            u_scoreboard.link_map[0][pair] = pairs[(trial + 1) % 2][pair];
+          end
+          u_axil.write_ok(link_register(0, LINK_MAP0), map[(trial + 1) % 2]);
+        end
       end
-    end
+
+      begin
+        realtime lead;
+        realtime opening;
+        int line;
+        int packets;
+        lead = 57.0;
+        for (int trial = 0; trial < 6; trial++) begin
+          line = source_line(1) + 1;
+          source_jump(1, line, 9);
+          while (source_word(1) < line * 2200 - 20)
+            @(negedge clk_video);
+          opening = $realtime - video_period / 2.0 + real'(line * 2200 + 8 - (source_word(1) - 1)) * video_period;
+          packets = sink_results(1).control_packets;
+          #(opening - lead - $realtime);
+          write_link_control(1, 1'b0);
+          u_scoreboard.relax(1, $time + 20us);
+          while (source_word(1) < line * 2200 + 100)
+            @(negedge clk_video);
+          note($sformatf("link 1 disable %0.1f ns before the opening, %0d control packets", lead,
+                         sink_results(1).control_packets - packets));
+          lead += (sink_results(1).control_packets > packets) ? 2.0 : -2.0;
+          write_link_control(1, 1'b1);
+        end
+      end
+    join
     u_axil.random_timing = 1'b1;
 
     // One more line 9 of link 1 starts with an existing Y packet of 222 words, so that only two
@@ -1843,6 +1899,7 @@ module margam_tb;
     write_link_control(2, 1'b0);
     u_scoreboard.relax(2, $time + 30us);
     wait_instants(4);
+    u_scoreboard.map_changing[0] = 1'b0;
     stop_flows();
     wait_stream_idle();
     check_parser_counters("link enable");
