@@ -57,7 +57,9 @@ link_enable       Link disabled in each of 40 cycles after an enable, other
                   of a set, aimed by the same kind of search. Every packet
                   must come through one map.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
-                  count wrap, and a forward step of 1 ms.
+                  count wrap, and a forward step of 1 ms. The timestamps of
+                  link 0 wrap through 2^32 before the first step, where its
+                  channel status block must restart.
 ================= =============================================================
 
 Every row of the design review names the run that covers it.

@@ -272,7 +272,12 @@ module margam_builder (
         fill_timestamp[31:16] <= fill_high_next;
         fill_high_next <= fill_high_next + 16'd1;
       end
-      fill_position <= (fill_position == 8'd191) ? 8'd0 : fill_position + 8'd1;
+      // The block restarts where the timestamp wraps, as 2^32 is no multiple of 192
+      if (fill_position == 8'd191 || (fill_timestamp[15:0] == 16'hFFFF && fill_high_next == 16'd0)) begin
+        fill_position <= 8'd0;
+      end else begin
+        fill_position <= fill_position + 8'd1;
+      end
     end
   end
 

@@ -1910,8 +1910,9 @@ module margam_tb;
   task automatic run_ptp_step();
     logic [31:0] value;
 
-    // the count wraps through 2^32 during the run
-    power_on(64'd89478, 64'h1CED9955 - 64'd120000, 1'b0);
+    // The count wraps through 2^32 during the run, and so does the timestamp of link 0, whose
+    // channel status block then restarts early
+    power_on(64'd89478, 64'h1CED9955 - 64'd50000, 1'b0);
     start_links(1'b0, 2200, 1'b0, 1100);
     configure_flows();
     configure_links(1'b1);
@@ -1921,9 +1922,8 @@ module margam_tb;
     for (int link = 0; link < 4; link++)
       wait_locked(link);
     go_strict(20);
-    while (u_ptp.count[31])
+    while (u_ptp.count[31] || u_ptp.count < 32'd12)
       @(posedge clk_fabric);
-    wait_instants(8);
     expect_window_dropped("across the count wrap");
 
     // Backward by 24 frames, so that the newest timestamps stay within reach of the new count,
