@@ -59,8 +59,23 @@ rate_1g5          720p and interlaced formats at a word every other cycle.
 link_enable       Link disabled in each of 40 cycles after an enable, other
                   links unaffected, DBN restart. An offset written while the
                   link plays, after which it must play at the new offset.
+                  Disables that land as the first data and control packets of
+                  line 9 open, aimed by a search on the control packets seen.
+                  Each packet must be whole, or the input unchanged.
+                  An enable more than a line after the last disable, at word
+                  100 of a line with an instant still to come. CLK and mpf of
+                  the first set are checked, and no control packet may follow
+                  on that line.
+                  A disable among a set's packets, two of whose channels are
+                  silent. LINK_SILENCE and LINK_SENT, cleared before these
+                  disables, must equal the sink's counts.
+                  A map of link 0 swapped between the reads of pairs 0 and 1
+                  of a set, aimed by the same kind of search. Every packet
+                  must come through one map.
 ptp_step          PTP loss, backward steps of 24 frames and of 1.5 s across the
-                  count wrap, and a forward step of 1 ms. Steps to 80 and
+                  count wrap, and a forward step of 1 ms. The timestamps of
+                  link 0 wrap through 2^32 before the first step, where its
+                  channel status block must restart. Steps to 80 and
                   176 ns before an instant, and PTP found again 80 ns before
                   one, with the CLK of the first sets checked on every link.
                   The last 60 us of PTP second 2^48 - 1 and the wrap to second

@@ -416,6 +416,16 @@ module margam_tb;
     endcase
   endfunction
 
+  // Words sent since the source started, for lines of equal length
+  function automatic int source_word(int link);
+    case (link)
+      0: return g_link[0].u_source.index * g_link[0].u_source.line_words + g_link[0].u_source.position;
+      1: return g_link[1].u_source.index * g_link[1].u_source.line_words + g_link[1].u_source.position;
+      2: return g_link[2].u_source.index * g_link[2].u_source.line_words + g_link[2].u_source.position;
+      default: return g_link[3].u_source.index * g_link[3].u_source.line_words + g_link[3].u_source.position;
+    endcase
+  endfunction
+
   function automatic void sink_restart(int link, bit numbering);
     case (link)
       0: g_link[0].u_sink.restart(numbering);
@@ -2022,6 +2032,10 @@ module margam_tb;
 
   // TEST: LINK ENABLE
   task automatic run_link_enable();
+    sink_results_t counted;
+
+    // buffer channels 28 to 31 stay silent
+    u_flows.channels[3] = 4;
     bring_up(1'b0, 2200, 1'b0, 1100);
     wait_instants(2);
 
@@ -2064,10 +2078,164 @@ module margam_tb;
     write_link_control(1, 1'b1);
     expect_audio_resumes(16, "after link 1 was toggled");
 
+    // Link 1's LINK_SILENCE and LINK_SENT start from 0 far from its packets, and must match the
+    // sink's counts after the phases below
+    while (source_word(1) % 2200 != 1000)
+      @(negedge clk_video);
+    u_axil.write_ok(link_register(1, LINK_SILENCE), 32'd0);
+    u_axil.write_ok(link_register(1, LINK_SENT), 32'd0);
+    counted = sink_results(1);
+
+    // Two phases run side by side, on links 0 and 1, with register writes at set times.
+    //
+    // Link 0's map of pairs 0 to 3 swaps between two values while its sets are read. With the
+    // staging full, pair 0 of the set being read follows the end of the head's group 1 packet, so
+    // each swap is aimed at the cycle between the reads of pairs 0 and 1. Group 1 of that set
+    // shows whether the swap landed before pair 0 or after pair 1, and later swaps move by 2 ns.
+    //
+    // Link 1 gets disables that land as the first data and control packets of a line open. Each of
+    // its lines is numbered 9 for a while, so that each carries control packets. A line with no
+    // control packet shows that the disable landed before the packets would have opened, so the
+    // next one is written a little later, and otherwise a little earlier. Both searches thus stay
+    // within a cycle of their aim, whatever the latency of the register path.
+    u_axil.random_timing = 1'b0;
+    u_scoreboard.map_changing[0] = 1'b1;
+    fork
+      begin
+        logic [31:0] map [2];
+        logic [31:0] aimed [5];
+        int pairs [2][4];
+        int used;
+        realtime delay;
+        realtime opening;
+        logic [31:0] count;
+        int line;
+        map = '{'0, '0};
+        for (int pair = 0; pair < 4; pair++) begin
+          pairs[0][pair] = u_scoreboard.link_map[0][pair];
+          pairs[1][pair] = u_scoreboard.link_map[0][(pair + 1) % 4];
+          map[0][8 * pair +: 5] = 5'(pairs[0][pair]);
+          map[1][8 * pair +: 5] = 5'(pairs[1][pair]);
+        end
+        delay = 179.0;
+        used = 0;
+        for (int trial = 0; trial < 5; trial++) begin
+          do begin
+            count = u_ptp.count;
+            while (u_ptp.count == count)
+              @(posedge clk_fabric);
+          end while (source_word(0) % 2200 > 2150);
+          aimed[trial] = u_ptp.count + 32'(u_scoreboard.staging_depth);
+          line = source_word(0) / 2200 + 1;
+          while (used < trial && g_link[0].u_sink.first_group_instant[aimed[used] % 8] == aimed[used]) begin
+            if (g_link[0].u_sink.first_group_pairs[aimed[used] % 8][0] == pairs[(used + 1) % 2][0])
+              delay += 2.0;
+            else if (g_link[0].u_sink.first_group_pairs[aimed[used] % 8][1] == pairs[used % 2][1])
+              delay -= 2.0;
+            used++;
+          end
+          while (source_word(0) < line * 2200 - 20)
+            @(negedge clk_video);
+          opening = $realtime - video_period / 2.0 + real'(line * 2200 + 8 - (source_word(0) - 1)) * video_period;
+          #(opening + delay - $realtime);
+          note($sformatf("link 0 map swap %0.1f ns after the opening, set %0d", delay, aimed[trial]));
+          for (int pair = 0; pair < 4; pair++) begin
+            u_scoreboard.link_map_other[0][pair] = pairs[trial % 2][pair];
+            u_scoreboard.link_map[0][pair] = pairs[(trial + 1) % 2][pair];
+          end
+          u_axil.write_ok(link_register(0, LINK_MAP0), map[(trial + 1) % 2]);
+        end
+      end
+
+      begin
+        realtime lead;
+        realtime opening;
+        int line;
+        int packets;
+        lead = 57.0;
+        for (int trial = 0; trial < 6; trial++) begin
+          line = source_line(1) + 1;
+          source_jump(1, line, 9);
+          while (source_word(1) < line * 2200 - 20)
+            @(negedge clk_video);
+          opening = $realtime - video_period / 2.0 + real'(line * 2200 + 8 - (source_word(1) - 1)) * video_period;
+          packets = sink_results(1).control_packets;
+          #(opening - lead - $realtime);
+          write_link_control(1, 1'b0);
+          u_scoreboard.relax(1, $time + 20us);
+          while (source_word(1) < line * 2200 + 100)
+            @(negedge clk_video);
+          note($sformatf("link 1 disable %0.1f ns before the opening, %0d control packets", lead,
+                         sink_results(1).control_packets - packets));
+          lead += (sink_results(1).control_packets > packets) ? 2.0 : -2.0;
+          write_link_control(1, 1'b1);
+        end
+      end
+    join
+    u_axil.random_timing = 1'b1;
+
+    // One more line 9 of link 1 starts with an existing Y packet of 222 words, so that only two
+    // control packets fit. Link 1 is disabled later in that line and stays disabled for more than
+    // a line. It is then enabled at word 100 of a line, well away from the word at which it was
+    // disabled, ahead of an instant in that same line. Its first set is checked in full, CLK and
+    // mpf included, and no control packet may follow on that line.
+    begin
+      int line;
+      realtime instant;
+      logic [31:0] count;
+      sink_results_t finish;
+      logic [31:0] silence;
+      logic [31:0] sent;
+      line = source_line(1) + 1;
+      source_jump(1, line, 9);
+      source_existing(1, 0, 0, 215, 0, 0, 1);
+      while (source_word(1) < line * 2200 + 400)
+        @(negedge clk_video);
+      source_existing(1, 0, 0, 0, 0, 0, 0);
+      write_link_control(1, 1'b0);
+      u_scoreboard.relax(1, $time + 20us);
+      video_cycles(2200);
+      do begin
+        @(negedge clk_video);
+        while (source_word(1) % 2200 != 100)
+          @(negedge clk_video);
+        instant = u_ptp.instant(u_ptp.count) + 20833.3;
+      end while (instant < $realtime + 150.0 * video_period || instant > $realtime + 2050.0 * video_period);
+      write_link_control(1, 1'b1);
+      finish = sink_results(1);
+      repeat (3 * 2200) begin
+        @(negedge clk_video);
+        if (sink_results(1).data_packets > finish.data_packets)
+          break;
+      end
+
+      // A disable lands among the packets of the next set. Group 4 carries two silent channels,
+      // since flow 3 has only four, and each must count once.
+      do begin
+        count = u_ptp.count;
+        while (u_ptp.count == count)
+          @(posedge clk_fabric);
+      end while (source_word(1) % 2200 > 2150);
+      line = source_word(1) / 2200 + 1;
+      while (source_word(1) < line * 2200 + 20)
+        @(negedge clk_video);
+      #300;
+      write_link_control(1, 1'b0);
+      video_cycles(400);
+      read_value(link_register(1, LINK_SILENCE), silence);
+      read_value(link_register(1, LINK_SENT), sent);
+      finish = sink_results(1);
+      if (silence != 32'(finish.silent - counted.silent) || sent != 32'(finish.data_packets - counted.data_packets))
+        report_error($sformatf("link 1 LINK_SILENCE %0d and LINK_SENT %0d, sink saw %0d silent samples in %0d packets",
+                               silence, sent, finish.silent - counted.silent,
+                               finish.data_packets - counted.data_packets));
+    end
+
     // a disabled link passes video with no audio
     write_link_control(2, 1'b0);
     u_scoreboard.relax(2, $time + 30us);
     wait_instants(4);
+    u_scoreboard.map_changing[0] = 1'b0;
     stop_flows();
     wait_stream_idle();
     check_parser_counters("link enable");
@@ -2111,10 +2279,11 @@ module margam_tb;
     logic [31:0] value;
     longint unsigned leads [2] = '{80, 176};
 
-    // The count wraps through 2^32 during the run. Link l's lines start l cycles after link 0's,
-    // and C alternates from sample to sample.
+    // The count wraps through 2^32 during the run, and so does the timestamp of link 0, whose
+    // channel status block then restarts early. Link l's lines start l cycles after link 0's, and
+    // C alternates from sample to sample.
     link_cs_alternating = 1'b1;
-    power_on(64'd89478, 64'h1CED9955 - 64'd120000, 1'b0);
+    power_on(64'd89478, 64'h1CED9955 - 64'd50000, 1'b0);
     for (int link = 0; link < 4; link++) begin
       @(posedge clk_video);
       #1;
@@ -2128,9 +2297,8 @@ module margam_tb;
     for (int link = 0; link < 4; link++)
       wait_locked(link);
     go_strict(20);
-    while (u_ptp.count[31])
+    while (u_ptp.count[31] || u_ptp.count < 32'd12)
       @(posedge clk_fabric);
-    wait_instants(8);
     expect_window_dropped("across the count wrap");
 
     // Steps to a time just before an instant, which the PTP time passes while the count aligns
