@@ -269,7 +269,7 @@ the plan of the change.
        (no known lock of the SDI input to PTP) holds for both pairs.
      - high
      - RATE 0x211 and the checksum word moved by +0x110, made in metal on
-       release 1.1 of both revisions.
+       release 1.1 of both revisions, and in the RTL from release 2.0.
      - The patched bench compares RATE and checksum of every control packet
        (FIGURE ``control_packets_checked``, goal in both ECO configurations)
        and fails on release 1.1's RTL (``make eco-bench-bad``); run
@@ -320,3 +320,146 @@ the plan of the change.
      - ``check-patch``, which fails on one swapped spare; passed on run
        ``release_1_2_b`` (40 spare cells, 120 pins on the same functional
        nets as A's).
+
+Release 2.0 changes the RTL. Rows 30 to 43 are faults of the RTL found by
+driving ``margam_aemb`` at its ports with inputs that the interface note
+allows and comparing the outputs with the note and the plan. Rows 14, 16,
+17 and 18 above had fixes that left these cases open. Each row's test
+fails on the RTL of release 1.2 and passes on release 2.0's; ``make
+bench-depths`` runs every bench run at staging depths 2 and 3 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 30
+     - At staging depth 1 a 1080i50 input at 1.5G with two instants early
+       in line 7 has four sets due at line 8, a switching line, and the due
+       queue of three entries overflowed. The restart dropped every due
+       set.
+     - high
+     - A due queue of six entries at every depth, sized from three
+       1080i50 lines (plan, Placement rule and HANC).
+     - test=switching (1080i50 phase on link 3; LINK_MISSED and the mpf 1
+       packets of lines 9 and 10 read)
+   * - 31
+     - An offset written while the link was enabled was not used until
+       the next restart, so the link played the old offset, or silence
+       once the window had moved past it.
+     - high
+     - A change of the sampled offset restarts the link.
+     - test=link_enable (offset 12 to 15 while link 1 plays)
+   * - 32
+     - A disable that reached a builder as a data or control packet opened
+       let the builder's clock gate close in the next cycle, so the inserter
+       streamed the frozen word 0x000 into the C or Y stream.
+     - high
+     - The gate is held while a packet opens in either stream, besides the
+       offers, streaming packets and reads that already held it.
+     - test=link_enable (disables aimed at the first packets of line 9,
+       each packet whole or the input unchanged)
+   * - 33
+     - An offer presented in a restart cycle opened in the next cycle and
+       was counted against the emptied queue, so a group ran a set ahead or
+       its packets opened late until the next restart.
+     - high
+     - An offer that stood in a restart cycle is not taken as the new
+       era's; the packet still goes out whole.
+     - test=ptp_step (three steps aimed at the cycle before a fourth
+       packet opens, C alternating)
+   * - 34
+     - At 1.5G the refetch after a step overwrote the slot of a data packet
+       still going out, so its later channel words carried other samples
+       with a wrong P.
+     - high
+     - A pair read waits while a packet streams from the same slot and
+       group.
+     - test=rate_1g5 (two steps early in link 2's group 2 packet)
+   * - 35
+     - A crossing reset was the AND of both reset pins, so the other
+       domain's pin cleared registers between the edges of their clock.
+       They fed registers on the domain's own reset, which could sample
+       them apart: a builder waiting on a read that never returns after a
+       fabric reset, or a register access never answered after a video
+       reset.
+     - high
+     - Each crossing reset is asserted at once by its own domain's pin and
+       through two flops of its own clock by the other pin. The words held
+       for a handshake keep no reset, and the acknowledge has a third
+       stage on the fabric side.
+     - ``make check-reset-domains`` (fails on release 1.2's resets); at
+       the ports test=reset_video (accesses around a video reset answer,
+       with SLVERR while it is asserted) and test=reset_fabric (links idle
+       until configured again). Zero-delay simulation cannot show the race.
+   * - 36
+     - IRQ_STATUS bit 0 was set by unmatched, duplicate and overflowing
+       frames.
+     - medium
+     - Bit 0 follows FRAMES_MALFORMED, FRAMES_ERRORED and SSRC_MISMATCH
+       only.
+     - test=packet_faults (IRQ_STATUS read after each kind of frame)
+   * - 37
+     - Classification rule 3 did not check whole sample sets, channel base
+       plus count over 64, or format 3, so such frames were accepted and
+       played.
+     - medium
+     - The three checks in the parser, the set size by a running remainder
+       without a divider; the reference model has the same checks.
+     - test=packet_faults (payloads of whole sets plus 1 to 47 bytes, four
+       channel ranges, format 3)
+   * - 38
+     - A link disabled while its builder was busy could close the gate with
+       a silence or sent pulse high, which the ungated counters then counted
+       in every cycle.
+     - medium
+     - The gate is held while silence is pending and while a count pulse
+       stands.
+     - test=link_enable (LINK_SILENCE and LINK_SENT against the sink's
+       counts after a disable among a set's packets)
+   * - 39
+     - Line timing ran on the gated clock, so after an enable it held the
+       last line seen before the gate closed, and the first set carried a
+       wrong CLK and mpf. Control packets left pending from a line 9 went out
+       on the line of the next enable.
+     - medium
+     - Word count, line length, the data-line flag and the pending control
+       packets run on the ungated ``clk_video``.
+     - test=link_enable (enable at word 100 of a line with an instant to
+       come, first set checked; no control packet off lines 9 and 571)
+   * - 40
+     - The register-driven channel status block counted its position
+       modulo 192 across the wrap of t at 2^32, so it stayed 64 frames off.
+     - low
+     - The block position restarts where the timestamp wraps.
+     - test=ptp_step (link 0's timestamps cross 2^32 under strict checks)
+   * - 41
+     - The channel map was read live at each pair read, so a map written
+       while a set was fetched split that set between the old and the new
+       map.
+     - medium
+     - The map is taken once per set when its fetch starts, as channel
+       status and mode are.
+     - test=link_enable (LINK_MAP0 swapped between the reads of pairs 0
+       and 1, every packet through one map)
+   * - 42
+     - An instant that the PTP time passed while the media count aligned
+       was ticked late, so its set went out with CLK 12 to 28 cycles late.
+     - medium
+     - The aligned count is issued at the first compare after alignment,
+       one higher where the time has passed the next instant, which is then
+       not ticked; a step less than 353 ns before an instant is held until
+       that instant.
+     - test=ptp_step (steps to 80 and 176 ns before an instant, PTP found
+       80 ns before one, CLK of the first sets checked)
+   * - 43
+     - In the last 42 us of PTP second 2^48 - 1 the far instant fell in
+       second 0, which the compare read as early, and the count stepped
+       again and again.
+     - low
+     - Seconds are ordered by the sign of their difference modulo 2^48.
+     - test=ptp_step (MEDIA_STEPS read after the wrap to second 0)

@@ -607,7 +607,8 @@ before SAV.
   or segmented-frame (a TRS with F = 1 seen, LINK_VIDEO[1]).
 - Control packets, one per group in group order, go in the Y-stream HANC of
   line 9, and of line 571 when interlaced. A control packet that does not fit
-  or is cut is not sent again.
+  or is cut is not sent again, and one not yet sent when the link is
+  disabled goes out only if the link is enabled again within that line.
 - DBN counts complete packets. A cut packet's DBN is used again by its
   resend. After a video reset or a link enable every group starts at 1.
 - A link restarts on a link enable, a change of its offset, lock gained

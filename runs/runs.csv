@@ -92,3 +92,6 @@ rate_eco_trial,a,ECO route (global-route jumpers; router stopped with DRT-0206),
 rate_eco_trial,a,ECO route with antenna passes (release attempt at 464c535; 2 nets over an antenna ratio once spliced),,,,,0,,
 release_1_2_a,a,ECO layout and sign-off (margam_a_eco),0.0786,0.000,0.0493,,0,1723696,50.27
 release_1_2_b,b,ECO layout and views (own views check; sign-off see record),0.0146,0.000,0.0501,,,,
+rtl_mends_trial_1,a,global route,-0.005,-0.005,0.019,0,,,50.2
+rtl_mends_trial_2,a,global route,-0.106,-0.307,-0.067,0,,,51.4
+rtl_mends_trial_2,b,clock tree,,,,,,,54.0

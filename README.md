@@ -13,18 +13,23 @@ the south strip to the frame-sync block.
 
 ![Routed layout of revision A, run release_1_1_a](doc/images/routed.png)
 
-The RTL is frozen (see the plan, RTL freeze), with one change after the
-freeze that sign-off's rtl check called for. Revision A is 2,668.32 x
-2,052.54 um and revision B 2,668.32 x 1,946.70 um. From release 1.1 both
-revisions carry 79 clusters of spare cells in their base layers for a later
-fix in metal alone, and each clock pin drives a buffer of its own (see the
-plan, Spare cells and clock entry). Sign-off ran the kit's main DRC rule
-sets, not its extra ones, which the sign-off configurations leave out, as
-the command's release bars do above 10,000 cells.
+Release 2.0 opens the RTL again (see the plan, RTL freeze): it carries the
+RATE word of release 1.2 in the sources and mends fifteen faults found by
+driving the block at its ports (design review, rows 30 to 43). Both
+revisions are to be laid out and signed off again from it; that has not
+been done yet (see Release 2.0). Revision A is 2,668.32 x 2,052.54 um and
+revision B 2,668.32 x 1,946.70 um. From release 1.1 both revisions carry 79
+clusters of spare cells in their base layers for a later fix in metal
+alone, and each clock pin drives a buffer of its own (see the plan, Spare
+cells and clock entry). Sign-off ran the kit's main DRC rule sets, not its
+extra ones, which the sign-off configurations leave out, as the command's
+release bars do above 10,000 cells.
 
 ## Targets and results
 
-The figures come from the release runs `release_1_1_a` and
+The table is of releases 1.1 and 1.2, whose RTL is that before release 2.0.
+No layout of the present RTL has been signed off. The figures come from the
+release runs `release_1_1_a` and
 `release_1_1_b`: `make signoff SIGNOFF_ARGS=--record` for each revision in a
 fresh clone with an empty work area, at 8 threads, on release commit
 8ae89ff (record `runs/release_1_1.rst`). Their sign-off figures are in
@@ -70,6 +75,39 @@ unchanged, since no cell moved. Those are A's; B's: setup +0.0146 ns (unchanged)
 | Spare cells in the base layers (plan: cluster of 20 cells, grid of about 250 um, every logic cell within 250 um of a spare flop) | 79 clusters (1,580 cells, 0.43% of A's core) in both revisions, each with the plan's cells, outputs open, inputs tied, one flop on each clock's tree; farthest logic cell 239.3 um (A) and 246.5 um (B) from a spare flop | both, own spare check; B's frozen check | met |
 | Each clock pin drives one buffer: at most 0.025 pF on the pin's net at maximum RC, at most 0.1 ns of slew at the pin from `sg13g2_buf_4`, slow corner | A: 0.0101 pF and 0.043 ns (`clk_video`), 0.0104 pF and 0.043 ns (`clk_fabric`); B: 0.0100 pF and 0.042 ns, 0.0103 pF and 0.043 ns | both, own clock pin check on the views | met |
 
+## Release 2.0
+
+Release 2.0 changes the RTL, the testbench and the interface note; the flow
+is unchanged. Each mend has a bench phase that failed on release 1.2's RTL
+and passes now (record `runs/rtl_mends.rst`, with the failing lines before
+and after). The reset crossings, whose races zero-delay simulation cannot
+show, have a new own check, `make check-reset-domains`, which fails on
+release 1.2's resets and passes now.
+
+| Check | Result on the merged sources |
+|---|---|
+| `make bench` (twelve runs, staging depth 1) | 12 of 12 runs BENCH PASS; the phases of rows 33 and 40 fail again with their mends taken out |
+| `make bench-depths` (depths 2 and 3) | 12 of 12 runs BENCH PASS at each depth |
+| `make check-reset-domains` and its damaged input | passed on the branch where it was written; not run again on the merged sources |
+| Coverage and mutants | COVMUT |
+| Gate-level simulation, layout, sign-off | not run on these sources |
+
+A first layout of revision A on the merged RTL with an earlier form of the
+builder's clock gate hold (trial `rtl_mends_trial_2`, stopped at detailed
+routing) reached 51.4% utilization after the clock tree, against the 50%
+target and the own check's band of 49.5 to 50.5%, and setup -0.106 ns and
+hold -0.067 ns after repair at global route. Revision B reached 54.0% (at
+most 56%). The cells added by the mends (a due queue of six entries, the
+map taken per set, registers moved to the ungated clock, the parser's set
+check) account for the growth. The outline at 50% would need a die area
+over the locked 5.48 mm2 for revision A; this is open.
+
+The release 1.2 metal-only change is no longer part of the build or CI:
+its scripts and patches (`eco/`, `flow/scripts/eco_*`,
+`scripts/eco_paths.tcl`, `scripts/eco_picture.tcl`, the comparisons in
+`scripts/checks/` and their damaged inputs in `tests/cases/`) stay in the
+tree and run at commit 326a7ba.
+
 ## Release 1.2
 
 Release 1.2 sends RATE 0x211 in every audio control packet, so that both
@@ -78,9 +116,9 @@ word by +0x110 (interface note, audio control packet). It is made in metal
 alone on release 1.1's databases of both revisions, as a chip would after
 its base masks: ten spare gates a builder at the D inputs of the four
 changed word registers, new wiring on Metal1 to Metal5, and every other net
-with its release 1.1 wiring (plan, Metal-only change). `rtl/`, `tb/`,
-`model/` and `tests/cases/` stay as released; the change to them is a set
-of patches in `eco/` that make applies to a copy.
+with its release 1.1 wiring (plan, Metal-only change). At release 1.2,
+`rtl/`, `tb/`, `model/` and `tests/cases/` stayed as released and the
+change to them was a set of patches in `eco/` that make applied to a copy.
 
 Runs `release_1_2_a` (commit ce396c6) and `release_1_2_b` (commit
 bdd40e1, which fixes one own check's path and changes no stage input), from
@@ -108,7 +146,7 @@ pass in a session of its own, antenna and router faults routed again.
 
 ![Patch nets of revision A, run release_1_2_a](doc/images/routed_eco_a.png)
 
-The patch nets' wiring on the release 1.2 databases (`make eco-picture`;
+The patch nets' wiring on the release 1.2 databases (`make eco-picture` at commit 326a7ba;
 every other net's wiring is left out of the drawing; taps are drawn with
 their whole nets): revision A above, run `release_1_2_a`, and revision B,
 run `release_1_2_b`, in `doc/images/routed_eco_b.png`.
@@ -165,6 +203,23 @@ Open at the release: the items below.
 
 `signoff/pending` lists every open target with its figure; it is empty.
 
+- Release 2.0's RTL is not laid out or signed off in either revision. A
+  trial on an earlier form of it put revision A at 51.4% utilization after
+  the clock tree, outside the 49.5 to 50.5% band, and at -0.106 ns of setup
+  and -0.067 ns of hold after repair at global route
+  (`runs/rtl_mends.rst`, Layout trials). An outline at 50% would need more
+  die area than revision A's goal of at most 5.48 mm2 allows.
+- The plan's cell, flop and chain figures and `doc/unit_cells.inc` are
+  those of release 1.1's RTL until the next synthesis is recorded.
+- Several new bench phases aim at a one-cycle window through searches or
+  fixed leads measured on the present RTL (the disables and map writes on
+  link_enable, the packet-boundary steps on ptp_step, whose 400 ns lead
+  clears the step hold-back by about three `clk_fabric` cycles). A change
+  of latency could let them pass without testing their case.
+- While an input has no TRS the due queue does not age, so it can overflow,
+  which restarts the link and counts one in LINK_MISSED.
+- The builder has registers on both its gated and its ungated clock, with
+  paths between them; their timing is judged only by a layout run.
 - DRC's extra rule sets and the kit's density rules are not part of the
   sign-off runs. `signoff/margam_a.toml` and `margam_b.toml` set
   `[decks] extra_rules = false`, which the sign-off command allows above
@@ -289,15 +344,12 @@ SIGNOFF PASS signs the design off.
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, a stand-alone SDC per mode, pin list, and a manifest of their SHA-256 sums and sizes; fails when `make check-views` does |
 | `make check-views` | Each view SDC in a fresh OpenSTA session at each corner with the view netlist and SPEF; fails on an unmatched object, an unconstrained endpoint or a violation |
-| `make signoff` | Release 1.2: release 1.1's database, its views compared with release 1.1's (`check-base`), the metal-only patch (`eco-layout`), the patched copy of the sources and its resynthesis (`eco-copy`, `eco-synth`), the views of the patched database, `signoff run` of the revision's ECO configuration, every own check on the patched database, the mask comparison and, for B, the patch comparison with A; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
-| `make signoff-base` | Release 1.1's sign-off: the final database, its views, `signoff run` of the revision's configuration and the own checks |
+| `make signoff` | The final database, its views, `signoff run` of the revision's configuration and every own check; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make check-reset-domains` | Each clock's registers, read from the RTL, must have asynchronous resets asserted only by that clock's own reset pin |
 | `make check-stages` | Each stage's input hash from this checkout against the one kept in the work area; fails on the first difference |
-| `make eco-bench-bad` | The patched bench on release 1.1's RTL, which must fail on the RATE word |
 | `make drc-extra` | DRC with the kit's extra rule sets, which sign-off leaves out, on the current GDS, on one core; several hours |
 | `make REVISION=b ...` | The same for revision B, which first builds revision A through placement for its scan netlist |
 | `make unit-cells` | The plan's table of cells per unit, from the synthesized netlist |
 | `make pictures` | The layout pictures in `doc/images/` (`REVISION=b` draws `routed_b.png`) |
-| `make eco-paths` | Slack at every patch gate output and moved register D pin, per mode and corner, on the ECO views' parasitics |
-| `make eco-picture` | The patch nets' wiring on the ECO database, `doc/images/routed_eco_a.png` (`REVISION=b`: `routed_eco_b.png`) |
 
 `build/` holds every result and is never committed.
