@@ -98,11 +98,13 @@ and fails if any run at either depth fails.
 Mutants and coverage
 --------------------
 
-The mutants check of the full sign-off run ``revision_a_signoff`` caught 27
-of 30 mutants of the main draw and 16 of 20 in control logic, and that of run
-``revision_a_full``, on the RTL with the parser change, caught the same
-numbers with the same seven survivors. The survivors were each worked
-through against the specification:
+On the release 2.0 sources the mutants check (``signoff run --only
+lock,design,coverage,mutants``, run ``rtl_mends_coverage``) caught 28 of 30
+mutants of the main draw and 16 of 20 in control logic, with the six
+survivors below. Coverage reached 99.3% of lines and 98.5% of branches. The
+same six, with a seventh in the fourth staging entry of builder 3 that the
+six-entry queue has removed, survived in the earlier sign-off runs
+``revision_a_signoff`` and ``revision_a_full``. The survivors were each worked through against the specification:
 
 - ``u_packet_fifo.u_commit_pointer_sync.stage_last`` and
   ``u_unpacker.decided_valid`` without reset. Both take the value of a stage
@@ -111,8 +113,6 @@ through against the specification:
 - Read enable of bank 5 during a write. The macro output changes, but it is
   captured only in the cycle after a read, and a read never follows a write
   in that cycle.
-- The fourth staging entry of builder 3. At staging depth 1 the queue of
-  that RTL had three entries and its head never reached the fourth.
 - The EAV term of the C-stream room limit in inserter 2. The limit is read
   only in HANC, and where the mutant loads it at SAV instead of EAV the
   value is the same or the link is out of lock.

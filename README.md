@@ -89,7 +89,7 @@ release 1.2's resets and passes now.
 | `make bench` (twelve runs, staging depth 1) | 12 of 12 runs BENCH PASS; the phases of rows 33 and 40 fail again with their mends taken out |
 | `make bench-depths` (depths 2 and 3) | 12 of 12 runs BENCH PASS at each depth |
 | `make check-reset-domains` and its damaged input | passed on the branch where it was written; not run again on the merged sources |
-| Coverage and mutants | COVMUT |
+| Coverage and mutants (run `rtl_mends_coverage`) | coverage 99.3% of lines and 98.5% of branches; mutants 28 of 30 in the main draw and 16 of 20 in control logic, six survivors (verification note) |
 | Gate-level simulation, layout, sign-off | not run on these sources |
 
 A first layout of revision A on the merged RTL with an earlier form of the
@@ -256,7 +256,7 @@ Open at the release: the items below.
   unchanged), but it is not in the flow, since the release 1.1 runs had
   passed global route. Our global-route summary lines print hold at the
   fast corner only, which hid the slow-corner figure.
-- Seven mutants survive, each explained in the verification note.
+- Six mutants survive on the release 2.0 sources, each explained in the verification note.
 - Release 1.2: `make drc-extra` on revision B's release 1.2 GDS ended every extra set with 0 markers (set 0 in 159 min, set 4 in 228 min); on A's, sets 1, 2, 3 and 5 and the main rules ended with 0 markers, and sets 0 and 4 had not ended (81 minutes in) when this was written, so they stay not run (`runs/release_1_2.rst`, Extra DRC rule sets). The density rules were not run.
 - The patch is routed by the detailed router among held wiring, which the
   router treats as special nets. The router's RECT patches are read from
