@@ -88,9 +88,10 @@ release 1.2's resets and passes now.
 |---|---|
 | `make bench` (twelve runs, staging depth 1) | 12 of 12 runs BENCH PASS; the phases of rows 33 and 40 fail again with their mends taken out |
 | `make bench-depths` (depths 2 and 3) | 12 of 12 runs BENCH PASS at each depth |
-| `make check-reset-domains` and its damaged input | passed on the branch where it was written; not run again on the merged sources |
+| `make check-reset-domains` and its damaged input | passed, and failed on the damaged input (release 1.2's crossing resets) as it must |
 | Coverage and mutants (run `rtl_mends_coverage`) | coverage 99.3% of lines and 98.5% of branches; mutants 28 of 30 in the main draw and 16 of 20 in control logic, six survivors (verification note) |
-| Gate-level simulation, layout, sign-off | not run on these sources |
+| CI's placed-design checks on revision A's placement of the merged sources (`make check-floorplan`, `make placed-timing`) | 13 of 13 floorplan items passed (46.52% placed), placed slack -0.015 ns on `clk_video` (bar -0.337) and +0.047 ns on `clk_fabric` (bar -0.400) |
+| Gate-level simulation, layout past placement, sign-off | not run on these sources |
 
 A first layout of revision A on the merged RTL with an earlier form of the
 builder's clock gate hold (trial `rtl_mends_trial_2`, stopped at detailed
