@@ -210,12 +210,12 @@ mode both pins are held at 0 and the scan ports are idle.
 ====== ======================= ========================= =========== ==============
 Chains Inputs                  Outputs                   Clock       Flops a chain
 ====== ======================= ========================= =========== ==============
-0 to 4 ``scan_in[0]`` to [4]   ``scan_out[0]`` to [4]    clk_video   1,850 or 1,851
-5 to 7 ``scan_in[5]`` to [7]   ``scan_out[5]`` to [7]    clk_fabric  1,562
+0 to 4 ``scan_in[0]`` to [4]   ``scan_out[0]`` to [4]    clk_video   1,954
+5 to 7 ``scan_in[5]`` to [7]   ``scan_out[5]`` to [7]    clk_fabric  1,572
 ====== ======================= ========================= =========== ==============
 
-Chains 0, 2 hold 1,850 flops and chains 1, 3 and 4 hold 1,851, so a load
-takes 1,851 shift cycles. The 158 spare flops (see below) are on no chain. Each scan input and output is timed in shift mode
+A load takes 1,954 shift cycles. The 158 spare flops (see below) are on no
+chain. Each scan input and output is timed in shift mode
 against the clock of its chain, with 8 ns of budget on either side of the 20
 ns cycle. Revision B has exactly the chains of revision A, in the same order
 (runs ``release_1_1_a`` and ``release_1_1_b``, own scan chain count and

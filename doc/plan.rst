@@ -143,24 +143,24 @@ global placement, in order of location.
 
 Each chain stays in one clock domain, so no chain needs a lock-up latch, and
 the chains of one domain are equal in length to one flop. Five chains are on
-``clk_video`` and three on ``clk_fabric``. The synthesized netlist has 9,253
-scan flops on ``clk_video`` and 4,686 on ``clk_fabric``, 13,939 in all. With
+``clk_video`` and three on ``clk_fabric``. The synthesized netlist has 9,770
+scan flops on ``clk_video`` and 4,716 on ``clk_fabric``, 14,486 in all. With
 ``k`` chains on ``clk_video`` and ``8 - k`` on ``clk_fabric`` the longest
 chain over the shortest is:
 
 === ======================== ========================= ================
 k   ``clk_video`` chains     ``clk_fabric`` chains     Longest/shortest
 === ======================== ========================= ================
-4   2,313 to 2,314           1,171 to 1,172            1.98
-5   1,850 to 1,851           1,562                     1.19
-6   1,542 to 1,543           2,343                     1.52
+4   2,442 to 2,443           1,179                     2.07
+5   1,954                    1,572                     1.24
+6   1,628 to 1,629           2,358                     1.45
 === ======================== ========================= ================
 
-Five and three is the closest split. An even split would be 1,743 flops a
-chain, so a load takes 1,851 shift cycles, about 6% more. Mixing the domains
-in one chain would balance it, but needs lock-up latches and would reopen
-the frozen scan netlist, so we accept the 6%. The own floorplan check holds
-the chains to five and three, equal within a domain.
+Five and three is the closest split. An even split would be 1,810 to 1,811
+flops a chain, so a load takes 1,954 shift cycles, about 8% more. Mixing the
+domains in one chain would balance it, but needs lock-up latches, so we
+accept the 8%. The own floorplan check holds the chains to five and three,
+equal within a domain.
 
 SRAMs sit behind ``margam_sram_sp256x64`` and ``margam_sram_dp256x32`` with the
 BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied to 1. Synchronizers sit
@@ -169,10 +169,13 @@ behind ``margam_sync``.
 Size
 ----
 
-The first estimate was about 32,000 cells. Synthesis of the frozen RTL at
-``STAGING_DEPTH`` 1 gives 58,190 logic cells, 13,939 flops and 366 clock
-gates, 1.093 mm2 of cells, without the buffers that ABC inserts (run
-``revision_a_full``), and the plan's size is corrected to that count.
+The first estimate was about 32,000 cells. Synthesis of the release 2.0 RTL
+at ``STAGING_DEPTH`` 1 gives 60,847 logic cells, 14,486 flops and 385 clock
+gates, 1.137 mm2 of cells, without the buffers that ABC inserts (run
+``release_2_0``), and the plan's size is corrected to that count. The RTL
+at freeze gave 58,190 cells, 13,939 flops and 366 clock gates, 1.093 mm2
+(run ``revision_a_full``). The mends of release 2.0 added 4.1% of cell
+area, 80% of it in the four builders.
 Nothing was padded or cut to meet either figure. Flat synthesis keeps a
 unit's name only on its registers, clock gates and macros, so the table
 gives every other cell to the unit whose registers, macros or output ports
@@ -182,19 +185,19 @@ it feeds. Cells that feed more than one unit have a row of their own.
 
 The estimate fell short in four places:
 
-- The builders are 30% of the cells. Each link has its own BCH encoder and
+- The builders are 31% of the cells. Each link has its own BCH encoder and
   checksum for 31-word data packets, its channel map and staging registers,
   and the per-group latches that hold samples from EAV to their line.
 - The jitter buffer has eight arbiters and a registered 8-to-4 crossbar of
   64-bit words, built as bit slices under the pin edges.
 - The configuration bridge holds every link's configuration twice, once on
   each side of the request and acknowledge handshake: offsets, channel maps
-  and 192 bits of channel status per link, 2,389 flops in all.
+  and 192 bits of channel status per link, 2,390 flops in all.
 - The parser holds the flow table (destination, UDP port, SSRC and the last
   sequence number of eight flows) in flops beside its compare logic.
 
 On this kit the flop that synthesis maps to (``sg13g2_dfrbpq_1``) is 49 um2
-and its scan twin 64 um2, so the 13,939 flops alone take 0.68 mm2, 62% of
+and its scan twin 64 um2, so the 14,486 flops alone take 0.71 mm2, 62% of
 the cell area before scan.
 
 Area and outline
