@@ -140,7 +140,34 @@ module margam_builder (
   logic [12:0] tick_phase;
   logic        data_line;
 
+  // An instant whose tick meets an input that has lost its lock, or one that has sent no word
+  // for three cycles (a stop: words come every cycle at 3G and every other at 1.5G), has no line
+  // to place it. It is queued as expired, so that the timestamps stay consecutive and it counts
+  // once in missed, and every set still due expires with it, so that nothing waits for a line
+  // across a stop and the queue drains while the input sends nothing. Before the first lock
+  // after a reset the instants queue as before and the restart at lock discards them.
+  logic [1:0] idle_cycles;         // cycles since the last valid word, up to 3
+  logic       lock_seen;
+  logic       tick_dropped;
+
+  always_ff @(posedge ungated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= 2'd0;
+      lock_seen <= 1'b0;
+    end else begin
+      if (word_step) begin
+        idle_cycles <= 2'd0;
+      end else if (idle_cycles != 2'd3) begin
+        idle_cycles <= idle_cycles + 2'd1;
+      end
+      if (line_locked) begin
+        lock_seen <= 1'b1;
+      end
+    end
+  end
+
   assign tick = media_tick && media_valid && enable_sampled;
+  assign tick_dropped = tick && (line_locked ? idle_cycles == 2'd3 : lock_seen);
   assign tick_after_eav = line_length_valid && !line_eav && word_count >= line_length;
   assign tick_phase = (line_eav || tick_after_eav) ? word_count - line_length : word_count;
 
@@ -434,10 +461,17 @@ module margam_builder (
         slot_head <= slot_add(slot_head, 1);
       end
 
+      // An instant without a line expires every set still due
+      if (tick_dropped) begin
+        for (int q = 0; q < QUEUE; q++) begin
+          entry_state[q] <= EXPIRED;
+        end
+      end
+
       // New instant at the tail
       if (tick) begin
         entry_phase[tail] <= tick_phase;
-        entry_state[tail] <= WAITING;
+        entry_state[tail] <= tick_dropped ? EXPIRED : WAITING;
         entry_used[tail] <= 1'b1;
         entry_after[tail] <= tick_after_eav;
         entry_taken[tail] <= 4'd0;

@@ -45,6 +45,10 @@ module margam_sdi_source #(
   int jump_at_line = -1;
   int jump_to = 1;
 
+  // STOP: vinN_valid stays 0 before the EAV of line index pause_at_index while pause_hold is set
+  int pause_at_index = -1;
+  bit pause_hold = 1'b0;
+
   // STATE
   int position = 0;
   int line = 1;
@@ -195,6 +199,9 @@ module margam_sdi_source #(
       valid <= 1'b0;
       free_c <= 1'b0;
       free_y <= 1'b0;
+      eav <= 1'b0;
+    end else if (position == 0 && index == pause_at_index && pause_hold) begin
+      valid <= 1'b0;
       eav <= 1'b0;
     end else if (half_rate && phase) begin
       phase = 1'b0;

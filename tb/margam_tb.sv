@@ -407,6 +407,27 @@ module margam_tb;
     endcase
   endfunction
 
+  function automatic void source_pause(int link, int at, bit hold);
+    case (link)
+      0: begin
+        g_link[0].u_source.pause_at_index = at;
+        g_link[0].u_source.pause_hold = hold;
+      end
+      1: begin
+        g_link[1].u_source.pause_at_index = at;
+        g_link[1].u_source.pause_hold = hold;
+      end
+      2: begin
+        g_link[2].u_source.pause_at_index = at;
+        g_link[2].u_source.pause_hold = hold;
+      end
+      default: begin
+        g_link[3].u_source.pause_at_index = at;
+        g_link[3].u_source.pause_hold = hold;
+      end
+    endcase
+  endfunction
+
   function automatic int source_line(int link);
     case (link)
       0: return g_link[0].u_source.index;
@@ -1949,6 +1970,49 @@ module margam_tb;
     end
   endtask
 
+  // An input that stops at the end of a line for 30 instants keeps its lock. No set whose
+  // instant falls in the stop goes out, and every set that does not go out counts once in
+  // LINK_MISSED, with no restart that would drop sets uncounted. The input resumes 2 us after
+  // an instant with the next line's EAV.
+  task automatic stop_input(int link);
+    sink_results_t earlier;
+    sink_results_t later;
+    logic [31:0] video;
+    logic [31:0] missed;
+    logic [31:0] count;
+    int line;
+    int skipped;
+
+    u_axil.write_ok(link_register(link, LINK_MISSED), 32'd0);
+    earlier = sink_results(link);
+    line = source_line(link) + 1;
+    source_pause(link, line, 1'b1);
+    u_scoreboard.relax(link, $time + 1000us);
+    while (source_line(link) < line)
+      @(posedge clk_fabric);
+    wait_instants(30);
+    count = u_ptp.count;
+    while (u_ptp.count == count)
+      @(posedge clk_fabric);
+    #2us;
+    read_value(link_register(link, LINK_VIDEO), video);
+    if (!video[0])
+      report_error($sformatf("link %0d lost its lock while its input was stopped", link));
+    source_pause(link, -1, 1'b0);
+    while (source_line(link) < line + 4)
+      @(posedge clk_fabric);
+    wait_instants(2);
+    later = sink_results(link);
+    read_value(link_register(link, LINK_MISSED), missed);
+    skipped = later.skipped - earlier.skipped;
+    if (later.unknown != earlier.unknown)
+      report_error($sformatf("link %0d sent %0d packets after the stop whose CLK and mpf match no instant",
+                             link, later.unknown - earlier.unknown));
+    if (skipped < 30 || int'(missed) != skipped)
+      report_error($sformatf("link %0d input stopped for 30 instants: %0d sets skipped, LINK_MISSED %0d; expected at least 30, and equal",
+                             link, skipped, missed));
+  endtask
+
   // TEST: LINE LENGTH CHANGE AND TRS LOSS
   task automatic run_line_change();
     logic [31:0] video;
@@ -1993,6 +2057,8 @@ module margam_tb;
     wait_locked(2);
     u_scoreboard.relax(2, $time + 50us);
     expect_audio_resumes(8, "after the line changes");
+
+    stop_input(3);
   endtask
 
   // TEST: 1.5G

@@ -217,8 +217,11 @@ Open at the release: the items below.
   link_enable, the packet-boundary steps on ptp_step, whose 400 ns lead
   clears the step hold-back by about three `clk_fabric` cycles). A change
   of latency could let them pass without testing their case.
-- While an input has no TRS the due queue does not age, so it can overflow,
-  which restarts the link and counts one in LINK_MISSED.
+- A tick that reaches a builder while its input sends no word or has lost
+  its lock drops every set still due with its own (interface note, Placement).
+  Sets whose instant fell just before a stop are therefore counted in
+  LINK_MISSED rather than sent after it, and the judgement is taken up to
+  16 `clk_video` cycles after the instant.
 - The builder has registers on both its gated and its ungated clock, with
   paths between them; their timing is judged only by a layout run.
 - DRC's extra rule sets and the kit's density rules are not part of the
