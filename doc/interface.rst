@@ -526,8 +526,9 @@ word of the EAV of the line in which the sample instant fell to the instant
 as seen by the builder. The EAV and the tick are both taken at the inserter's
 decision stage, which holds the word that was at ``vinN`` five ``clk_video``
 cycles earlier. The tick reaches the builder up to 10 ``clk_video``
-cycles after the PTP time at the ports passes the instant, and the testbench
-allows that much. mpf is 0 when the packet is on the line whose EAV first
+cycles after the PTP time at the ports passes the instant, and up to 16 when
+the tick before it passed less than 48 ns earlier. The testbench allows 13.
+mpf is 0 when the packet is on the line whose EAV first
 follows the instant and 1 when it is on the line after that.
 
 Audio control packet
@@ -586,7 +587,12 @@ before SAV.
 - Insertion needs lock: two consecutive lines of equal length and equal SAV
   position since the last TRS loss or change. LINK_VIDEO[0] shows it, and
   LINK_VIDEO[13:2] gives the words per line. Lock and LINK_VIDEO keep their
-  values while ``vinN_valid`` stays 0.
+  values while ``vinN_valid`` stays 0. A set whose instant falls while
+  ``vinN_valid`` stays 0, or while the input has no TRS, is dropped and
+  counted in LINK_MISSED. The builder judges this when the tick reaches it
+  (no valid word in the last three ``clk_video`` cycles, or lock lost since
+  the first lock after the video reset), and every set still due then is
+  dropped and counted with it.
 - A packet opens at the first HANC word of its stream that follows every
   existing ancillary packet, when the words left before the SAV predicted
   from the previous line are at least the packet length.
