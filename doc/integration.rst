@@ -2,8 +2,8 @@ Margam-AEMB integration notes
 =============================
 
 Margam-AEMB is delivered as a hardened block, ``margam_aemb``, in two
-revisions with the same frozen scan netlist. Revision A is 2,668.32 x
-2,052.54 um. Revision B is 2,668.32 x 1,946.70 um and leaves the south 105.84
+revisions with the same frozen scan netlist. Revision A is 2,707.68 x
+2,082.78 um. Revision B is 2,707.68 x 1,976.94 um and leaves the south 105.84
 um (28 rows) of A's outline to the frame-sync block. This note gives the chip what it
 needs to place, connect, power and time the block.
 
@@ -87,24 +87,23 @@ south-west corner:
 Corner      Revision A (um)         Revision B (um)
 =========== ======================= =======================
 South-west  (0, 0)                  (0, 105.84)
-South-east  (2,668.32, 0)           (2,668.32, 105.84)
-North-east  (2,668.32, 2,052.54)    (2,668.32, 2,052.54)
-North-west  (0, 2,052.54)           (0, 2,052.54)
+South-east  (2,707.68, 0)           (2,707.68, 105.84)
+North-east  (2,707.68, 2,082.78)    (2,707.68, 2,082.78)
+North-west  (0, 2,082.78)           (0, 2,082.78)
 =========== ======================= =======================
 
-- The strip has its origin at (0, 0) and is 2,668.32 um wide and 105.84 um
-  high (28 rows of 3.78 um, 5.2% of A's height).
+- The strip has its origin at (0, 0) and is 2,707.68 um wide and 105.84 um
+  high (28 rows of 3.78 um, 5.1% of A's height).
 - The outline to place against is revision B's LEF,
-  ``build/views/b/margam_aemb.lef`` (``SIZE 2668.32 BY 1946.7``). Its origin
+  ``build/views/b/margam_aemb.lef`` (``SIZE 2707.68 BY 1976.94``). Its origin
   is B's own south-west corner, which is (0, 105.84) in A's coordinates.
 - B's 206 south pins are on Metal2 at its south edge (y = 105.84 in A's
-  coordinates), from x = 350.40 to 2,318.40 um in steps of 9.60 um, at the
+  coordinates), from x = 369.60 to 2,337.60 um in steps of 9.60 um, at the
   same x and in the same order as in revision A. The pin list gives each
   one.
 - B puts nothing in the strip on any layer, supply straps on TopMetal1
   included. The own check ``check-outline`` holds every layer of B's final
-  GDS, macros included, inside B's die (runs ``release_1_0_b`` and
-  ``release_1_1_b``: every shape inside (0, 0) to (2,668.32, 1,946.70) um).
+  GDS, macros included, inside B's die.
 
 .. figure:: images/routed_b.png
    :width: 60%
@@ -210,11 +209,11 @@ mode both pins are held at 0 and the scan ports are idle.
 ====== ======================= ========================= =========== ==============
 Chains Inputs                  Outputs                   Clock       Flops a chain
 ====== ======================= ========================= =========== ==============
-0 to 4 ``scan_in[0]`` to [4]   ``scan_out[0]`` to [4]    clk_video   1,954
+0 to 4 ``scan_in[0]`` to [4]   ``scan_out[0]`` to [4]    clk_video   1,957
 5 to 7 ``scan_in[5]`` to [7]   ``scan_out[5]`` to [7]    clk_fabric  1,572
 ====== ======================= ========================= =========== ==============
 
-A load takes 1,954 shift cycles. The 158 spare flops (see below) are on no
+A load takes 1,957 shift cycles. The 158 spare flops (see below) are on no
 chain. Each scan input and output is timed in shift mode
 against the clock of its chain, with 8 ns of budget on either side of the 20
 ns cycle. Revision B has exactly the chains of revision A, in the same order

@@ -143,21 +143,21 @@ global placement, in order of location.
 
 Each chain stays in one clock domain, so no chain needs a lock-up latch, and
 the chains of one domain are equal in length to one flop. Five chains are on
-``clk_video`` and three on ``clk_fabric``. The synthesized netlist has 9,770
-scan flops on ``clk_video`` and 4,716 on ``clk_fabric``, 14,486 in all. With
+``clk_video`` and three on ``clk_fabric``. The synthesized netlist has 9,785
+scan flops on ``clk_video`` and 4,716 on ``clk_fabric``, 14,501 in all. With
 ``k`` chains on ``clk_video`` and ``8 - k`` on ``clk_fabric`` the longest
 chain over the shortest is:
 
 === ======================== ========================= ================
 k   ``clk_video`` chains     ``clk_fabric`` chains     Longest/shortest
 === ======================== ========================= ================
-4   2,442 to 2,443           1,179                     2.07
-5   1,954                    1,572                     1.24
-6   1,628 to 1,629           2,358                     1.45
+4   2,446 to 2,447           1,179                     2.08
+5   1,957                    1,572                     1.24
+6   1,630 to 1,631           2,358                     1.45
 === ======================== ========================= ================
 
-Five and three is the closest split. An even split would be 1,810 to 1,811
-flops a chain, so a load takes 1,954 shift cycles, about 8% more. Mixing the
+Five and three is the closest split. An even split would be 1,812 to 1,813
+flops a chain, so a load takes 1,957 shift cycles, about 8% more. Mixing the
 domains in one chain would balance it, but needs lock-up latches, so we
 accept the 8%. The own floorplan check holds the chains to five and three,
 equal within a domain.
@@ -170,12 +170,12 @@ Size
 ----
 
 The first estimate was about 32,000 cells. Synthesis of the release 2.0 RTL
-at ``STAGING_DEPTH`` 1 gives 60,847 logic cells, 14,486 flops and 385 clock
-gates, 1.137 mm2 of cells, without the buffers that ABC inserts (run
+at ``STAGING_DEPTH`` 1 gives 61,158 logic cells, 14,501 flops and 385 clock
+gates, 1.139 mm2 of cells, without the buffers that ABC inserts (run
 ``release_2_0``), and the plan's size is corrected to that count. The RTL
 at freeze gave 58,190 cells, 13,939 flops and 366 clock gates, 1.093 mm2
-(run ``revision_a_full``). The mends of release 2.0 added 4.1% of cell
-area, 80% of it in the four builders.
+(run ``revision_a_full``). The mends of release 2.0 added 4.3% of cell
+area, 85% of it in the four builders.
 Nothing was padded or cut to meet either figure. Flat synthesis keeps a
 unit's name only on its registers, clock gates and macros, so the table
 gives every other cell to the unit whose registers, macros or output ports
@@ -197,7 +197,7 @@ The estimate fell short in four places:
   sequence number of eight flows) in flops beside its compare logic.
 
 On this kit the flop that synthesis maps to (``sg13g2_dfrbpq_1``) is 49 um2
-and its scan twin 64 um2, so the 14,486 flops alone take 0.71 mm2, 62% of
+and its scan twin 64 um2, so the 14,501 flops alone take 0.71 mm2, 62% of
 the cell area before scan.
 
 Area and outline
@@ -217,14 +217,15 @@ Utilization counts cells (no fill, decap or tap) plus macros over the core,
 on the final routed database. The first estimate took the cell area of the
 placed scan netlist and added 15 to 20% for the clock tree, hold fixing and
 repair. The tree and repair cells grew far more than that, so the outline
-was fixed at RTL freeze from the final area of a full run (below):
+is sized from the cells of the RTL that is laid out, measured after the
+clock tree of a layout run (below):
 
-- The die is 2,668.32 x 2,052.54 um (1.300 to 1, 543 rows). The core edge
+- The die is 2,707.68 x 2,082.78 um (1.300 to 1, 551 rows). The core edge
   is 20.16 um (42 sites) in from the west and east and 18.90 um (5 rows) in
-  from the north and south, so the core is 2,628.00 x 2,014.74 um = 5.295
+  from the north and south, so the core is 2,667.36 x 2,044.98 um = 5.455
   mm2.
-- Revision B gives up 28 rows (105.84 um, 5.2%) at the south. Its die is
-  2,668.32 x 1,946.70 um and its core 2,628.00 x 1,908.90 um = 5.017 mm2.
+- Revision B gives up 28 rows (105.84 um, 5.1%) at the south. Its die is
+  2,707.68 x 1,976.94 um and its core 2,667.36 x 1,939.14 um = 5.172 mm2.
 
 The own layout check holds revision A to 49.5 to 50.5% and revision B to at
 most 56% on the final database.
@@ -260,13 +261,13 @@ Channel CN      380.18         380.18
 Rows 2 and 3    251.08         251.08
 Central band    501.14         501.14
 Rows 4 and 5    251.08         251.08
-Channel CS      491.40         385.56
+Channel CS      521.64         415.80
 =============== ============== ===============
 
 The two macros of a row sit against the west and east core edges, leaving a
-gap at the centre of about 1,059 um in the bank rows (2,628.00 - 2 x 784.48,
-less the east macro's snap to the site grid), about 1,051 um inside the 3.78
-um side halos, and about 1,222 um in the FIFO row. The gaps line up as a north to
+gap at the centre of about 1,098 um in the bank rows (2,667.36 - 2 x 784.48,
+less the east macro's snap to the site grid), about 1,091 um inside the 3.78
+um side halos, and about 1,262 um in the FIFO row. The gaps line up as a north to
 south spine, the only place where vertical signals can cross the macro rows
 because the macros block Metal1 to Metal4.
 
@@ -277,11 +278,11 @@ because the macros block Metal1 to Metal4.
   the pin edges of banks 2 to 5, and the crossbar is built as bit slices
   under them.
 - Channel CS holds the bank 6 and 7 arbiters, the register file and the
-  media clock, beside the south pins. In revision B it keeps 386 um, a
+  media clock, beside the south pins. In revision B it keeps 416 um, a
   little more than CN.
 
-The spine is about 1,051 um wide, so Metal2 and Metal4 at a 0.48 um pitch
-give 2 x 2,189 = 4,378 vertical tracks. The estimated demand is about 710 signals:
+The spine is about 1,091 um wide, so Metal2 and Metal4 at a 0.48 um pitch
+give 2 x 2,272 = 4,544 vertical tracks. The estimated demand is about 710 signals:
 the ingress bus (76), the unpacker write bus to banks 2 to 7 (86), the read
 data of banks 0, 1, 6 and 7 towards the crossbar (256), the register bus in
 two hops (154), the media count crossing (40) and the read requests (about
@@ -868,24 +869,24 @@ cell area, far more than the 15 to 20% planned. The run was made on a die of
 2,688.00 x 2,067.66 um (core 5.374 mm2), where it reads 49.1%. Run
 ``revision_a_clean`` before the change read 1.708 mm2 and 49.2%.
 
-The outline that 50% calls for on the final area of run
-``revision_a_full`` is:
+The outline of release 2.0 is sized from revision A's cells after the clock
+tree of run ``rtl_mends_trial_2`` on the release 2.0 RTL (51.4% of a 5.295
+mm2 core, so 1.784 mm2 of cells), grown by the 0.5% that repair at global
+route and the ECO added from the clock tree to the final database in run
+``revision_b_outline``:
 
-- Core: (1.701 + 0.938) / 0.50 = 5.278 mm2, with the same margins of 20.16
-  um on the sides and 18.90 um at the top and bottom, on the 0.48 um track
-  pitch across and the 3.78 um row height.
-- Revision A: die 2,668.32 x 2,052.54 um (1.300 to 1, 5.477 mm2), core
-  2,628.00 x 2,014.74 um (5.295 mm2), 49.8%.
-- Revision B: 28 rows (105.84 um) shorter, die 2,668.32 x 1,946.70 um, core
-  2,628.00 x 1,908.90 um (5.017 mm2), 52.6%, inside its limit of 56%.
+- Core: (1.792 + 0.938) / 0.50 = 5.461 mm2, with margins of 20.16 um on the
+  sides and 18.90 um at the top and bottom, on the 0.48 um track pitch
+  across and the 3.78 um row height, at 1.3 to 1.
+- Revision A: die 2,707.68 x 2,082.78 um (1.300 to 1, 5.640 mm2), core
+  2,667.36 x 2,044.98 um (5.455 mm2), 50.1% expected.
+- Revision B: 28 rows (105.84 um) shorter, die 2,707.68 x 1,976.94 um, core
+  2,667.36 x 1,939.14 um (5.172 mm2), inside its limit of 56%.
 
-Both revisions moved to this outline after run ``revision_a_full``. The own
-layout check now holds revision A's final utilization to 49.5 to 50.5%
-rather than to at most 50%, so the 0.2 points of difference between runs in
-the repair and antenna cells fall inside the window on either side. The
-macro rows, channels, spine and pins follow from the floorplan script's
-queries at the new core, as tabled above. The runs at this outline are in
-the run record ``outline_50``.
+Sign-off's goals and the own layout check hold revision A's final
+utilization, the cells and the ten macros over the core, to 49.5 to 50.5%,
+and revision B's to at most 56%. The macro rows, channels, spine and pins
+follow from the floorplan script's queries at the core, as tabled above.
 
 Revision B
 ----------

@@ -48,15 +48,15 @@ export POST_SYNTH_TCL = $(FLOW_ROOT)/flow/scripts/synth_report.tcl
 # FLOORPLAN
 # Revision B gives up 28 rows (105.84 um, 5.1% of the height) at the south. Macros and pins are
 # placed from the north-west corner, so both revisions share every script.
-export MARGAM_DIE_WIDTH = 2668.32
-export MARGAM_DIE_HEIGHT_A = 2052.54
-export MARGAM_DIE_HEIGHT_B = 1946.70
+export MARGAM_DIE_WIDTH = 2707.68
+export MARGAM_DIE_HEIGHT_A = 2082.78
+export MARGAM_DIE_HEIGHT_B = 1976.94
 ifeq ($(REVISION),b)
 export DIE_AREA = 0 0 $(MARGAM_DIE_WIDTH) $(MARGAM_DIE_HEIGHT_B)
-export CORE_AREA = 20.16 18.90 2648.16 1927.80
+export CORE_AREA = 20.16 18.90 2687.52 1958.04
 else
 export DIE_AREA = 0 0 $(MARGAM_DIE_WIDTH) $(MARGAM_DIE_HEIGHT_A)
-export CORE_AREA = 20.16 18.90 2648.16 2033.64
+export CORE_AREA = 20.16 18.90 2687.52 2063.88
 endif
 # Pins are placed by our own script through FOOTPRINT_TCL, which would otherwise load the
 # platform's pad views as well.

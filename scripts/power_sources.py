@@ -3,8 +3,8 @@ import sys
 
 # The chip's TopMetal2 straps are expected to run east to west, each net every 200 um, and to
 # meet every TopMetal1 strap of their net inside the core.
-CORE_RIGHT = 2648.16
-CORE_TOP = {"a": 2033.64, "b": 1927.80}
+CORE_RIGHT = 2687.52
+CORE_TOP = {"a": 2063.88, "b": 1958.04}
 STRAP_PITCH = 50.4
 CHIP_PITCH = 200.0
 NETS = {"VDD": (70.56, 50.0), "VSS": (45.36, 150.0)}  # first TopMetal1 x, first TopMetal2 y

@@ -195,6 +195,17 @@ sources.VDD = [
   ["TopMetal1", 1935.36, 1850.0], ["TopMetal1", 1985.76, 1850.0], ["TopMetal1", 2036.16, 1850.0], ["TopMetal1", 2086.56, 1850.0], ["TopMetal1", 2136.96, 1850.0],
   ["TopMetal1", 2187.36, 1850.0], ["TopMetal1", 2237.76, 1850.0], ["TopMetal1", 2288.16, 1850.0], ["TopMetal1", 2338.56, 1850.0], ["TopMetal1", 2388.96, 1850.0],
   ["TopMetal1", 2439.36, 1850.0], ["TopMetal1", 2489.76, 1850.0], ["TopMetal1", 2540.16, 1850.0], ["TopMetal1", 2590.56, 1850.0], ["TopMetal1", 2640.96, 1850.0],
+  ["TopMetal1", 70.56, 2050.0], ["TopMetal1", 120.96, 2050.0], ["TopMetal1", 171.36, 2050.0], ["TopMetal1", 221.76, 2050.0], ["TopMetal1", 272.16, 2050.0],
+  ["TopMetal1", 322.56, 2050.0], ["TopMetal1", 372.96, 2050.0], ["TopMetal1", 423.36, 2050.0], ["TopMetal1", 473.76, 2050.0], ["TopMetal1", 524.16, 2050.0],
+  ["TopMetal1", 574.56, 2050.0], ["TopMetal1", 624.96, 2050.0], ["TopMetal1", 675.36, 2050.0], ["TopMetal1", 725.76, 2050.0], ["TopMetal1", 776.16, 2050.0],
+  ["TopMetal1", 826.56, 2050.0], ["TopMetal1", 876.96, 2050.0], ["TopMetal1", 927.36, 2050.0], ["TopMetal1", 977.76, 2050.0], ["TopMetal1", 1028.16, 2050.0],
+  ["TopMetal1", 1078.56, 2050.0], ["TopMetal1", 1128.96, 2050.0], ["TopMetal1", 1179.36, 2050.0], ["TopMetal1", 1229.76, 2050.0], ["TopMetal1", 1280.16, 2050.0],
+  ["TopMetal1", 1330.56, 2050.0], ["TopMetal1", 1380.96, 2050.0], ["TopMetal1", 1431.36, 2050.0], ["TopMetal1", 1481.76, 2050.0], ["TopMetal1", 1532.16, 2050.0],
+  ["TopMetal1", 1582.56, 2050.0], ["TopMetal1", 1632.96, 2050.0], ["TopMetal1", 1683.36, 2050.0], ["TopMetal1", 1733.76, 2050.0], ["TopMetal1", 1784.16, 2050.0],
+  ["TopMetal1", 1834.56, 2050.0], ["TopMetal1", 1884.96, 2050.0], ["TopMetal1", 1935.36, 2050.0], ["TopMetal1", 1985.76, 2050.0], ["TopMetal1", 2036.16, 2050.0],
+  ["TopMetal1", 2086.56, 2050.0], ["TopMetal1", 2136.96, 2050.0], ["TopMetal1", 2187.36, 2050.0], ["TopMetal1", 2237.76, 2050.0], ["TopMetal1", 2288.16, 2050.0],
+  ["TopMetal1", 2338.56, 2050.0], ["TopMetal1", 2388.96, 2050.0], ["TopMetal1", 2439.36, 2050.0], ["TopMetal1", 2489.76, 2050.0], ["TopMetal1", 2540.16, 2050.0],
+  ["TopMetal1", 2590.56, 2050.0], ["TopMetal1", 2640.96, 2050.0],
 ]
 sources.VSS = [
   ["TopMetal1", 45.36, 150.0], ["TopMetal1", 95.76, 150.0], ["TopMetal1", 146.16, 150.0], ["TopMetal1", 196.56, 150.0], ["TopMetal1", 246.96, 150.0],
@@ -207,48 +218,49 @@ sources.VSS = [
   ["TopMetal1", 1809.36, 150.0], ["TopMetal1", 1859.76, 150.0], ["TopMetal1", 1910.16, 150.0], ["TopMetal1", 1960.56, 150.0], ["TopMetal1", 2010.96, 150.0],
   ["TopMetal1", 2061.36, 150.0], ["TopMetal1", 2111.76, 150.0], ["TopMetal1", 2162.16, 150.0], ["TopMetal1", 2212.56, 150.0], ["TopMetal1", 2262.96, 150.0],
   ["TopMetal1", 2313.36, 150.0], ["TopMetal1", 2363.76, 150.0], ["TopMetal1", 2414.16, 150.0], ["TopMetal1", 2464.56, 150.0], ["TopMetal1", 2514.96, 150.0],
-  ["TopMetal1", 2565.36, 150.0], ["TopMetal1", 2615.76, 150.0], ["TopMetal1", 45.36, 350.0], ["TopMetal1", 95.76, 350.0], ["TopMetal1", 146.16, 350.0],
-  ["TopMetal1", 196.56, 350.0], ["TopMetal1", 246.96, 350.0], ["TopMetal1", 297.36, 350.0], ["TopMetal1", 347.76, 350.0], ["TopMetal1", 398.16, 350.0],
-  ["TopMetal1", 448.56, 350.0], ["TopMetal1", 498.96, 350.0], ["TopMetal1", 549.36, 350.0], ["TopMetal1", 599.76, 350.0], ["TopMetal1", 650.16, 350.0],
-  ["TopMetal1", 700.56, 350.0], ["TopMetal1", 750.96, 350.0], ["TopMetal1", 801.36, 350.0], ["TopMetal1", 851.76, 350.0], ["TopMetal1", 902.16, 350.0],
-  ["TopMetal1", 952.56, 350.0], ["TopMetal1", 1002.96, 350.0], ["TopMetal1", 1053.36, 350.0], ["TopMetal1", 1103.76, 350.0], ["TopMetal1", 1154.16, 350.0],
-  ["TopMetal1", 1204.56, 350.0], ["TopMetal1", 1254.96, 350.0], ["TopMetal1", 1305.36, 350.0], ["TopMetal1", 1355.76, 350.0], ["TopMetal1", 1406.16, 350.0],
-  ["TopMetal1", 1456.56, 350.0], ["TopMetal1", 1506.96, 350.0], ["TopMetal1", 1557.36, 350.0], ["TopMetal1", 1607.76, 350.0], ["TopMetal1", 1658.16, 350.0],
-  ["TopMetal1", 1708.56, 350.0], ["TopMetal1", 1758.96, 350.0], ["TopMetal1", 1809.36, 350.0], ["TopMetal1", 1859.76, 350.0], ["TopMetal1", 1910.16, 350.0],
-  ["TopMetal1", 1960.56, 350.0], ["TopMetal1", 2010.96, 350.0], ["TopMetal1", 2061.36, 350.0], ["TopMetal1", 2111.76, 350.0], ["TopMetal1", 2162.16, 350.0],
-  ["TopMetal1", 2212.56, 350.0], ["TopMetal1", 2262.96, 350.0], ["TopMetal1", 2313.36, 350.0], ["TopMetal1", 2363.76, 350.0], ["TopMetal1", 2414.16, 350.0],
-  ["TopMetal1", 2464.56, 350.0], ["TopMetal1", 2514.96, 350.0], ["TopMetal1", 2565.36, 350.0], ["TopMetal1", 2615.76, 350.0], ["TopMetal1", 45.36, 550.0],
-  ["TopMetal1", 95.76, 550.0], ["TopMetal1", 146.16, 550.0], ["TopMetal1", 196.56, 550.0], ["TopMetal1", 246.96, 550.0], ["TopMetal1", 297.36, 550.0],
-  ["TopMetal1", 347.76, 550.0], ["TopMetal1", 398.16, 550.0], ["TopMetal1", 448.56, 550.0], ["TopMetal1", 498.96, 550.0], ["TopMetal1", 549.36, 550.0],
-  ["TopMetal1", 599.76, 550.0], ["TopMetal1", 650.16, 550.0], ["TopMetal1", 700.56, 550.0], ["TopMetal1", 750.96, 550.0], ["TopMetal1", 801.36, 550.0],
-  ["TopMetal1", 851.76, 550.0], ["TopMetal1", 902.16, 550.0], ["TopMetal1", 952.56, 550.0], ["TopMetal1", 1002.96, 550.0], ["TopMetal1", 1053.36, 550.0],
-  ["TopMetal1", 1103.76, 550.0], ["TopMetal1", 1154.16, 550.0], ["TopMetal1", 1204.56, 550.0], ["TopMetal1", 1254.96, 550.0], ["TopMetal1", 1305.36, 550.0],
-  ["TopMetal1", 1355.76, 550.0], ["TopMetal1", 1406.16, 550.0], ["TopMetal1", 1456.56, 550.0], ["TopMetal1", 1506.96, 550.0], ["TopMetal1", 1557.36, 550.0],
-  ["TopMetal1", 1607.76, 550.0], ["TopMetal1", 1658.16, 550.0], ["TopMetal1", 1708.56, 550.0], ["TopMetal1", 1758.96, 550.0], ["TopMetal1", 1809.36, 550.0],
-  ["TopMetal1", 1859.76, 550.0], ["TopMetal1", 1910.16, 550.0], ["TopMetal1", 1960.56, 550.0], ["TopMetal1", 2010.96, 550.0], ["TopMetal1", 2061.36, 550.0],
-  ["TopMetal1", 2111.76, 550.0], ["TopMetal1", 2162.16, 550.0], ["TopMetal1", 2212.56, 550.0], ["TopMetal1", 2262.96, 550.0], ["TopMetal1", 2313.36, 550.0],
-  ["TopMetal1", 2363.76, 550.0], ["TopMetal1", 2414.16, 550.0], ["TopMetal1", 2464.56, 550.0], ["TopMetal1", 2514.96, 550.0], ["TopMetal1", 2565.36, 550.0],
-  ["TopMetal1", 2615.76, 550.0], ["TopMetal1", 45.36, 750.0], ["TopMetal1", 95.76, 750.0], ["TopMetal1", 146.16, 750.0], ["TopMetal1", 196.56, 750.0],
-  ["TopMetal1", 246.96, 750.0], ["TopMetal1", 297.36, 750.0], ["TopMetal1", 347.76, 750.0], ["TopMetal1", 398.16, 750.0], ["TopMetal1", 448.56, 750.0],
-  ["TopMetal1", 498.96, 750.0], ["TopMetal1", 549.36, 750.0], ["TopMetal1", 599.76, 750.0], ["TopMetal1", 650.16, 750.0], ["TopMetal1", 700.56, 750.0],
-  ["TopMetal1", 750.96, 750.0], ["TopMetal1", 801.36, 750.0], ["TopMetal1", 851.76, 750.0], ["TopMetal1", 902.16, 750.0], ["TopMetal1", 952.56, 750.0],
-  ["TopMetal1", 1002.96, 750.0], ["TopMetal1", 1053.36, 750.0], ["TopMetal1", 1103.76, 750.0], ["TopMetal1", 1154.16, 750.0], ["TopMetal1", 1204.56, 750.0],
-  ["TopMetal1", 1254.96, 750.0], ["TopMetal1", 1305.36, 750.0], ["TopMetal1", 1355.76, 750.0], ["TopMetal1", 1406.16, 750.0], ["TopMetal1", 1456.56, 750.0],
-  ["TopMetal1", 1506.96, 750.0], ["TopMetal1", 1557.36, 750.0], ["TopMetal1", 1607.76, 750.0], ["TopMetal1", 1658.16, 750.0], ["TopMetal1", 1708.56, 750.0],
-  ["TopMetal1", 1758.96, 750.0], ["TopMetal1", 1809.36, 750.0], ["TopMetal1", 1859.76, 750.0], ["TopMetal1", 1910.16, 750.0], ["TopMetal1", 1960.56, 750.0],
-  ["TopMetal1", 2010.96, 750.0], ["TopMetal1", 2061.36, 750.0], ["TopMetal1", 2111.76, 750.0], ["TopMetal1", 2162.16, 750.0], ["TopMetal1", 2212.56, 750.0],
-  ["TopMetal1", 2262.96, 750.0], ["TopMetal1", 2313.36, 750.0], ["TopMetal1", 2363.76, 750.0], ["TopMetal1", 2414.16, 750.0], ["TopMetal1", 2464.56, 750.0],
-  ["TopMetal1", 2514.96, 750.0], ["TopMetal1", 2565.36, 750.0], ["TopMetal1", 2615.76, 750.0], ["TopMetal1", 45.36, 950.0], ["TopMetal1", 95.76, 950.0],
-  ["TopMetal1", 146.16, 950.0], ["TopMetal1", 196.56, 950.0], ["TopMetal1", 246.96, 950.0], ["TopMetal1", 297.36, 950.0], ["TopMetal1", 347.76, 950.0],
-  ["TopMetal1", 398.16, 950.0], ["TopMetal1", 448.56, 950.0], ["TopMetal1", 498.96, 950.0], ["TopMetal1", 549.36, 950.0], ["TopMetal1", 599.76, 950.0],
-  ["TopMetal1", 650.16, 950.0], ["TopMetal1", 700.56, 950.0], ["TopMetal1", 750.96, 950.0], ["TopMetal1", 801.36, 950.0], ["TopMetal1", 851.76, 950.0],
-  ["TopMetal1", 902.16, 950.0], ["TopMetal1", 952.56, 950.0], ["TopMetal1", 1002.96, 950.0], ["TopMetal1", 1053.36, 950.0], ["TopMetal1", 1103.76, 950.0],
-  ["TopMetal1", 1154.16, 950.0], ["TopMetal1", 1204.56, 950.0], ["TopMetal1", 1254.96, 950.0], ["TopMetal1", 1305.36, 950.0], ["TopMetal1", 1355.76, 950.0],
-  ["TopMetal1", 1406.16, 950.0], ["TopMetal1", 1456.56, 950.0], ["TopMetal1", 1506.96, 950.0], ["TopMetal1", 1557.36, 950.0], ["TopMetal1", 1607.76, 950.0],
-  ["TopMetal1", 1658.16, 950.0], ["TopMetal1", 1708.56, 950.0], ["TopMetal1", 1758.96, 950.0], ["TopMetal1", 1809.36, 950.0], ["TopMetal1", 1859.76, 950.0],
-  ["TopMetal1", 1910.16, 950.0], ["TopMetal1", 1960.56, 950.0], ["TopMetal1", 2010.96, 950.0], ["TopMetal1", 2061.36, 950.0], ["TopMetal1", 2111.76, 950.0],
-  ["TopMetal1", 2162.16, 950.0], ["TopMetal1", 2212.56, 950.0], ["TopMetal1", 2262.96, 950.0], ["TopMetal1", 2313.36, 950.0], ["TopMetal1", 2363.76, 950.0],
-  ["TopMetal1", 2414.16, 950.0], ["TopMetal1", 2464.56, 950.0], ["TopMetal1", 2514.96, 950.0], ["TopMetal1", 2565.36, 950.0], ["TopMetal1", 2615.76, 950.0],
+  ["TopMetal1", 2565.36, 150.0], ["TopMetal1", 2615.76, 150.0], ["TopMetal1", 2666.16, 150.0], ["TopMetal1", 45.36, 350.0], ["TopMetal1", 95.76, 350.0],
+  ["TopMetal1", 146.16, 350.0], ["TopMetal1", 196.56, 350.0], ["TopMetal1", 246.96, 350.0], ["TopMetal1", 297.36, 350.0], ["TopMetal1", 347.76, 350.0],
+  ["TopMetal1", 398.16, 350.0], ["TopMetal1", 448.56, 350.0], ["TopMetal1", 498.96, 350.0], ["TopMetal1", 549.36, 350.0], ["TopMetal1", 599.76, 350.0],
+  ["TopMetal1", 650.16, 350.0], ["TopMetal1", 700.56, 350.0], ["TopMetal1", 750.96, 350.0], ["TopMetal1", 801.36, 350.0], ["TopMetal1", 851.76, 350.0],
+  ["TopMetal1", 902.16, 350.0], ["TopMetal1", 952.56, 350.0], ["TopMetal1", 1002.96, 350.0], ["TopMetal1", 1053.36, 350.0], ["TopMetal1", 1103.76, 350.0],
+  ["TopMetal1", 1154.16, 350.0], ["TopMetal1", 1204.56, 350.0], ["TopMetal1", 1254.96, 350.0], ["TopMetal1", 1305.36, 350.0], ["TopMetal1", 1355.76, 350.0],
+  ["TopMetal1", 1406.16, 350.0], ["TopMetal1", 1456.56, 350.0], ["TopMetal1", 1506.96, 350.0], ["TopMetal1", 1557.36, 350.0], ["TopMetal1", 1607.76, 350.0],
+  ["TopMetal1", 1658.16, 350.0], ["TopMetal1", 1708.56, 350.0], ["TopMetal1", 1758.96, 350.0], ["TopMetal1", 1809.36, 350.0], ["TopMetal1", 1859.76, 350.0],
+  ["TopMetal1", 1910.16, 350.0], ["TopMetal1", 1960.56, 350.0], ["TopMetal1", 2010.96, 350.0], ["TopMetal1", 2061.36, 350.0], ["TopMetal1", 2111.76, 350.0],
+  ["TopMetal1", 2162.16, 350.0], ["TopMetal1", 2212.56, 350.0], ["TopMetal1", 2262.96, 350.0], ["TopMetal1", 2313.36, 350.0], ["TopMetal1", 2363.76, 350.0],
+  ["TopMetal1", 2414.16, 350.0], ["TopMetal1", 2464.56, 350.0], ["TopMetal1", 2514.96, 350.0], ["TopMetal1", 2565.36, 350.0], ["TopMetal1", 2615.76, 350.0],
+  ["TopMetal1", 2666.16, 350.0], ["TopMetal1", 45.36, 550.0], ["TopMetal1", 95.76, 550.0], ["TopMetal1", 146.16, 550.0], ["TopMetal1", 196.56, 550.0],
+  ["TopMetal1", 246.96, 550.0], ["TopMetal1", 297.36, 550.0], ["TopMetal1", 347.76, 550.0], ["TopMetal1", 398.16, 550.0], ["TopMetal1", 448.56, 550.0],
+  ["TopMetal1", 498.96, 550.0], ["TopMetal1", 549.36, 550.0], ["TopMetal1", 599.76, 550.0], ["TopMetal1", 650.16, 550.0], ["TopMetal1", 700.56, 550.0],
+  ["TopMetal1", 750.96, 550.0], ["TopMetal1", 801.36, 550.0], ["TopMetal1", 851.76, 550.0], ["TopMetal1", 902.16, 550.0], ["TopMetal1", 952.56, 550.0],
+  ["TopMetal1", 1002.96, 550.0], ["TopMetal1", 1053.36, 550.0], ["TopMetal1", 1103.76, 550.0], ["TopMetal1", 1154.16, 550.0], ["TopMetal1", 1204.56, 550.0],
+  ["TopMetal1", 1254.96, 550.0], ["TopMetal1", 1305.36, 550.0], ["TopMetal1", 1355.76, 550.0], ["TopMetal1", 1406.16, 550.0], ["TopMetal1", 1456.56, 550.0],
+  ["TopMetal1", 1506.96, 550.0], ["TopMetal1", 1557.36, 550.0], ["TopMetal1", 1607.76, 550.0], ["TopMetal1", 1658.16, 550.0], ["TopMetal1", 1708.56, 550.0],
+  ["TopMetal1", 1758.96, 550.0], ["TopMetal1", 1809.36, 550.0], ["TopMetal1", 1859.76, 550.0], ["TopMetal1", 1910.16, 550.0], ["TopMetal1", 1960.56, 550.0],
+  ["TopMetal1", 2010.96, 550.0], ["TopMetal1", 2061.36, 550.0], ["TopMetal1", 2111.76, 550.0], ["TopMetal1", 2162.16, 550.0], ["TopMetal1", 2212.56, 550.0],
+  ["TopMetal1", 2262.96, 550.0], ["TopMetal1", 2313.36, 550.0], ["TopMetal1", 2363.76, 550.0], ["TopMetal1", 2414.16, 550.0], ["TopMetal1", 2464.56, 550.0],
+  ["TopMetal1", 2514.96, 550.0], ["TopMetal1", 2565.36, 550.0], ["TopMetal1", 2615.76, 550.0], ["TopMetal1", 2666.16, 550.0], ["TopMetal1", 45.36, 750.0],
+  ["TopMetal1", 95.76, 750.0], ["TopMetal1", 146.16, 750.0], ["TopMetal1", 196.56, 750.0], ["TopMetal1", 246.96, 750.0], ["TopMetal1", 297.36, 750.0],
+  ["TopMetal1", 347.76, 750.0], ["TopMetal1", 398.16, 750.0], ["TopMetal1", 448.56, 750.0], ["TopMetal1", 498.96, 750.0], ["TopMetal1", 549.36, 750.0],
+  ["TopMetal1", 599.76, 750.0], ["TopMetal1", 650.16, 750.0], ["TopMetal1", 700.56, 750.0], ["TopMetal1", 750.96, 750.0], ["TopMetal1", 801.36, 750.0],
+  ["TopMetal1", 851.76, 750.0], ["TopMetal1", 902.16, 750.0], ["TopMetal1", 952.56, 750.0], ["TopMetal1", 1002.96, 750.0], ["TopMetal1", 1053.36, 750.0],
+  ["TopMetal1", 1103.76, 750.0], ["TopMetal1", 1154.16, 750.0], ["TopMetal1", 1204.56, 750.0], ["TopMetal1", 1254.96, 750.0], ["TopMetal1", 1305.36, 750.0],
+  ["TopMetal1", 1355.76, 750.0], ["TopMetal1", 1406.16, 750.0], ["TopMetal1", 1456.56, 750.0], ["TopMetal1", 1506.96, 750.0], ["TopMetal1", 1557.36, 750.0],
+  ["TopMetal1", 1607.76, 750.0], ["TopMetal1", 1658.16, 750.0], ["TopMetal1", 1708.56, 750.0], ["TopMetal1", 1758.96, 750.0], ["TopMetal1", 1809.36, 750.0],
+  ["TopMetal1", 1859.76, 750.0], ["TopMetal1", 1910.16, 750.0], ["TopMetal1", 1960.56, 750.0], ["TopMetal1", 2010.96, 750.0], ["TopMetal1", 2061.36, 750.0],
+  ["TopMetal1", 2111.76, 750.0], ["TopMetal1", 2162.16, 750.0], ["TopMetal1", 2212.56, 750.0], ["TopMetal1", 2262.96, 750.0], ["TopMetal1", 2313.36, 750.0],
+  ["TopMetal1", 2363.76, 750.0], ["TopMetal1", 2414.16, 750.0], ["TopMetal1", 2464.56, 750.0], ["TopMetal1", 2514.96, 750.0], ["TopMetal1", 2565.36, 750.0],
+  ["TopMetal1", 2615.76, 750.0], ["TopMetal1", 2666.16, 750.0], ["TopMetal1", 45.36, 950.0], ["TopMetal1", 95.76, 950.0], ["TopMetal1", 146.16, 950.0],
+  ["TopMetal1", 196.56, 950.0], ["TopMetal1", 246.96, 950.0], ["TopMetal1", 297.36, 950.0], ["TopMetal1", 347.76, 950.0], ["TopMetal1", 398.16, 950.0],
+  ["TopMetal1", 448.56, 950.0], ["TopMetal1", 498.96, 950.0], ["TopMetal1", 549.36, 950.0], ["TopMetal1", 599.76, 950.0], ["TopMetal1", 650.16, 950.0],
+  ["TopMetal1", 700.56, 950.0], ["TopMetal1", 750.96, 950.0], ["TopMetal1", 801.36, 950.0], ["TopMetal1", 851.76, 950.0], ["TopMetal1", 902.16, 950.0],
+  ["TopMetal1", 952.56, 950.0], ["TopMetal1", 1002.96, 950.0], ["TopMetal1", 1053.36, 950.0], ["TopMetal1", 1103.76, 950.0], ["TopMetal1", 1154.16, 950.0],
+  ["TopMetal1", 1204.56, 950.0], ["TopMetal1", 1254.96, 950.0], ["TopMetal1", 1305.36, 950.0], ["TopMetal1", 1355.76, 950.0], ["TopMetal1", 1406.16, 950.0],
+  ["TopMetal1", 1456.56, 950.0], ["TopMetal1", 1506.96, 950.0], ["TopMetal1", 1557.36, 950.0], ["TopMetal1", 1607.76, 950.0], ["TopMetal1", 1658.16, 950.0],
+  ["TopMetal1", 1708.56, 950.0], ["TopMetal1", 1758.96, 950.0], ["TopMetal1", 1809.36, 950.0], ["TopMetal1", 1859.76, 950.0], ["TopMetal1", 1910.16, 950.0],
+  ["TopMetal1", 1960.56, 950.0], ["TopMetal1", 2010.96, 950.0], ["TopMetal1", 2061.36, 950.0], ["TopMetal1", 2111.76, 950.0], ["TopMetal1", 2162.16, 950.0],
+  ["TopMetal1", 2212.56, 950.0], ["TopMetal1", 2262.96, 950.0], ["TopMetal1", 2313.36, 950.0], ["TopMetal1", 2363.76, 950.0], ["TopMetal1", 2414.16, 950.0],
+  ["TopMetal1", 2464.56, 950.0], ["TopMetal1", 2514.96, 950.0], ["TopMetal1", 2565.36, 950.0], ["TopMetal1", 2615.76, 950.0], ["TopMetal1", 2666.16, 950.0],
   ["TopMetal1", 45.36, 1150.0], ["TopMetal1", 95.76, 1150.0], ["TopMetal1", 146.16, 1150.0], ["TopMetal1", 196.56, 1150.0], ["TopMetal1", 246.96, 1150.0],
   ["TopMetal1", 297.36, 1150.0], ["TopMetal1", 347.76, 1150.0], ["TopMetal1", 398.16, 1150.0], ["TopMetal1", 448.56, 1150.0], ["TopMetal1", 498.96, 1150.0],
   ["TopMetal1", 549.36, 1150.0], ["TopMetal1", 599.76, 1150.0], ["TopMetal1", 650.16, 1150.0], ["TopMetal1", 700.56, 1150.0], ["TopMetal1", 750.96, 1150.0],
@@ -259,46 +271,47 @@ sources.VSS = [
   ["TopMetal1", 1809.36, 1150.0], ["TopMetal1", 1859.76, 1150.0], ["TopMetal1", 1910.16, 1150.0], ["TopMetal1", 1960.56, 1150.0], ["TopMetal1", 2010.96, 1150.0],
   ["TopMetal1", 2061.36, 1150.0], ["TopMetal1", 2111.76, 1150.0], ["TopMetal1", 2162.16, 1150.0], ["TopMetal1", 2212.56, 1150.0], ["TopMetal1", 2262.96, 1150.0],
   ["TopMetal1", 2313.36, 1150.0], ["TopMetal1", 2363.76, 1150.0], ["TopMetal1", 2414.16, 1150.0], ["TopMetal1", 2464.56, 1150.0], ["TopMetal1", 2514.96, 1150.0],
-  ["TopMetal1", 2565.36, 1150.0], ["TopMetal1", 2615.76, 1150.0], ["TopMetal1", 45.36, 1350.0], ["TopMetal1", 95.76, 1350.0], ["TopMetal1", 146.16, 1350.0],
-  ["TopMetal1", 196.56, 1350.0], ["TopMetal1", 246.96, 1350.0], ["TopMetal1", 297.36, 1350.0], ["TopMetal1", 347.76, 1350.0], ["TopMetal1", 398.16, 1350.0],
-  ["TopMetal1", 448.56, 1350.0], ["TopMetal1", 498.96, 1350.0], ["TopMetal1", 549.36, 1350.0], ["TopMetal1", 599.76, 1350.0], ["TopMetal1", 650.16, 1350.0],
-  ["TopMetal1", 700.56, 1350.0], ["TopMetal1", 750.96, 1350.0], ["TopMetal1", 801.36, 1350.0], ["TopMetal1", 851.76, 1350.0], ["TopMetal1", 902.16, 1350.0],
-  ["TopMetal1", 952.56, 1350.0], ["TopMetal1", 1002.96, 1350.0], ["TopMetal1", 1053.36, 1350.0], ["TopMetal1", 1103.76, 1350.0], ["TopMetal1", 1154.16, 1350.0],
-  ["TopMetal1", 1204.56, 1350.0], ["TopMetal1", 1254.96, 1350.0], ["TopMetal1", 1305.36, 1350.0], ["TopMetal1", 1355.76, 1350.0], ["TopMetal1", 1406.16, 1350.0],
-  ["TopMetal1", 1456.56, 1350.0], ["TopMetal1", 1506.96, 1350.0], ["TopMetal1", 1557.36, 1350.0], ["TopMetal1", 1607.76, 1350.0], ["TopMetal1", 1658.16, 1350.0],
-  ["TopMetal1", 1708.56, 1350.0], ["TopMetal1", 1758.96, 1350.0], ["TopMetal1", 1809.36, 1350.0], ["TopMetal1", 1859.76, 1350.0], ["TopMetal1", 1910.16, 1350.0],
-  ["TopMetal1", 1960.56, 1350.0], ["TopMetal1", 2010.96, 1350.0], ["TopMetal1", 2061.36, 1350.0], ["TopMetal1", 2111.76, 1350.0], ["TopMetal1", 2162.16, 1350.0],
-  ["TopMetal1", 2212.56, 1350.0], ["TopMetal1", 2262.96, 1350.0], ["TopMetal1", 2313.36, 1350.0], ["TopMetal1", 2363.76, 1350.0], ["TopMetal1", 2414.16, 1350.0],
-  ["TopMetal1", 2464.56, 1350.0], ["TopMetal1", 2514.96, 1350.0], ["TopMetal1", 2565.36, 1350.0], ["TopMetal1", 2615.76, 1350.0], ["TopMetal1", 45.36, 1550.0],
-  ["TopMetal1", 95.76, 1550.0], ["TopMetal1", 146.16, 1550.0], ["TopMetal1", 196.56, 1550.0], ["TopMetal1", 246.96, 1550.0], ["TopMetal1", 297.36, 1550.0],
-  ["TopMetal1", 347.76, 1550.0], ["TopMetal1", 398.16, 1550.0], ["TopMetal1", 448.56, 1550.0], ["TopMetal1", 498.96, 1550.0], ["TopMetal1", 549.36, 1550.0],
-  ["TopMetal1", 599.76, 1550.0], ["TopMetal1", 650.16, 1550.0], ["TopMetal1", 700.56, 1550.0], ["TopMetal1", 750.96, 1550.0], ["TopMetal1", 801.36, 1550.0],
-  ["TopMetal1", 851.76, 1550.0], ["TopMetal1", 902.16, 1550.0], ["TopMetal1", 952.56, 1550.0], ["TopMetal1", 1002.96, 1550.0], ["TopMetal1", 1053.36, 1550.0],
-  ["TopMetal1", 1103.76, 1550.0], ["TopMetal1", 1154.16, 1550.0], ["TopMetal1", 1204.56, 1550.0], ["TopMetal1", 1254.96, 1550.0], ["TopMetal1", 1305.36, 1550.0],
-  ["TopMetal1", 1355.76, 1550.0], ["TopMetal1", 1406.16, 1550.0], ["TopMetal1", 1456.56, 1550.0], ["TopMetal1", 1506.96, 1550.0], ["TopMetal1", 1557.36, 1550.0],
-  ["TopMetal1", 1607.76, 1550.0], ["TopMetal1", 1658.16, 1550.0], ["TopMetal1", 1708.56, 1550.0], ["TopMetal1", 1758.96, 1550.0], ["TopMetal1", 1809.36, 1550.0],
-  ["TopMetal1", 1859.76, 1550.0], ["TopMetal1", 1910.16, 1550.0], ["TopMetal1", 1960.56, 1550.0], ["TopMetal1", 2010.96, 1550.0], ["TopMetal1", 2061.36, 1550.0],
-  ["TopMetal1", 2111.76, 1550.0], ["TopMetal1", 2162.16, 1550.0], ["TopMetal1", 2212.56, 1550.0], ["TopMetal1", 2262.96, 1550.0], ["TopMetal1", 2313.36, 1550.0],
-  ["TopMetal1", 2363.76, 1550.0], ["TopMetal1", 2414.16, 1550.0], ["TopMetal1", 2464.56, 1550.0], ["TopMetal1", 2514.96, 1550.0], ["TopMetal1", 2565.36, 1550.0],
-  ["TopMetal1", 2615.76, 1550.0], ["TopMetal1", 45.36, 1750.0], ["TopMetal1", 95.76, 1750.0], ["TopMetal1", 146.16, 1750.0], ["TopMetal1", 196.56, 1750.0],
-  ["TopMetal1", 246.96, 1750.0], ["TopMetal1", 297.36, 1750.0], ["TopMetal1", 347.76, 1750.0], ["TopMetal1", 398.16, 1750.0], ["TopMetal1", 448.56, 1750.0],
-  ["TopMetal1", 498.96, 1750.0], ["TopMetal1", 549.36, 1750.0], ["TopMetal1", 599.76, 1750.0], ["TopMetal1", 650.16, 1750.0], ["TopMetal1", 700.56, 1750.0],
-  ["TopMetal1", 750.96, 1750.0], ["TopMetal1", 801.36, 1750.0], ["TopMetal1", 851.76, 1750.0], ["TopMetal1", 902.16, 1750.0], ["TopMetal1", 952.56, 1750.0],
-  ["TopMetal1", 1002.96, 1750.0], ["TopMetal1", 1053.36, 1750.0], ["TopMetal1", 1103.76, 1750.0], ["TopMetal1", 1154.16, 1750.0], ["TopMetal1", 1204.56, 1750.0],
-  ["TopMetal1", 1254.96, 1750.0], ["TopMetal1", 1305.36, 1750.0], ["TopMetal1", 1355.76, 1750.0], ["TopMetal1", 1406.16, 1750.0], ["TopMetal1", 1456.56, 1750.0],
-  ["TopMetal1", 1506.96, 1750.0], ["TopMetal1", 1557.36, 1750.0], ["TopMetal1", 1607.76, 1750.0], ["TopMetal1", 1658.16, 1750.0], ["TopMetal1", 1708.56, 1750.0],
-  ["TopMetal1", 1758.96, 1750.0], ["TopMetal1", 1809.36, 1750.0], ["TopMetal1", 1859.76, 1750.0], ["TopMetal1", 1910.16, 1750.0], ["TopMetal1", 1960.56, 1750.0],
-  ["TopMetal1", 2010.96, 1750.0], ["TopMetal1", 2061.36, 1750.0], ["TopMetal1", 2111.76, 1750.0], ["TopMetal1", 2162.16, 1750.0], ["TopMetal1", 2212.56, 1750.0],
-  ["TopMetal1", 2262.96, 1750.0], ["TopMetal1", 2313.36, 1750.0], ["TopMetal1", 2363.76, 1750.0], ["TopMetal1", 2414.16, 1750.0], ["TopMetal1", 2464.56, 1750.0],
-  ["TopMetal1", 2514.96, 1750.0], ["TopMetal1", 2565.36, 1750.0], ["TopMetal1", 2615.76, 1750.0], ["TopMetal1", 45.36, 1950.0], ["TopMetal1", 95.76, 1950.0],
-  ["TopMetal1", 146.16, 1950.0], ["TopMetal1", 196.56, 1950.0], ["TopMetal1", 246.96, 1950.0], ["TopMetal1", 297.36, 1950.0], ["TopMetal1", 347.76, 1950.0],
-  ["TopMetal1", 398.16, 1950.0], ["TopMetal1", 448.56, 1950.0], ["TopMetal1", 498.96, 1950.0], ["TopMetal1", 549.36, 1950.0], ["TopMetal1", 599.76, 1950.0],
-  ["TopMetal1", 650.16, 1950.0], ["TopMetal1", 700.56, 1950.0], ["TopMetal1", 750.96, 1950.0], ["TopMetal1", 801.36, 1950.0], ["TopMetal1", 851.76, 1950.0],
-  ["TopMetal1", 902.16, 1950.0], ["TopMetal1", 952.56, 1950.0], ["TopMetal1", 1002.96, 1950.0], ["TopMetal1", 1053.36, 1950.0], ["TopMetal1", 1103.76, 1950.0],
-  ["TopMetal1", 1154.16, 1950.0], ["TopMetal1", 1204.56, 1950.0], ["TopMetal1", 1254.96, 1950.0], ["TopMetal1", 1305.36, 1950.0], ["TopMetal1", 1355.76, 1950.0],
-  ["TopMetal1", 1406.16, 1950.0], ["TopMetal1", 1456.56, 1950.0], ["TopMetal1", 1506.96, 1950.0], ["TopMetal1", 1557.36, 1950.0], ["TopMetal1", 1607.76, 1950.0],
-  ["TopMetal1", 1658.16, 1950.0], ["TopMetal1", 1708.56, 1950.0], ["TopMetal1", 1758.96, 1950.0], ["TopMetal1", 1809.36, 1950.0], ["TopMetal1", 1859.76, 1950.0],
-  ["TopMetal1", 1910.16, 1950.0], ["TopMetal1", 1960.56, 1950.0], ["TopMetal1", 2010.96, 1950.0], ["TopMetal1", 2061.36, 1950.0], ["TopMetal1", 2111.76, 1950.0],
-  ["TopMetal1", 2162.16, 1950.0], ["TopMetal1", 2212.56, 1950.0], ["TopMetal1", 2262.96, 1950.0], ["TopMetal1", 2313.36, 1950.0], ["TopMetal1", 2363.76, 1950.0],
-  ["TopMetal1", 2414.16, 1950.0], ["TopMetal1", 2464.56, 1950.0], ["TopMetal1", 2514.96, 1950.0], ["TopMetal1", 2565.36, 1950.0], ["TopMetal1", 2615.76, 1950.0],
+  ["TopMetal1", 2565.36, 1150.0], ["TopMetal1", 2615.76, 1150.0], ["TopMetal1", 2666.16, 1150.0], ["TopMetal1", 45.36, 1350.0], ["TopMetal1", 95.76, 1350.0],
+  ["TopMetal1", 146.16, 1350.0], ["TopMetal1", 196.56, 1350.0], ["TopMetal1", 246.96, 1350.0], ["TopMetal1", 297.36, 1350.0], ["TopMetal1", 347.76, 1350.0],
+  ["TopMetal1", 398.16, 1350.0], ["TopMetal1", 448.56, 1350.0], ["TopMetal1", 498.96, 1350.0], ["TopMetal1", 549.36, 1350.0], ["TopMetal1", 599.76, 1350.0],
+  ["TopMetal1", 650.16, 1350.0], ["TopMetal1", 700.56, 1350.0], ["TopMetal1", 750.96, 1350.0], ["TopMetal1", 801.36, 1350.0], ["TopMetal1", 851.76, 1350.0],
+  ["TopMetal1", 902.16, 1350.0], ["TopMetal1", 952.56, 1350.0], ["TopMetal1", 1002.96, 1350.0], ["TopMetal1", 1053.36, 1350.0], ["TopMetal1", 1103.76, 1350.0],
+  ["TopMetal1", 1154.16, 1350.0], ["TopMetal1", 1204.56, 1350.0], ["TopMetal1", 1254.96, 1350.0], ["TopMetal1", 1305.36, 1350.0], ["TopMetal1", 1355.76, 1350.0],
+  ["TopMetal1", 1406.16, 1350.0], ["TopMetal1", 1456.56, 1350.0], ["TopMetal1", 1506.96, 1350.0], ["TopMetal1", 1557.36, 1350.0], ["TopMetal1", 1607.76, 1350.0],
+  ["TopMetal1", 1658.16, 1350.0], ["TopMetal1", 1708.56, 1350.0], ["TopMetal1", 1758.96, 1350.0], ["TopMetal1", 1809.36, 1350.0], ["TopMetal1", 1859.76, 1350.0],
+  ["TopMetal1", 1910.16, 1350.0], ["TopMetal1", 1960.56, 1350.0], ["TopMetal1", 2010.96, 1350.0], ["TopMetal1", 2061.36, 1350.0], ["TopMetal1", 2111.76, 1350.0],
+  ["TopMetal1", 2162.16, 1350.0], ["TopMetal1", 2212.56, 1350.0], ["TopMetal1", 2262.96, 1350.0], ["TopMetal1", 2313.36, 1350.0], ["TopMetal1", 2363.76, 1350.0],
+  ["TopMetal1", 2414.16, 1350.0], ["TopMetal1", 2464.56, 1350.0], ["TopMetal1", 2514.96, 1350.0], ["TopMetal1", 2565.36, 1350.0], ["TopMetal1", 2615.76, 1350.0],
+  ["TopMetal1", 2666.16, 1350.0], ["TopMetal1", 45.36, 1550.0], ["TopMetal1", 95.76, 1550.0], ["TopMetal1", 146.16, 1550.0], ["TopMetal1", 196.56, 1550.0],
+  ["TopMetal1", 246.96, 1550.0], ["TopMetal1", 297.36, 1550.0], ["TopMetal1", 347.76, 1550.0], ["TopMetal1", 398.16, 1550.0], ["TopMetal1", 448.56, 1550.0],
+  ["TopMetal1", 498.96, 1550.0], ["TopMetal1", 549.36, 1550.0], ["TopMetal1", 599.76, 1550.0], ["TopMetal1", 650.16, 1550.0], ["TopMetal1", 700.56, 1550.0],
+  ["TopMetal1", 750.96, 1550.0], ["TopMetal1", 801.36, 1550.0], ["TopMetal1", 851.76, 1550.0], ["TopMetal1", 902.16, 1550.0], ["TopMetal1", 952.56, 1550.0],
+  ["TopMetal1", 1002.96, 1550.0], ["TopMetal1", 1053.36, 1550.0], ["TopMetal1", 1103.76, 1550.0], ["TopMetal1", 1154.16, 1550.0], ["TopMetal1", 1204.56, 1550.0],
+  ["TopMetal1", 1254.96, 1550.0], ["TopMetal1", 1305.36, 1550.0], ["TopMetal1", 1355.76, 1550.0], ["TopMetal1", 1406.16, 1550.0], ["TopMetal1", 1456.56, 1550.0],
+  ["TopMetal1", 1506.96, 1550.0], ["TopMetal1", 1557.36, 1550.0], ["TopMetal1", 1607.76, 1550.0], ["TopMetal1", 1658.16, 1550.0], ["TopMetal1", 1708.56, 1550.0],
+  ["TopMetal1", 1758.96, 1550.0], ["TopMetal1", 1809.36, 1550.0], ["TopMetal1", 1859.76, 1550.0], ["TopMetal1", 1910.16, 1550.0], ["TopMetal1", 1960.56, 1550.0],
+  ["TopMetal1", 2010.96, 1550.0], ["TopMetal1", 2061.36, 1550.0], ["TopMetal1", 2111.76, 1550.0], ["TopMetal1", 2162.16, 1550.0], ["TopMetal1", 2212.56, 1550.0],
+  ["TopMetal1", 2262.96, 1550.0], ["TopMetal1", 2313.36, 1550.0], ["TopMetal1", 2363.76, 1550.0], ["TopMetal1", 2414.16, 1550.0], ["TopMetal1", 2464.56, 1550.0],
+  ["TopMetal1", 2514.96, 1550.0], ["TopMetal1", 2565.36, 1550.0], ["TopMetal1", 2615.76, 1550.0], ["TopMetal1", 2666.16, 1550.0], ["TopMetal1", 45.36, 1750.0],
+  ["TopMetal1", 95.76, 1750.0], ["TopMetal1", 146.16, 1750.0], ["TopMetal1", 196.56, 1750.0], ["TopMetal1", 246.96, 1750.0], ["TopMetal1", 297.36, 1750.0],
+  ["TopMetal1", 347.76, 1750.0], ["TopMetal1", 398.16, 1750.0], ["TopMetal1", 448.56, 1750.0], ["TopMetal1", 498.96, 1750.0], ["TopMetal1", 549.36, 1750.0],
+  ["TopMetal1", 599.76, 1750.0], ["TopMetal1", 650.16, 1750.0], ["TopMetal1", 700.56, 1750.0], ["TopMetal1", 750.96, 1750.0], ["TopMetal1", 801.36, 1750.0],
+  ["TopMetal1", 851.76, 1750.0], ["TopMetal1", 902.16, 1750.0], ["TopMetal1", 952.56, 1750.0], ["TopMetal1", 1002.96, 1750.0], ["TopMetal1", 1053.36, 1750.0],
+  ["TopMetal1", 1103.76, 1750.0], ["TopMetal1", 1154.16, 1750.0], ["TopMetal1", 1204.56, 1750.0], ["TopMetal1", 1254.96, 1750.0], ["TopMetal1", 1305.36, 1750.0],
+  ["TopMetal1", 1355.76, 1750.0], ["TopMetal1", 1406.16, 1750.0], ["TopMetal1", 1456.56, 1750.0], ["TopMetal1", 1506.96, 1750.0], ["TopMetal1", 1557.36, 1750.0],
+  ["TopMetal1", 1607.76, 1750.0], ["TopMetal1", 1658.16, 1750.0], ["TopMetal1", 1708.56, 1750.0], ["TopMetal1", 1758.96, 1750.0], ["TopMetal1", 1809.36, 1750.0],
+  ["TopMetal1", 1859.76, 1750.0], ["TopMetal1", 1910.16, 1750.0], ["TopMetal1", 1960.56, 1750.0], ["TopMetal1", 2010.96, 1750.0], ["TopMetal1", 2061.36, 1750.0],
+  ["TopMetal1", 2111.76, 1750.0], ["TopMetal1", 2162.16, 1750.0], ["TopMetal1", 2212.56, 1750.0], ["TopMetal1", 2262.96, 1750.0], ["TopMetal1", 2313.36, 1750.0],
+  ["TopMetal1", 2363.76, 1750.0], ["TopMetal1", 2414.16, 1750.0], ["TopMetal1", 2464.56, 1750.0], ["TopMetal1", 2514.96, 1750.0], ["TopMetal1", 2565.36, 1750.0],
+  ["TopMetal1", 2615.76, 1750.0], ["TopMetal1", 2666.16, 1750.0], ["TopMetal1", 45.36, 1950.0], ["TopMetal1", 95.76, 1950.0], ["TopMetal1", 146.16, 1950.0],
+  ["TopMetal1", 196.56, 1950.0], ["TopMetal1", 246.96, 1950.0], ["TopMetal1", 297.36, 1950.0], ["TopMetal1", 347.76, 1950.0], ["TopMetal1", 398.16, 1950.0],
+  ["TopMetal1", 448.56, 1950.0], ["TopMetal1", 498.96, 1950.0], ["TopMetal1", 549.36, 1950.0], ["TopMetal1", 599.76, 1950.0], ["TopMetal1", 650.16, 1950.0],
+  ["TopMetal1", 700.56, 1950.0], ["TopMetal1", 750.96, 1950.0], ["TopMetal1", 801.36, 1950.0], ["TopMetal1", 851.76, 1950.0], ["TopMetal1", 902.16, 1950.0],
+  ["TopMetal1", 952.56, 1950.0], ["TopMetal1", 1002.96, 1950.0], ["TopMetal1", 1053.36, 1950.0], ["TopMetal1", 1103.76, 1950.0], ["TopMetal1", 1154.16, 1950.0],
+  ["TopMetal1", 1204.56, 1950.0], ["TopMetal1", 1254.96, 1950.0], ["TopMetal1", 1305.36, 1950.0], ["TopMetal1", 1355.76, 1950.0], ["TopMetal1", 1406.16, 1950.0],
+  ["TopMetal1", 1456.56, 1950.0], ["TopMetal1", 1506.96, 1950.0], ["TopMetal1", 1557.36, 1950.0], ["TopMetal1", 1607.76, 1950.0], ["TopMetal1", 1658.16, 1950.0],
+  ["TopMetal1", 1708.56, 1950.0], ["TopMetal1", 1758.96, 1950.0], ["TopMetal1", 1809.36, 1950.0], ["TopMetal1", 1859.76, 1950.0], ["TopMetal1", 1910.16, 1950.0],
+  ["TopMetal1", 1960.56, 1950.0], ["TopMetal1", 2010.96, 1950.0], ["TopMetal1", 2061.36, 1950.0], ["TopMetal1", 2111.76, 1950.0], ["TopMetal1", 2162.16, 1950.0],
+  ["TopMetal1", 2212.56, 1950.0], ["TopMetal1", 2262.96, 1950.0], ["TopMetal1", 2313.36, 1950.0], ["TopMetal1", 2363.76, 1950.0], ["TopMetal1", 2414.16, 1950.0],
+  ["TopMetal1", 2464.56, 1950.0], ["TopMetal1", 2514.96, 1950.0], ["TopMetal1", 2565.36, 1950.0], ["TopMetal1", 2615.76, 1950.0], ["TopMetal1", 2666.16, 1950.0],
 ]

@@ -215,48 +215,49 @@ sources.VSS = [
   ["TopMetal1", 1809.36, 150.0], ["TopMetal1", 1859.76, 150.0], ["TopMetal1", 1910.16, 150.0], ["TopMetal1", 1960.56, 150.0], ["TopMetal1", 2010.96, 150.0],
   ["TopMetal1", 2061.36, 150.0], ["TopMetal1", 2111.76, 150.0], ["TopMetal1", 2162.16, 150.0], ["TopMetal1", 2212.56, 150.0], ["TopMetal1", 2262.96, 150.0],
   ["TopMetal1", 2313.36, 150.0], ["TopMetal1", 2363.76, 150.0], ["TopMetal1", 2414.16, 150.0], ["TopMetal1", 2464.56, 150.0], ["TopMetal1", 2514.96, 150.0],
-  ["TopMetal1", 2565.36, 150.0], ["TopMetal1", 2615.76, 150.0], ["TopMetal1", 45.36, 350.0], ["TopMetal1", 95.76, 350.0], ["TopMetal1", 146.16, 350.0],
-  ["TopMetal1", 196.56, 350.0], ["TopMetal1", 246.96, 350.0], ["TopMetal1", 297.36, 350.0], ["TopMetal1", 347.76, 350.0], ["TopMetal1", 398.16, 350.0],
-  ["TopMetal1", 448.56, 350.0], ["TopMetal1", 498.96, 350.0], ["TopMetal1", 549.36, 350.0], ["TopMetal1", 599.76, 350.0], ["TopMetal1", 650.16, 350.0],
-  ["TopMetal1", 700.56, 350.0], ["TopMetal1", 750.96, 350.0], ["TopMetal1", 801.36, 350.0], ["TopMetal1", 851.76, 350.0], ["TopMetal1", 902.16, 350.0],
-  ["TopMetal1", 952.56, 350.0], ["TopMetal1", 1002.96, 350.0], ["TopMetal1", 1053.36, 350.0], ["TopMetal1", 1103.76, 350.0], ["TopMetal1", 1154.16, 350.0],
-  ["TopMetal1", 1204.56, 350.0], ["TopMetal1", 1254.96, 350.0], ["TopMetal1", 1305.36, 350.0], ["TopMetal1", 1355.76, 350.0], ["TopMetal1", 1406.16, 350.0],
-  ["TopMetal1", 1456.56, 350.0], ["TopMetal1", 1506.96, 350.0], ["TopMetal1", 1557.36, 350.0], ["TopMetal1", 1607.76, 350.0], ["TopMetal1", 1658.16, 350.0],
-  ["TopMetal1", 1708.56, 350.0], ["TopMetal1", 1758.96, 350.0], ["TopMetal1", 1809.36, 350.0], ["TopMetal1", 1859.76, 350.0], ["TopMetal1", 1910.16, 350.0],
-  ["TopMetal1", 1960.56, 350.0], ["TopMetal1", 2010.96, 350.0], ["TopMetal1", 2061.36, 350.0], ["TopMetal1", 2111.76, 350.0], ["TopMetal1", 2162.16, 350.0],
-  ["TopMetal1", 2212.56, 350.0], ["TopMetal1", 2262.96, 350.0], ["TopMetal1", 2313.36, 350.0], ["TopMetal1", 2363.76, 350.0], ["TopMetal1", 2414.16, 350.0],
-  ["TopMetal1", 2464.56, 350.0], ["TopMetal1", 2514.96, 350.0], ["TopMetal1", 2565.36, 350.0], ["TopMetal1", 2615.76, 350.0], ["TopMetal1", 45.36, 550.0],
-  ["TopMetal1", 95.76, 550.0], ["TopMetal1", 146.16, 550.0], ["TopMetal1", 196.56, 550.0], ["TopMetal1", 246.96, 550.0], ["TopMetal1", 297.36, 550.0],
-  ["TopMetal1", 347.76, 550.0], ["TopMetal1", 398.16, 550.0], ["TopMetal1", 448.56, 550.0], ["TopMetal1", 498.96, 550.0], ["TopMetal1", 549.36, 550.0],
-  ["TopMetal1", 599.76, 550.0], ["TopMetal1", 650.16, 550.0], ["TopMetal1", 700.56, 550.0], ["TopMetal1", 750.96, 550.0], ["TopMetal1", 801.36, 550.0],
-  ["TopMetal1", 851.76, 550.0], ["TopMetal1", 902.16, 550.0], ["TopMetal1", 952.56, 550.0], ["TopMetal1", 1002.96, 550.0], ["TopMetal1", 1053.36, 550.0],
-  ["TopMetal1", 1103.76, 550.0], ["TopMetal1", 1154.16, 550.0], ["TopMetal1", 1204.56, 550.0], ["TopMetal1", 1254.96, 550.0], ["TopMetal1", 1305.36, 550.0],
-  ["TopMetal1", 1355.76, 550.0], ["TopMetal1", 1406.16, 550.0], ["TopMetal1", 1456.56, 550.0], ["TopMetal1", 1506.96, 550.0], ["TopMetal1", 1557.36, 550.0],
-  ["TopMetal1", 1607.76, 550.0], ["TopMetal1", 1658.16, 550.0], ["TopMetal1", 1708.56, 550.0], ["TopMetal1", 1758.96, 550.0], ["TopMetal1", 1809.36, 550.0],
-  ["TopMetal1", 1859.76, 550.0], ["TopMetal1", 1910.16, 550.0], ["TopMetal1", 1960.56, 550.0], ["TopMetal1", 2010.96, 550.0], ["TopMetal1", 2061.36, 550.0],
-  ["TopMetal1", 2111.76, 550.0], ["TopMetal1", 2162.16, 550.0], ["TopMetal1", 2212.56, 550.0], ["TopMetal1", 2262.96, 550.0], ["TopMetal1", 2313.36, 550.0],
-  ["TopMetal1", 2363.76, 550.0], ["TopMetal1", 2414.16, 550.0], ["TopMetal1", 2464.56, 550.0], ["TopMetal1", 2514.96, 550.0], ["TopMetal1", 2565.36, 550.0],
-  ["TopMetal1", 2615.76, 550.0], ["TopMetal1", 45.36, 750.0], ["TopMetal1", 95.76, 750.0], ["TopMetal1", 146.16, 750.0], ["TopMetal1", 196.56, 750.0],
-  ["TopMetal1", 246.96, 750.0], ["TopMetal1", 297.36, 750.0], ["TopMetal1", 347.76, 750.0], ["TopMetal1", 398.16, 750.0], ["TopMetal1", 448.56, 750.0],
-  ["TopMetal1", 498.96, 750.0], ["TopMetal1", 549.36, 750.0], ["TopMetal1", 599.76, 750.0], ["TopMetal1", 650.16, 750.0], ["TopMetal1", 700.56, 750.0],
-  ["TopMetal1", 750.96, 750.0], ["TopMetal1", 801.36, 750.0], ["TopMetal1", 851.76, 750.0], ["TopMetal1", 902.16, 750.0], ["TopMetal1", 952.56, 750.0],
-  ["TopMetal1", 1002.96, 750.0], ["TopMetal1", 1053.36, 750.0], ["TopMetal1", 1103.76, 750.0], ["TopMetal1", 1154.16, 750.0], ["TopMetal1", 1204.56, 750.0],
-  ["TopMetal1", 1254.96, 750.0], ["TopMetal1", 1305.36, 750.0], ["TopMetal1", 1355.76, 750.0], ["TopMetal1", 1406.16, 750.0], ["TopMetal1", 1456.56, 750.0],
-  ["TopMetal1", 1506.96, 750.0], ["TopMetal1", 1557.36, 750.0], ["TopMetal1", 1607.76, 750.0], ["TopMetal1", 1658.16, 750.0], ["TopMetal1", 1708.56, 750.0],
-  ["TopMetal1", 1758.96, 750.0], ["TopMetal1", 1809.36, 750.0], ["TopMetal1", 1859.76, 750.0], ["TopMetal1", 1910.16, 750.0], ["TopMetal1", 1960.56, 750.0],
-  ["TopMetal1", 2010.96, 750.0], ["TopMetal1", 2061.36, 750.0], ["TopMetal1", 2111.76, 750.0], ["TopMetal1", 2162.16, 750.0], ["TopMetal1", 2212.56, 750.0],
-  ["TopMetal1", 2262.96, 750.0], ["TopMetal1", 2313.36, 750.0], ["TopMetal1", 2363.76, 750.0], ["TopMetal1", 2414.16, 750.0], ["TopMetal1", 2464.56, 750.0],
-  ["TopMetal1", 2514.96, 750.0], ["TopMetal1", 2565.36, 750.0], ["TopMetal1", 2615.76, 750.0], ["TopMetal1", 45.36, 950.0], ["TopMetal1", 95.76, 950.0],
-  ["TopMetal1", 146.16, 950.0], ["TopMetal1", 196.56, 950.0], ["TopMetal1", 246.96, 950.0], ["TopMetal1", 297.36, 950.0], ["TopMetal1", 347.76, 950.0],
-  ["TopMetal1", 398.16, 950.0], ["TopMetal1", 448.56, 950.0], ["TopMetal1", 498.96, 950.0], ["TopMetal1", 549.36, 950.0], ["TopMetal1", 599.76, 950.0],
-  ["TopMetal1", 650.16, 950.0], ["TopMetal1", 700.56, 950.0], ["TopMetal1", 750.96, 950.0], ["TopMetal1", 801.36, 950.0], ["TopMetal1", 851.76, 950.0],
-  ["TopMetal1", 902.16, 950.0], ["TopMetal1", 952.56, 950.0], ["TopMetal1", 1002.96, 950.0], ["TopMetal1", 1053.36, 950.0], ["TopMetal1", 1103.76, 950.0],
-  ["TopMetal1", 1154.16, 950.0], ["TopMetal1", 1204.56, 950.0], ["TopMetal1", 1254.96, 950.0], ["TopMetal1", 1305.36, 950.0], ["TopMetal1", 1355.76, 950.0],
-  ["TopMetal1", 1406.16, 950.0], ["TopMetal1", 1456.56, 950.0], ["TopMetal1", 1506.96, 950.0], ["TopMetal1", 1557.36, 950.0], ["TopMetal1", 1607.76, 950.0],
-  ["TopMetal1", 1658.16, 950.0], ["TopMetal1", 1708.56, 950.0], ["TopMetal1", 1758.96, 950.0], ["TopMetal1", 1809.36, 950.0], ["TopMetal1", 1859.76, 950.0],
-  ["TopMetal1", 1910.16, 950.0], ["TopMetal1", 1960.56, 950.0], ["TopMetal1", 2010.96, 950.0], ["TopMetal1", 2061.36, 950.0], ["TopMetal1", 2111.76, 950.0],
-  ["TopMetal1", 2162.16, 950.0], ["TopMetal1", 2212.56, 950.0], ["TopMetal1", 2262.96, 950.0], ["TopMetal1", 2313.36, 950.0], ["TopMetal1", 2363.76, 950.0],
-  ["TopMetal1", 2414.16, 950.0], ["TopMetal1", 2464.56, 950.0], ["TopMetal1", 2514.96, 950.0], ["TopMetal1", 2565.36, 950.0], ["TopMetal1", 2615.76, 950.0],
+  ["TopMetal1", 2565.36, 150.0], ["TopMetal1", 2615.76, 150.0], ["TopMetal1", 2666.16, 150.0], ["TopMetal1", 45.36, 350.0], ["TopMetal1", 95.76, 350.0],
+  ["TopMetal1", 146.16, 350.0], ["TopMetal1", 196.56, 350.0], ["TopMetal1", 246.96, 350.0], ["TopMetal1", 297.36, 350.0], ["TopMetal1", 347.76, 350.0],
+  ["TopMetal1", 398.16, 350.0], ["TopMetal1", 448.56, 350.0], ["TopMetal1", 498.96, 350.0], ["TopMetal1", 549.36, 350.0], ["TopMetal1", 599.76, 350.0],
+  ["TopMetal1", 650.16, 350.0], ["TopMetal1", 700.56, 350.0], ["TopMetal1", 750.96, 350.0], ["TopMetal1", 801.36, 350.0], ["TopMetal1", 851.76, 350.0],
+  ["TopMetal1", 902.16, 350.0], ["TopMetal1", 952.56, 350.0], ["TopMetal1", 1002.96, 350.0], ["TopMetal1", 1053.36, 350.0], ["TopMetal1", 1103.76, 350.0],
+  ["TopMetal1", 1154.16, 350.0], ["TopMetal1", 1204.56, 350.0], ["TopMetal1", 1254.96, 350.0], ["TopMetal1", 1305.36, 350.0], ["TopMetal1", 1355.76, 350.0],
+  ["TopMetal1", 1406.16, 350.0], ["TopMetal1", 1456.56, 350.0], ["TopMetal1", 1506.96, 350.0], ["TopMetal1", 1557.36, 350.0], ["TopMetal1", 1607.76, 350.0],
+  ["TopMetal1", 1658.16, 350.0], ["TopMetal1", 1708.56, 350.0], ["TopMetal1", 1758.96, 350.0], ["TopMetal1", 1809.36, 350.0], ["TopMetal1", 1859.76, 350.0],
+  ["TopMetal1", 1910.16, 350.0], ["TopMetal1", 1960.56, 350.0], ["TopMetal1", 2010.96, 350.0], ["TopMetal1", 2061.36, 350.0], ["TopMetal1", 2111.76, 350.0],
+  ["TopMetal1", 2162.16, 350.0], ["TopMetal1", 2212.56, 350.0], ["TopMetal1", 2262.96, 350.0], ["TopMetal1", 2313.36, 350.0], ["TopMetal1", 2363.76, 350.0],
+  ["TopMetal1", 2414.16, 350.0], ["TopMetal1", 2464.56, 350.0], ["TopMetal1", 2514.96, 350.0], ["TopMetal1", 2565.36, 350.0], ["TopMetal1", 2615.76, 350.0],
+  ["TopMetal1", 2666.16, 350.0], ["TopMetal1", 45.36, 550.0], ["TopMetal1", 95.76, 550.0], ["TopMetal1", 146.16, 550.0], ["TopMetal1", 196.56, 550.0],
+  ["TopMetal1", 246.96, 550.0], ["TopMetal1", 297.36, 550.0], ["TopMetal1", 347.76, 550.0], ["TopMetal1", 398.16, 550.0], ["TopMetal1", 448.56, 550.0],
+  ["TopMetal1", 498.96, 550.0], ["TopMetal1", 549.36, 550.0], ["TopMetal1", 599.76, 550.0], ["TopMetal1", 650.16, 550.0], ["TopMetal1", 700.56, 550.0],
+  ["TopMetal1", 750.96, 550.0], ["TopMetal1", 801.36, 550.0], ["TopMetal1", 851.76, 550.0], ["TopMetal1", 902.16, 550.0], ["TopMetal1", 952.56, 550.0],
+  ["TopMetal1", 1002.96, 550.0], ["TopMetal1", 1053.36, 550.0], ["TopMetal1", 1103.76, 550.0], ["TopMetal1", 1154.16, 550.0], ["TopMetal1", 1204.56, 550.0],
+  ["TopMetal1", 1254.96, 550.0], ["TopMetal1", 1305.36, 550.0], ["TopMetal1", 1355.76, 550.0], ["TopMetal1", 1406.16, 550.0], ["TopMetal1", 1456.56, 550.0],
+  ["TopMetal1", 1506.96, 550.0], ["TopMetal1", 1557.36, 550.0], ["TopMetal1", 1607.76, 550.0], ["TopMetal1", 1658.16, 550.0], ["TopMetal1", 1708.56, 550.0],
+  ["TopMetal1", 1758.96, 550.0], ["TopMetal1", 1809.36, 550.0], ["TopMetal1", 1859.76, 550.0], ["TopMetal1", 1910.16, 550.0], ["TopMetal1", 1960.56, 550.0],
+  ["TopMetal1", 2010.96, 550.0], ["TopMetal1", 2061.36, 550.0], ["TopMetal1", 2111.76, 550.0], ["TopMetal1", 2162.16, 550.0], ["TopMetal1", 2212.56, 550.0],
+  ["TopMetal1", 2262.96, 550.0], ["TopMetal1", 2313.36, 550.0], ["TopMetal1", 2363.76, 550.0], ["TopMetal1", 2414.16, 550.0], ["TopMetal1", 2464.56, 550.0],
+  ["TopMetal1", 2514.96, 550.0], ["TopMetal1", 2565.36, 550.0], ["TopMetal1", 2615.76, 550.0], ["TopMetal1", 2666.16, 550.0], ["TopMetal1", 45.36, 750.0],
+  ["TopMetal1", 95.76, 750.0], ["TopMetal1", 146.16, 750.0], ["TopMetal1", 196.56, 750.0], ["TopMetal1", 246.96, 750.0], ["TopMetal1", 297.36, 750.0],
+  ["TopMetal1", 347.76, 750.0], ["TopMetal1", 398.16, 750.0], ["TopMetal1", 448.56, 750.0], ["TopMetal1", 498.96, 750.0], ["TopMetal1", 549.36, 750.0],
+  ["TopMetal1", 599.76, 750.0], ["TopMetal1", 650.16, 750.0], ["TopMetal1", 700.56, 750.0], ["TopMetal1", 750.96, 750.0], ["TopMetal1", 801.36, 750.0],
+  ["TopMetal1", 851.76, 750.0], ["TopMetal1", 902.16, 750.0], ["TopMetal1", 952.56, 750.0], ["TopMetal1", 1002.96, 750.0], ["TopMetal1", 1053.36, 750.0],
+  ["TopMetal1", 1103.76, 750.0], ["TopMetal1", 1154.16, 750.0], ["TopMetal1", 1204.56, 750.0], ["TopMetal1", 1254.96, 750.0], ["TopMetal1", 1305.36, 750.0],
+  ["TopMetal1", 1355.76, 750.0], ["TopMetal1", 1406.16, 750.0], ["TopMetal1", 1456.56, 750.0], ["TopMetal1", 1506.96, 750.0], ["TopMetal1", 1557.36, 750.0],
+  ["TopMetal1", 1607.76, 750.0], ["TopMetal1", 1658.16, 750.0], ["TopMetal1", 1708.56, 750.0], ["TopMetal1", 1758.96, 750.0], ["TopMetal1", 1809.36, 750.0],
+  ["TopMetal1", 1859.76, 750.0], ["TopMetal1", 1910.16, 750.0], ["TopMetal1", 1960.56, 750.0], ["TopMetal1", 2010.96, 750.0], ["TopMetal1", 2061.36, 750.0],
+  ["TopMetal1", 2111.76, 750.0], ["TopMetal1", 2162.16, 750.0], ["TopMetal1", 2212.56, 750.0], ["TopMetal1", 2262.96, 750.0], ["TopMetal1", 2313.36, 750.0],
+  ["TopMetal1", 2363.76, 750.0], ["TopMetal1", 2414.16, 750.0], ["TopMetal1", 2464.56, 750.0], ["TopMetal1", 2514.96, 750.0], ["TopMetal1", 2565.36, 750.0],
+  ["TopMetal1", 2615.76, 750.0], ["TopMetal1", 2666.16, 750.0], ["TopMetal1", 45.36, 950.0], ["TopMetal1", 95.76, 950.0], ["TopMetal1", 146.16, 950.0],
+  ["TopMetal1", 196.56, 950.0], ["TopMetal1", 246.96, 950.0], ["TopMetal1", 297.36, 950.0], ["TopMetal1", 347.76, 950.0], ["TopMetal1", 398.16, 950.0],
+  ["TopMetal1", 448.56, 950.0], ["TopMetal1", 498.96, 950.0], ["TopMetal1", 549.36, 950.0], ["TopMetal1", 599.76, 950.0], ["TopMetal1", 650.16, 950.0],
+  ["TopMetal1", 700.56, 950.0], ["TopMetal1", 750.96, 950.0], ["TopMetal1", 801.36, 950.0], ["TopMetal1", 851.76, 950.0], ["TopMetal1", 902.16, 950.0],
+  ["TopMetal1", 952.56, 950.0], ["TopMetal1", 1002.96, 950.0], ["TopMetal1", 1053.36, 950.0], ["TopMetal1", 1103.76, 950.0], ["TopMetal1", 1154.16, 950.0],
+  ["TopMetal1", 1204.56, 950.0], ["TopMetal1", 1254.96, 950.0], ["TopMetal1", 1305.36, 950.0], ["TopMetal1", 1355.76, 950.0], ["TopMetal1", 1406.16, 950.0],
+  ["TopMetal1", 1456.56, 950.0], ["TopMetal1", 1506.96, 950.0], ["TopMetal1", 1557.36, 950.0], ["TopMetal1", 1607.76, 950.0], ["TopMetal1", 1658.16, 950.0],
+  ["TopMetal1", 1708.56, 950.0], ["TopMetal1", 1758.96, 950.0], ["TopMetal1", 1809.36, 950.0], ["TopMetal1", 1859.76, 950.0], ["TopMetal1", 1910.16, 950.0],
+  ["TopMetal1", 1960.56, 950.0], ["TopMetal1", 2010.96, 950.0], ["TopMetal1", 2061.36, 950.0], ["TopMetal1", 2111.76, 950.0], ["TopMetal1", 2162.16, 950.0],
+  ["TopMetal1", 2212.56, 950.0], ["TopMetal1", 2262.96, 950.0], ["TopMetal1", 2313.36, 950.0], ["TopMetal1", 2363.76, 950.0], ["TopMetal1", 2414.16, 950.0],
+  ["TopMetal1", 2464.56, 950.0], ["TopMetal1", 2514.96, 950.0], ["TopMetal1", 2565.36, 950.0], ["TopMetal1", 2615.76, 950.0], ["TopMetal1", 2666.16, 950.0],
   ["TopMetal1", 45.36, 1150.0], ["TopMetal1", 95.76, 1150.0], ["TopMetal1", 146.16, 1150.0], ["TopMetal1", 196.56, 1150.0], ["TopMetal1", 246.96, 1150.0],
   ["TopMetal1", 297.36, 1150.0], ["TopMetal1", 347.76, 1150.0], ["TopMetal1", 398.16, 1150.0], ["TopMetal1", 448.56, 1150.0], ["TopMetal1", 498.96, 1150.0],
   ["TopMetal1", 549.36, 1150.0], ["TopMetal1", 599.76, 1150.0], ["TopMetal1", 650.16, 1150.0], ["TopMetal1", 700.56, 1150.0], ["TopMetal1", 750.96, 1150.0],
@@ -267,36 +268,47 @@ sources.VSS = [
   ["TopMetal1", 1809.36, 1150.0], ["TopMetal1", 1859.76, 1150.0], ["TopMetal1", 1910.16, 1150.0], ["TopMetal1", 1960.56, 1150.0], ["TopMetal1", 2010.96, 1150.0],
   ["TopMetal1", 2061.36, 1150.0], ["TopMetal1", 2111.76, 1150.0], ["TopMetal1", 2162.16, 1150.0], ["TopMetal1", 2212.56, 1150.0], ["TopMetal1", 2262.96, 1150.0],
   ["TopMetal1", 2313.36, 1150.0], ["TopMetal1", 2363.76, 1150.0], ["TopMetal1", 2414.16, 1150.0], ["TopMetal1", 2464.56, 1150.0], ["TopMetal1", 2514.96, 1150.0],
-  ["TopMetal1", 2565.36, 1150.0], ["TopMetal1", 2615.76, 1150.0], ["TopMetal1", 45.36, 1350.0], ["TopMetal1", 95.76, 1350.0], ["TopMetal1", 146.16, 1350.0],
-  ["TopMetal1", 196.56, 1350.0], ["TopMetal1", 246.96, 1350.0], ["TopMetal1", 297.36, 1350.0], ["TopMetal1", 347.76, 1350.0], ["TopMetal1", 398.16, 1350.0],
-  ["TopMetal1", 448.56, 1350.0], ["TopMetal1", 498.96, 1350.0], ["TopMetal1", 549.36, 1350.0], ["TopMetal1", 599.76, 1350.0], ["TopMetal1", 650.16, 1350.0],
-  ["TopMetal1", 700.56, 1350.0], ["TopMetal1", 750.96, 1350.0], ["TopMetal1", 801.36, 1350.0], ["TopMetal1", 851.76, 1350.0], ["TopMetal1", 902.16, 1350.0],
-  ["TopMetal1", 952.56, 1350.0], ["TopMetal1", 1002.96, 1350.0], ["TopMetal1", 1053.36, 1350.0], ["TopMetal1", 1103.76, 1350.0], ["TopMetal1", 1154.16, 1350.0],
-  ["TopMetal1", 1204.56, 1350.0], ["TopMetal1", 1254.96, 1350.0], ["TopMetal1", 1305.36, 1350.0], ["TopMetal1", 1355.76, 1350.0], ["TopMetal1", 1406.16, 1350.0],
-  ["TopMetal1", 1456.56, 1350.0], ["TopMetal1", 1506.96, 1350.0], ["TopMetal1", 1557.36, 1350.0], ["TopMetal1", 1607.76, 1350.0], ["TopMetal1", 1658.16, 1350.0],
-  ["TopMetal1", 1708.56, 1350.0], ["TopMetal1", 1758.96, 1350.0], ["TopMetal1", 1809.36, 1350.0], ["TopMetal1", 1859.76, 1350.0], ["TopMetal1", 1910.16, 1350.0],
-  ["TopMetal1", 1960.56, 1350.0], ["TopMetal1", 2010.96, 1350.0], ["TopMetal1", 2061.36, 1350.0], ["TopMetal1", 2111.76, 1350.0], ["TopMetal1", 2162.16, 1350.0],
-  ["TopMetal1", 2212.56, 1350.0], ["TopMetal1", 2262.96, 1350.0], ["TopMetal1", 2313.36, 1350.0], ["TopMetal1", 2363.76, 1350.0], ["TopMetal1", 2414.16, 1350.0],
-  ["TopMetal1", 2464.56, 1350.0], ["TopMetal1", 2514.96, 1350.0], ["TopMetal1", 2565.36, 1350.0], ["TopMetal1", 2615.76, 1350.0], ["TopMetal1", 45.36, 1550.0],
-  ["TopMetal1", 95.76, 1550.0], ["TopMetal1", 146.16, 1550.0], ["TopMetal1", 196.56, 1550.0], ["TopMetal1", 246.96, 1550.0], ["TopMetal1", 297.36, 1550.0],
-  ["TopMetal1", 347.76, 1550.0], ["TopMetal1", 398.16, 1550.0], ["TopMetal1", 448.56, 1550.0], ["TopMetal1", 498.96, 1550.0], ["TopMetal1", 549.36, 1550.0],
-  ["TopMetal1", 599.76, 1550.0], ["TopMetal1", 650.16, 1550.0], ["TopMetal1", 700.56, 1550.0], ["TopMetal1", 750.96, 1550.0], ["TopMetal1", 801.36, 1550.0],
-  ["TopMetal1", 851.76, 1550.0], ["TopMetal1", 902.16, 1550.0], ["TopMetal1", 952.56, 1550.0], ["TopMetal1", 1002.96, 1550.0], ["TopMetal1", 1053.36, 1550.0],
-  ["TopMetal1", 1103.76, 1550.0], ["TopMetal1", 1154.16, 1550.0], ["TopMetal1", 1204.56, 1550.0], ["TopMetal1", 1254.96, 1550.0], ["TopMetal1", 1305.36, 1550.0],
-  ["TopMetal1", 1355.76, 1550.0], ["TopMetal1", 1406.16, 1550.0], ["TopMetal1", 1456.56, 1550.0], ["TopMetal1", 1506.96, 1550.0], ["TopMetal1", 1557.36, 1550.0],
-  ["TopMetal1", 1607.76, 1550.0], ["TopMetal1", 1658.16, 1550.0], ["TopMetal1", 1708.56, 1550.0], ["TopMetal1", 1758.96, 1550.0], ["TopMetal1", 1809.36, 1550.0],
-  ["TopMetal1", 1859.76, 1550.0], ["TopMetal1", 1910.16, 1550.0], ["TopMetal1", 1960.56, 1550.0], ["TopMetal1", 2010.96, 1550.0], ["TopMetal1", 2061.36, 1550.0],
-  ["TopMetal1", 2111.76, 1550.0], ["TopMetal1", 2162.16, 1550.0], ["TopMetal1", 2212.56, 1550.0], ["TopMetal1", 2262.96, 1550.0], ["TopMetal1", 2313.36, 1550.0],
-  ["TopMetal1", 2363.76, 1550.0], ["TopMetal1", 2414.16, 1550.0], ["TopMetal1", 2464.56, 1550.0], ["TopMetal1", 2514.96, 1550.0], ["TopMetal1", 2565.36, 1550.0],
-  ["TopMetal1", 2615.76, 1550.0], ["TopMetal1", 45.36, 1750.0], ["TopMetal1", 95.76, 1750.0], ["TopMetal1", 146.16, 1750.0], ["TopMetal1", 196.56, 1750.0],
-  ["TopMetal1", 246.96, 1750.0], ["TopMetal1", 297.36, 1750.0], ["TopMetal1", 347.76, 1750.0], ["TopMetal1", 398.16, 1750.0], ["TopMetal1", 448.56, 1750.0],
-  ["TopMetal1", 498.96, 1750.0], ["TopMetal1", 549.36, 1750.0], ["TopMetal1", 599.76, 1750.0], ["TopMetal1", 650.16, 1750.0], ["TopMetal1", 700.56, 1750.0],
-  ["TopMetal1", 750.96, 1750.0], ["TopMetal1", 801.36, 1750.0], ["TopMetal1", 851.76, 1750.0], ["TopMetal1", 902.16, 1750.0], ["TopMetal1", 952.56, 1750.0],
-  ["TopMetal1", 1002.96, 1750.0], ["TopMetal1", 1053.36, 1750.0], ["TopMetal1", 1103.76, 1750.0], ["TopMetal1", 1154.16, 1750.0], ["TopMetal1", 1204.56, 1750.0],
-  ["TopMetal1", 1254.96, 1750.0], ["TopMetal1", 1305.36, 1750.0], ["TopMetal1", 1355.76, 1750.0], ["TopMetal1", 1406.16, 1750.0], ["TopMetal1", 1456.56, 1750.0],
-  ["TopMetal1", 1506.96, 1750.0], ["TopMetal1", 1557.36, 1750.0], ["TopMetal1", 1607.76, 1750.0], ["TopMetal1", 1658.16, 1750.0], ["TopMetal1", 1708.56, 1750.0],
-  ["TopMetal1", 1758.96, 1750.0], ["TopMetal1", 1809.36, 1750.0], ["TopMetal1", 1859.76, 1750.0], ["TopMetal1", 1910.16, 1750.0], ["TopMetal1", 1960.56, 1750.0],
-  ["TopMetal1", 2010.96, 1750.0], ["TopMetal1", 2061.36, 1750.0], ["TopMetal1", 2111.76, 1750.0], ["TopMetal1", 2162.16, 1750.0], ["TopMetal1", 2212.56, 1750.0],
-  ["TopMetal1", 2262.96, 1750.0], ["TopMetal1", 2313.36, 1750.0], ["TopMetal1", 2363.76, 1750.0], ["TopMetal1", 2414.16, 1750.0], ["TopMetal1", 2464.56, 1750.0],
-  ["TopMetal1", 2514.96, 1750.0], ["TopMetal1", 2565.36, 1750.0], ["TopMetal1", 2615.76, 1750.0],
+  ["TopMetal1", 2565.36, 1150.0], ["TopMetal1", 2615.76, 1150.0], ["TopMetal1", 2666.16, 1150.0], ["TopMetal1", 45.36, 1350.0], ["TopMetal1", 95.76, 1350.0],
+  ["TopMetal1", 146.16, 1350.0], ["TopMetal1", 196.56, 1350.0], ["TopMetal1", 246.96, 1350.0], ["TopMetal1", 297.36, 1350.0], ["TopMetal1", 347.76, 1350.0],
+  ["TopMetal1", 398.16, 1350.0], ["TopMetal1", 448.56, 1350.0], ["TopMetal1", 498.96, 1350.0], ["TopMetal1", 549.36, 1350.0], ["TopMetal1", 599.76, 1350.0],
+  ["TopMetal1", 650.16, 1350.0], ["TopMetal1", 700.56, 1350.0], ["TopMetal1", 750.96, 1350.0], ["TopMetal1", 801.36, 1350.0], ["TopMetal1", 851.76, 1350.0],
+  ["TopMetal1", 902.16, 1350.0], ["TopMetal1", 952.56, 1350.0], ["TopMetal1", 1002.96, 1350.0], ["TopMetal1", 1053.36, 1350.0], ["TopMetal1", 1103.76, 1350.0],
+  ["TopMetal1", 1154.16, 1350.0], ["TopMetal1", 1204.56, 1350.0], ["TopMetal1", 1254.96, 1350.0], ["TopMetal1", 1305.36, 1350.0], ["TopMetal1", 1355.76, 1350.0],
+  ["TopMetal1", 1406.16, 1350.0], ["TopMetal1", 1456.56, 1350.0], ["TopMetal1", 1506.96, 1350.0], ["TopMetal1", 1557.36, 1350.0], ["TopMetal1", 1607.76, 1350.0],
+  ["TopMetal1", 1658.16, 1350.0], ["TopMetal1", 1708.56, 1350.0], ["TopMetal1", 1758.96, 1350.0], ["TopMetal1", 1809.36, 1350.0], ["TopMetal1", 1859.76, 1350.0],
+  ["TopMetal1", 1910.16, 1350.0], ["TopMetal1", 1960.56, 1350.0], ["TopMetal1", 2010.96, 1350.0], ["TopMetal1", 2061.36, 1350.0], ["TopMetal1", 2111.76, 1350.0],
+  ["TopMetal1", 2162.16, 1350.0], ["TopMetal1", 2212.56, 1350.0], ["TopMetal1", 2262.96, 1350.0], ["TopMetal1", 2313.36, 1350.0], ["TopMetal1", 2363.76, 1350.0],
+  ["TopMetal1", 2414.16, 1350.0], ["TopMetal1", 2464.56, 1350.0], ["TopMetal1", 2514.96, 1350.0], ["TopMetal1", 2565.36, 1350.0], ["TopMetal1", 2615.76, 1350.0],
+  ["TopMetal1", 2666.16, 1350.0], ["TopMetal1", 45.36, 1550.0], ["TopMetal1", 95.76, 1550.0], ["TopMetal1", 146.16, 1550.0], ["TopMetal1", 196.56, 1550.0],
+  ["TopMetal1", 246.96, 1550.0], ["TopMetal1", 297.36, 1550.0], ["TopMetal1", 347.76, 1550.0], ["TopMetal1", 398.16, 1550.0], ["TopMetal1", 448.56, 1550.0],
+  ["TopMetal1", 498.96, 1550.0], ["TopMetal1", 549.36, 1550.0], ["TopMetal1", 599.76, 1550.0], ["TopMetal1", 650.16, 1550.0], ["TopMetal1", 700.56, 1550.0],
+  ["TopMetal1", 750.96, 1550.0], ["TopMetal1", 801.36, 1550.0], ["TopMetal1", 851.76, 1550.0], ["TopMetal1", 902.16, 1550.0], ["TopMetal1", 952.56, 1550.0],
+  ["TopMetal1", 1002.96, 1550.0], ["TopMetal1", 1053.36, 1550.0], ["TopMetal1", 1103.76, 1550.0], ["TopMetal1", 1154.16, 1550.0], ["TopMetal1", 1204.56, 1550.0],
+  ["TopMetal1", 1254.96, 1550.0], ["TopMetal1", 1305.36, 1550.0], ["TopMetal1", 1355.76, 1550.0], ["TopMetal1", 1406.16, 1550.0], ["TopMetal1", 1456.56, 1550.0],
+  ["TopMetal1", 1506.96, 1550.0], ["TopMetal1", 1557.36, 1550.0], ["TopMetal1", 1607.76, 1550.0], ["TopMetal1", 1658.16, 1550.0], ["TopMetal1", 1708.56, 1550.0],
+  ["TopMetal1", 1758.96, 1550.0], ["TopMetal1", 1809.36, 1550.0], ["TopMetal1", 1859.76, 1550.0], ["TopMetal1", 1910.16, 1550.0], ["TopMetal1", 1960.56, 1550.0],
+  ["TopMetal1", 2010.96, 1550.0], ["TopMetal1", 2061.36, 1550.0], ["TopMetal1", 2111.76, 1550.0], ["TopMetal1", 2162.16, 1550.0], ["TopMetal1", 2212.56, 1550.0],
+  ["TopMetal1", 2262.96, 1550.0], ["TopMetal1", 2313.36, 1550.0], ["TopMetal1", 2363.76, 1550.0], ["TopMetal1", 2414.16, 1550.0], ["TopMetal1", 2464.56, 1550.0],
+  ["TopMetal1", 2514.96, 1550.0], ["TopMetal1", 2565.36, 1550.0], ["TopMetal1", 2615.76, 1550.0], ["TopMetal1", 2666.16, 1550.0], ["TopMetal1", 45.36, 1750.0],
+  ["TopMetal1", 95.76, 1750.0], ["TopMetal1", 146.16, 1750.0], ["TopMetal1", 196.56, 1750.0], ["TopMetal1", 246.96, 1750.0], ["TopMetal1", 297.36, 1750.0],
+  ["TopMetal1", 347.76, 1750.0], ["TopMetal1", 398.16, 1750.0], ["TopMetal1", 448.56, 1750.0], ["TopMetal1", 498.96, 1750.0], ["TopMetal1", 549.36, 1750.0],
+  ["TopMetal1", 599.76, 1750.0], ["TopMetal1", 650.16, 1750.0], ["TopMetal1", 700.56, 1750.0], ["TopMetal1", 750.96, 1750.0], ["TopMetal1", 801.36, 1750.0],
+  ["TopMetal1", 851.76, 1750.0], ["TopMetal1", 902.16, 1750.0], ["TopMetal1", 952.56, 1750.0], ["TopMetal1", 1002.96, 1750.0], ["TopMetal1", 1053.36, 1750.0],
+  ["TopMetal1", 1103.76, 1750.0], ["TopMetal1", 1154.16, 1750.0], ["TopMetal1", 1204.56, 1750.0], ["TopMetal1", 1254.96, 1750.0], ["TopMetal1", 1305.36, 1750.0],
+  ["TopMetal1", 1355.76, 1750.0], ["TopMetal1", 1406.16, 1750.0], ["TopMetal1", 1456.56, 1750.0], ["TopMetal1", 1506.96, 1750.0], ["TopMetal1", 1557.36, 1750.0],
+  ["TopMetal1", 1607.76, 1750.0], ["TopMetal1", 1658.16, 1750.0], ["TopMetal1", 1708.56, 1750.0], ["TopMetal1", 1758.96, 1750.0], ["TopMetal1", 1809.36, 1750.0],
+  ["TopMetal1", 1859.76, 1750.0], ["TopMetal1", 1910.16, 1750.0], ["TopMetal1", 1960.56, 1750.0], ["TopMetal1", 2010.96, 1750.0], ["TopMetal1", 2061.36, 1750.0],
+  ["TopMetal1", 2111.76, 1750.0], ["TopMetal1", 2162.16, 1750.0], ["TopMetal1", 2212.56, 1750.0], ["TopMetal1", 2262.96, 1750.0], ["TopMetal1", 2313.36, 1750.0],
+  ["TopMetal1", 2363.76, 1750.0], ["TopMetal1", 2414.16, 1750.0], ["TopMetal1", 2464.56, 1750.0], ["TopMetal1", 2514.96, 1750.0], ["TopMetal1", 2565.36, 1750.0],
+  ["TopMetal1", 2615.76, 1750.0], ["TopMetal1", 2666.16, 1750.0], ["TopMetal1", 45.36, 1950.0], ["TopMetal1", 95.76, 1950.0], ["TopMetal1", 146.16, 1950.0],
+  ["TopMetal1", 196.56, 1950.0], ["TopMetal1", 246.96, 1950.0], ["TopMetal1", 297.36, 1950.0], ["TopMetal1", 347.76, 1950.0], ["TopMetal1", 398.16, 1950.0],
+  ["TopMetal1", 448.56, 1950.0], ["TopMetal1", 498.96, 1950.0], ["TopMetal1", 549.36, 1950.0], ["TopMetal1", 599.76, 1950.0], ["TopMetal1", 650.16, 1950.0],
+  ["TopMetal1", 700.56, 1950.0], ["TopMetal1", 750.96, 1950.0], ["TopMetal1", 801.36, 1950.0], ["TopMetal1", 851.76, 1950.0], ["TopMetal1", 902.16, 1950.0],
+  ["TopMetal1", 952.56, 1950.0], ["TopMetal1", 1002.96, 1950.0], ["TopMetal1", 1053.36, 1950.0], ["TopMetal1", 1103.76, 1950.0], ["TopMetal1", 1154.16, 1950.0],
+  ["TopMetal1", 1204.56, 1950.0], ["TopMetal1", 1254.96, 1950.0], ["TopMetal1", 1305.36, 1950.0], ["TopMetal1", 1355.76, 1950.0], ["TopMetal1", 1406.16, 1950.0],
+  ["TopMetal1", 1456.56, 1950.0], ["TopMetal1", 1506.96, 1950.0], ["TopMetal1", 1557.36, 1950.0], ["TopMetal1", 1607.76, 1950.0], ["TopMetal1", 1658.16, 1950.0],
+  ["TopMetal1", 1708.56, 1950.0], ["TopMetal1", 1758.96, 1950.0], ["TopMetal1", 1809.36, 1950.0], ["TopMetal1", 1859.76, 1950.0], ["TopMetal1", 1910.16, 1950.0],
+  ["TopMetal1", 1960.56, 1950.0], ["TopMetal1", 2010.96, 1950.0], ["TopMetal1", 2061.36, 1950.0], ["TopMetal1", 2111.76, 1950.0], ["TopMetal1", 2162.16, 1950.0],
+  ["TopMetal1", 2212.56, 1950.0], ["TopMetal1", 2262.96, 1950.0], ["TopMetal1", 2313.36, 1950.0], ["TopMetal1", 2363.76, 1950.0], ["TopMetal1", 2414.16, 1950.0],
+  ["TopMetal1", 2464.56, 1950.0], ["TopMetal1", 2514.96, 1950.0], ["TopMetal1", 2565.36, 1950.0], ["TopMetal1", 2615.76, 1950.0], ["TopMetal1", 2666.16, 1950.0],
 ]
