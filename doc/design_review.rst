@@ -321,12 +321,14 @@ the plan of the change.
        ``release_1_2_b`` (40 spare cells, 120 pins on the same functional
        nets as A's).
 
-Release 2.0 changes the RTL. Rows 30 to 43 are faults of the RTL found by
+Release 2.0 changes the RTL and the outline. Rows 30 to 44 are faults of the RTL found by
 driving ``margam_aemb`` at its ports with inputs that the interface note
 allows and comparing the outputs with the note and the plan. Rows 14, 16,
 17 and 18 above had fixes that left these cases open. Each row's test
-fails on the RTL of release 1.2 and passes on release 2.0's; ``make
-bench-depths`` runs every bench run at staging depths 2 and 3 as well.
+fails on the RTL of release 1.2 and passes on release 2.0's (row 44's ran only on
+the release 2.0 RTL before its mend, where it failed); ``make
+bench-depths`` runs every bench run at staging depths 2 and 3 as well. Row
+45 is the outline that the grown RTL called for.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +465,26 @@ bench-depths`` runs every bench run at staging depths 2 and 3 as well.
      - low
      - Seconds are ordered by the sign of their difference modulo 2^48.
      - test=ptp_step (MEDIA_STEPS read after the wrap to second 0)
+   * - 44
+     - An enabled link whose input stopped (``vinN_valid`` at 0, lock kept)
+       queued the instants of the stop with the phase of the next line, so
+       their sets went out after the return with a CLK and mpf that their
+       instants did not have; with no EAV the queue filled, and each
+       overflow restarted the link and counted one in LINK_MISSED for six
+       dropped sets. An input without TRS did the same.
+     - minor
+     - A tick that meets no valid word in the last three cycles, or a lock
+       lost since the first lock, is queued as expired with every set still
+       due; each counts once in LINK_MISSED and the link does not restart.
+     - test=line_change (link 3 stopped for 30 instants at a line end:
+       no packet whose CLK and mpf match no instant, LINK_MISSED equal to
+       the sets skipped)
+   * - 45
+     - The outline was sized at RTL freeze from release 1.1's cells, and the
+       release 2.0 mends add 4.3% of logic area, so revision A read 51.4%
+       after the clock tree against the 50% of the requirements.
+     - medium
+     - The outline is sized again from the release 2.0 cells: A 2,707.68 x
+       2,082.78 um, B A less the south 28 rows; the limits hold the
+       utilization of the requirements rather than a die area.
+     - own layout check and sign-off goals on the final databases

@@ -298,8 +298,8 @@ Release 2.0: RTL mends
 ----------------------
 
 Release 2.0 carries the RATE word of release 1.2 in its RTL and mends the
-faults in rows 30 to 43 of the design review. Both revisions are laid out
-again, so every view changes. The ports, the pin list and the register map
+faults in rows 30 to 44 of the design review. Both revisions are laid out
+again in a larger outline (row 45), so every view changes. The ports, the pin list and the register map
 stay as they are. What software and the chip can see:
 
 - IRQ_STATUS bit 0 rises only with FRAMES_MALFORMED, FRAMES_ERRORED and
@@ -317,6 +317,11 @@ stay as they are. What software and the chip can see:
   each crossing reset follows its own domain's reset pin only.
 - The media count no longer steps in the last 42 us of PTP second
   2^48 - 1.
+- A set whose instant falls while a link's input sends no word, or after it
+  has lost its lock, is dropped and counted in LINK_MISSED together with
+  the sets still due; the link no longer restarts on the queue's overflow.
+- Revision A grows to 2,707.68 x 2,082.78 um and revision B to 2,707.68 x
+  1,976.94 um; the strip that B leaves stays 105.84 um high.
 
 The chain lengths, utilization and timing figures in these notes are
 release 1.1's and 1.2's until release 2.0's runs replace them.

@@ -52,7 +52,8 @@ switching         1080p and 1080i inputs, switching lines and their mpf rules,
                   with two instants early in line 6, a full line 7 and six
                   instants due in line 8. LINK_MISSED must read exactly 2, and
                   lines 9 and 10 must carry the other four sets with mpf 1.
-line_change       TRS loss and format changes, lock after two equal lines.
+line_change       TRS loss and format changes, lock after two equal lines; an
+                  input stopped for 30 instants at a line end.
 rate_1g5          720p and interlaced formats at a word every other cycle.
                   Two media steps while link 2's group 2 packet goes out, whose
                   samples must stay those it started with.
