@@ -14,11 +14,12 @@ the south strip to the frame-sync block.
 ![Routed layout of revision A, run release_1_1_a](doc/images/routed.png)
 
 Release 2.0 opens the RTL again (see the plan, RTL freeze): it carries the
-RATE word of release 1.2 in the sources and mends fifteen faults found by
-driving the block at its ports (design review, rows 30 to 43). Both
-revisions are to be laid out and signed off again from it; that has not
-been done yet (see Release 2.0). Revision A is 2,668.32 x 2,052.54 um and
-revision B 2,668.32 x 1,946.70 um. From release 1.1 both revisions carry 79
+RATE word of release 1.2 in the sources and mends sixteen faults found by
+driving the block at its ports (design review, rows 30 to 44). Both
+revisions are laid out again from it in an outline sized for its cells
+(design review, row 45): revision A is 2,707.68 x 2,082.78 um and revision
+B 2,707.68 x 1,976.94 um (runs `release_2_0_a` and `release_2_0_b`, see
+Release 2.0). From release 1.1 both revisions carry 79
 clusters of spare cells in their base layers for a later fix in metal
 alone, and each clock pin drives a buffer of its own (see the plan, Spare
 cells and clock entry). Sign-off ran the kit's main DRC rule sets, not its
@@ -78,30 +79,38 @@ unchanged, since no cell moved. Those are A's; B's: setup +0.0146 ns (unchanged)
 ## Release 2.0
 
 Release 2.0 changes the RTL, the testbench and the interface note; the flow
-is unchanged. Each mend has a bench phase that failed on release 1.2's RTL
+changes only in its outline. Each mend has a bench phase that failed on release 1.2's RTL
 and passes now (record `runs/rtl_mends.rst`, with the failing lines before
 and after). The reset crossings, whose races zero-delay simulation cannot
 show, have a new own check, `make check-reset-domains`, which fails on
 release 1.2's resets and passes now.
 
-| Check | Result on the merged sources |
+| Check | Result on the merged sources, before the stop mend |
 |---|---|
 | `make bench` (twelve runs, staging depth 1) | 12 of 12 runs BENCH PASS; the phases of rows 33 and 40 fail again with their mends taken out |
 | `make bench-depths` (depths 2 and 3) | 12 of 12 runs BENCH PASS at each depth |
 | `make check-reset-domains` and its damaged input | passed, and failed on the damaged input (release 1.2's crossing resets) as it must |
 | Coverage and mutants (run `rtl_mends_coverage`) | coverage 99.3% of lines and 98.5% of branches; mutants 28 of 30 in the main draw and 16 of 20 in control logic, six survivors (verification note) |
 | CI's placed-design checks on revision A's placement of the merged sources (`make check-floorplan`, `make placed-timing`) | 13 of 13 floorplan items passed (46.52% placed), placed slack -0.015 ns on `clk_video` (bar -0.337) and +0.047 ns on `clk_fabric` (bar -0.400) |
-| Gate-level simulation, layout past placement, sign-off | not run on these sources |
+| Gate-level simulation, the final layout, sign-off | not run on these sources |
 
-A first layout of revision A on the merged RTL with an earlier form of the
-builder's clock gate hold (trial `rtl_mends_trial_2`, stopped at detailed
-routing) reached 51.4% utilization after the clock tree, against the 50%
-target and the own check's band of 49.5 to 50.5%, and setup -0.106 ns and
-hold -0.067 ns after repair at global route. Revision B reached 54.0% (at
-most 56%). The cells added by the mends (a due queue of six entries, the
-map taken per set, registers moved to the ungated clock, the parser's set
-check) account for the growth. The outline at 50% would need a die area
-over the locked 5.48 mm2 for revision A; this is open.
+The stop mend (row 44) was tested on its own: the new `line_change`
+phase failed on the RTL before it (8 packets whose CLK and mpf match no
+instant, LINK_MISSED 6 against 32 sets skipped) and passes after it;
+`signoff run ... --only design,bench` passed 16 of 16 items on the mended
+sources, and `make bench-depths` passed at depths 2 and 3. Coverage,
+mutants and gate-level simulation have not been run on the mended sources.
+
+The outline is sized for the release 2.0 cells (plan, Area and outline)
+and both revisions were laid out again in runs `release_2_0_a` and
+`release_2_0_b` (record `runs/release_2_0.rst`). Revision A read 50.0%
+after the clock tree and B 52.4%; global route had no overflow and, after
+repair, setup -0.033 ns (A) and -0.020 ns (B) with hold met; after the
+ECO's second round A read setup +0.059 ns and hold +0.044 ns, and B +0.045
+ns and +0.041 ns with one net over a limit. Both runs were still in their
+third ECO round when this was written, so release 2.0 has no final
+database, views or sign-off run yet, and the targets table below is still
+release 1.1's and 1.2's.
 
 The release 1.2 metal-only change is no longer part of the build or CI:
 its scripts and patches (`eco/`, `flow/scripts/eco_*`,
@@ -204,14 +213,19 @@ Open at the release: the items below.
 
 `signoff/pending` lists every open target with its figure; it is empty.
 
-- Release 2.0's RTL is not laid out or signed off in either revision. A
-  trial on an earlier form of it put revision A at 51.4% utilization after
-  the clock tree, outside the 49.5 to 50.5% band, and at -0.106 ns of setup
-  and -0.067 ns of hold after repair at global route
-  (`runs/rtl_mends.rst`, Layout trials). An outline at 50% would need more
-  die area than revision A's goal of at most 5.48 mm2 allows.
-- The plan's cell, flop and chain figures and `doc/unit_cells.inc` are
-  those of release 1.1's RTL until the next synthesis is recorded.
+- Release 2.0 is not signed off. Runs `release_2_0_a` and `release_2_0_b`
+  reached the third round of their ECO; the final databases, views,
+  `make signoff SIGNOFF_ARGS=--record`, the own checks and
+  `signoff run ... --release` were not run (`runs/release_2_0.rst`).
+  Revision A's final utilization, which sign-off holds to 49.5 to 50.5%,
+  is therefore not known (50.0% after the clock tree).
+- Revision A's routed setup (-0.753 ns before the ECO) was far under its
+  global-route figure (-0.033 ns), from a few long nets of the jitter
+  buffer's read data and bank address; the ECO's first round mended it,
+  and the cause was not traced.
+- Coverage, mutants and gate-level simulation were not run on the sources
+  with the stop mend.
+
 - Several new bench phases aim at a one-cycle window through searches or
   fixed leads measured on the present RTL (the disables and map writes on
   link_enable, the packet-boundary steps on ptp_step, whose 400 ns lead
