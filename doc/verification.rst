@@ -99,10 +99,13 @@ and fails if any run at either depth fails.
 Mutants and coverage
 --------------------
 
-On the release 2.0 sources the mutants check (``signoff run --only
-lock,design,coverage,mutants``, run ``rtl_mends_coverage``) caught 28 of 30
-mutants of the main draw and 16 of 20 in control logic, with the six
-survivors below. Coverage reached 99.3% of lines and 98.5% of branches. The
+On the release 2.0 sources, with the builder's stop mend, the mutants check
+(``signoff run --only lock,design,bench,mutants,coverage`` inside ``make
+ci``, in a fresh clone of commit 985b290 with an empty ``HOME``) caught 28 of
+30 mutants of the main draw and 16 of 20 in control logic, with the six
+survivors below. Coverage reached 99.3% of lines (2,004 of 2,018) and 98.6%
+of branches (816 of 828). Run ``rtl_mends_coverage``, before the stop mend,
+gave the same survivors. The
 same six, with a seventh in the fourth staging entry of builder 3 that the
 six-entry queue has removed, survived in the earlier sign-off runs
 ``revision_a_signoff`` and ``revision_a_full``. The survivors were each worked through against the specification:

@@ -98,8 +98,13 @@ The stop mend (row 44) was tested on its own: the new `line_change`
 phase failed on the RTL before it (8 packets whose CLK and mpf match no
 instant, LINK_MISSED 6 against 32 sets skipped) and passes after it;
 `signoff run ... --only design,bench` passed 16 of 16 items on the mended
-sources, and `make bench-depths` passed at depths 2 and 3. Coverage,
-mutants and gate-level simulation have not been run on the mended sources.
+sources, and `make bench-depths` passed at depths 2 and 3. `make ci` in a
+fresh clone of commit 985b290 with an empty `HOME` passed (5 passed, 0
+failed): 13 of 13 floorplan items on A's new placement, placed slack
++0.007 ns on `clk_video` and +0.104 ns on `clk_fabric`, coverage 99.3% of
+lines and 98.6% of branches, mutants 28 of 30 and 16 of 20 with the same
+six survivors. Gate-level simulation has not been run on the mended
+sources.
 
 The outline is sized for the release 2.0 cells (plan, Area and outline)
 and both revisions were laid out again in runs `release_2_0_a` and
@@ -223,8 +228,7 @@ Open at the release: the items below.
   global-route figure (-0.033 ns), from a few long nets of the jitter
   buffer's read data and bank address; the ECO's first round mended it,
   and the cause was not traced.
-- Coverage, mutants and gate-level simulation were not run on the sources
-  with the stop mend.
+- Gate-level simulation was not run on the sources with the stop mend.
 
 - Several new bench phases aim at a one-cycle window through searches or
   fixed leads measured on the present RTL (the disables and map writes on
