@@ -13,10 +13,12 @@ stage ran on the sources of commit 24d5c8b (the stage inputs of the later
 commits fcc2e51 and after are equal by content, ``make check-stages`` in a
 clone of fcc2e51 up to detailed routing).
 
-These runs had not ended when this record was written: both revisions were
-in the third round of their ECO, so no final database, GDS, views, sign-off
-run or own check of release 2.0 exists yet. What is below is read from the
-stage logs.
+Revision A ran through the final report and GDS. Revision B was stopped in
+the third round of its ECO to free cores for ``make ci``, since the
+session's time left no room for its sign-off. No views, sign-off run or
+``make signoff`` own checks of release 2.0 exist yet. What is below is read
+from the stage logs and, for A's final database, from ``make
+check-floorplan FINAL=1``.
 
 Synthesis
 ---------
@@ -49,9 +51,12 @@ Stages
    * - Detailed route and fill
      - 1 h 56 min 12 s
      - 1 h 48 min 50 s
-   * - ECO
-     - over 2 h 27 min, in round 3 when this was written
-     - the same
+   * - ECO (three rounds)
+     - 2 h 50 min 49 s
+     - stopped in round 3 after about 2 h 25 min
+   * - Final report and GDS
+     - 7 min 10 s
+     - not run
 
 Figures
 -------
@@ -86,14 +91,23 @@ Figures
      - 25 cells, 49 nets; setup +0.059 ns, hold +0.044 ns, 0 nets over a
        limit, 1 far clock pin
      - 19 cells, 30 nets; +0.045 ns, +0.041 ns, 1 net, 1 far clock pin
-   * - ECO round 3 (started)
-     - 6 cells, 12 nets
-     - 3 cells, 6 nets
+   * - ECO round 3
+     - 6 cells, 12 nets; setup +0.059 ns, hold +0.050 ns, 0 nets over a
+       limit, 1 far clock pin; kept
+     - 3 cells, 6 nets; stopped before its reading
+   * - Final database (``make check-floorplan FINAL=1``)
+     - utilization 50.19% within 49.5 to 50.5% (cells 1,799,856 um2, macros
+       937,978 um2, core 5,454,698 um2); 13 of 13 items passed: die 1.300
+       to 1, ten macros in five rows, 14 keep-outs empty, every port on its
+       edge, no west or east pin in the strip, no supply pin without a
+       net, no TopMetal2, chains of 1,957 and 1,572 flops
+     - not run
 
 The ECO stops after a round with no setup or hold miss, no net over a
 limit, no far clock pin and no SRAM clock lead fault, and keeps its best
 round after three. Round 2 of each revision left one far clock pin, so
-both went on to round 3. Each round's reroute runs the detailed router's
+both went on to round 3; A's round 3 left it too, and A kept round 3. The
+far clock pin was not traced. Each round's reroute runs the detailed router's
 passes over the whole design (A's round 2: passes of 7 min 36 s, 9 min 47
 s and 6 min 32 s among others), so a round takes most of an hour.
 
@@ -108,8 +122,9 @@ longer once routed was not traced.
 Not run
 -------
 
-The final report and GDS, the views, ``make signoff`` with ``--record``,
-the own checks and ``signoff run --release`` of either revision; the
-layout pictures of these runs; the final utilization of revision A, which
-sign-off and the own layout check hold to 49.5 to 50.5% (the clock tree
-read 50.0%, and the ECO rounds add cells).
+Revision B's third ECO round, final report and GDS. For both revisions:
+the views, ``make signoff`` with ``--record`` (so sign-off's own reading of
+the utilization goal), the own checks other than A's floorplan items
+(``check-layout``'s pin comparisons among them) and ``signoff run
+--release``. ``make pictures`` drew revision A's placed and routed
+databases into ``doc/images/placed.png`` and ``doc/images/routed.png``.

@@ -98,8 +98,8 @@ rtl_mends_trial_2,b,clock tree,,,,,,,54.0
 release_2_0_a,a,clock tree,,,,,,1787057,50.0
 release_2_0_a,a,global route,-0.033,-0.073,0.040,0,,,
 release_2_0_a,a,detailed route,-0.753,,-0.023,0,,,
-release_2_0_a,a,ECO round 2 (run not ended),0.059,,0.044,0,,,
+release_2_0_a,a,ECO (round 3 kept),0.059,,0.050,0,,1799856,50.19
 release_2_0_b,b,clock tree,,,,,,1774354,52.4
 release_2_0_b,b,global route,-0.020,-0.020,0.008,0,,,
 release_2_0_b,b,detailed route,-0.116,,-0.016,0,,,
-release_2_0_b,b,ECO round 2 (run not ended),0.045,,0.041,0,,,
+release_2_0_b,b,ECO round 2 (run stopped in round 3),0.045,,0.041,0,,,

@@ -11,12 +11,12 @@ single-port banks), timed at 148.5 MHz on `clk_video` and 125 MHz on
 scan netlist placed and routed again in an outline 5% shorter, which gives
 the south strip to the frame-sync block.
 
-![Routed layout of revision A, run release_1_1_a](doc/images/routed.png)
+![Routed layout of revision A, run release_2_0_a (final database, not signed off)](doc/images/routed.png)
 
 Release 2.0 opens the RTL again (see the plan, RTL freeze): it carries the
 RATE word of release 1.2 in the sources and mends sixteen faults found by
 driving the block at its ports (design review, rows 30 to 44). Both
-revisions are laid out again from it in an outline sized for its cells
+revisions are being laid out again from it in an outline sized for its cells
 (design review, row 45): revision A is 2,707.68 x 2,082.78 um and revision
 B 2,707.68 x 1,976.94 um (runs `release_2_0_a` and `release_2_0_b`, see
 Release 2.0). From release 1.1 both revisions carry 79
@@ -110,12 +110,15 @@ The outline is sized for the release 2.0 cells (plan, Area and outline)
 and both revisions were laid out again in runs `release_2_0_a` and
 `release_2_0_b` (record `runs/release_2_0.rst`). Revision A read 50.0%
 after the clock tree and B 52.4%; global route had no overflow and, after
-repair, setup -0.033 ns (A) and -0.020 ns (B) with hold met; after the
-ECO's second round A read setup +0.059 ns and hold +0.044 ns, and B +0.045
-ns and +0.041 ns with one net over a limit. Both runs were still in their
-third ECO round when this was written, so release 2.0 has no final
-database, views or sign-off run yet, and the targets table below is still
-release 1.1's and 1.2's.
+repair, setup -0.033 ns (A) and -0.020 ns (B) with hold met. After the
+ECO, A kept its third round at setup +0.059 ns and hold +0.050 ns with no
+net over a limit, and its final database reads 50.19% (cells 1.800 mm2
+and macros 0.938 mm2 over 5.455 mm2; `make check-floorplan FINAL=1`, 13
+of 13 items passed). Revision B read +0.045 ns and +0.041 ns after its
+second ECO round, with one net over a limit, and was stopped in its third
+round. Release 2.0 has no views or sign-off run yet, so the targets table
+below is still release 1.1's and 1.2's. The picture above is revision A's
+final database of run `release_2_0_a` (`make pictures`).
 
 The release 1.2 metal-only change is no longer part of the build or CI:
 its scripts and patches (`eco/`, `flow/scripts/eco_*`,
@@ -218,12 +221,13 @@ Open at the release: the items below.
 
 `signoff/pending` lists every open target with its figure; it is empty.
 
-- Release 2.0 is not signed off. Runs `release_2_0_a` and `release_2_0_b`
-  reached the third round of their ECO; the final databases, views,
+- Release 2.0 is not signed off. Run `release_2_0_a` reached revision A's
+  final database (50.19% by `make check-floorplan FINAL=1`); run
+  `release_2_0_b` was stopped in its third ECO round. The views,
   `make signoff SIGNOFF_ARGS=--record`, the own checks and
-  `signoff run ... --release` were not run (`runs/release_2_0.rst`).
-  Revision A's final utilization, which sign-off holds to 49.5 to 50.5%,
-  is therefore not known (50.0% after the clock tree).
+  `signoff run ... --release` were not run for either revision
+  (`runs/release_2_0.rst`). The ECO of each revision left one far clock
+  pin after every round, not traced.
 - Revision A's routed setup (-0.753 ns before the ECO) was far under its
   global-route figure (-0.033 ns), from a few long nets of the jitter
   buffer's read data and bank address; the ECO's first round mended it,
