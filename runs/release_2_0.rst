@@ -8,10 +8,11 @@ um, revision B 2,707.68 x 1,976.94 um. They ran in the project checkout's
 work area, emptied first, at 8 threads, revision A on cores 0 to 7 and
 revision B on cores 7 to 14, with ``make REVISION=a place`` and then one
 ``make`` per stage (``cts``, ``grt``, ``route``, ``eco``, ``final``) for
-each revision. Revision B started once A's placement was in place. Every
-stage ran on the sources of commit 24d5c8b (the stage inputs of the later
-commits fcc2e51 and after are equal by content, ``make check-stages`` in a
-clone of fcc2e51 up to detailed routing).
+each revision. Revision B started once A's placement was in place. The
+stages ran on a working tree whose stage inputs equal, by content, those
+of commit 24d5c8b, which was committed while they ran (``make
+check-stages`` in a clone of fcc2e51, whose stage inputs are the same:
+equal up to detailed routing, taken before the ECO had ended).
 
 Revision A ran through the final report and GDS. Revision B was stopped in
 the third round of its ECO to free cores for ``make ci``, since the
