@@ -50,6 +50,11 @@ exception is preceded by its reason. ``make views`` then reads each mode
 into a fresh OpenSTA session with the netlist, one Liberty corner and the
 SPEF of that corner, and fails on an object that matches nothing, an
 unconstrained endpoint or a setup or hold violation (``make check-views``).
+Each reset pin also reaches the data pin of the other clock's reset
+synchronizer; it has no input delay and is bounded by its
+``set_max_delay``, so OpenSTA lists those two endpoints as unconstrained,
+and the check counts an endpoint as constrained when that bound times a
+path to it.
 
 Each Liberty view is written in a session of its own, because with both
 corners loaded the fast view would take the slow clock-to-output and hide

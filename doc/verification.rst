@@ -197,8 +197,8 @@ names the damage.
      - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, its net is at most 0.025 pF and the slew at the pin from a ``sg13g2_buf_4`` is at most 0.1 ns at the slow corner
      - 0.2 pF added to ``clk_video``'s net in the SPEF
    * - ``check-views``
-     - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained and has no violation
-     - A renamed crossing pin, ``scan_in[0]`` without an arrival, a 4 ns video period
+     - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained (an endpoint that only a ``set_max_delay`` bound times counts as constrained) and has no violation
+     - A renamed crossing pin, ``vin0_valid`` without an arrival, a 4 ns video period
 
 Release 1.2 adds checks on the metal-only change. ``make signoff`` runs the
 base comparison before the ECO and the other two after it.

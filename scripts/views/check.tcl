@@ -27,13 +27,55 @@ if {$unmatched} {
 }
 
 # ENDPOINTS
+# check_setup lists every endpoint with no clocked arrival. An asynchronous input that reaches a
+# register's data pin (a reset pin that drives the other clock's reset synchronizer) has no input
+# delay and is bounded by set_max_delay -ignore_clock_latency instead, as the sign-off command's
+# timing section asks of asynchronous inputs; check_setup lists its endpoint all the same. Such an
+# endpoint counts as constrained only when that bound times a path to it. Any other listed
+# endpoint, or a line that this script does not read, fails.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
-  puts [string range $text 0 2000]
-  puts "FAIL views_sdc $name: $count unconstrained endpoints"
-  set failed 1
+set bounded 0
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.?\n(.*)$} $text -> count listed]} {
+  set unbounded {}
+  set unread {}
+  set read 0
+  foreach line [split [string trimright $listed] "\n"] {
+    if {![regexp {^  (\S+)$} $line -> endpoint]} {
+      lappend unread $line
+      continue
+    }
+    incr read
+    set object [get_pins -quiet $endpoint]
+    if {![llength $object]} {
+      set object [get_ports -quiet $endpoint]
+    }
+    set paths {}
+    if {[llength $object]} {
+      set paths [find_timing_paths -to $object -path_delay max]
+    }
+    set by_bound 0
+    foreach path $paths {
+      if {[$path is_path_delay]} {
+        set by_bound 1
+      }
+    }
+    if {$by_bound} {
+      incr bounded
+    } else {
+      lappend unbounded $endpoint
+    }
+  }
+  if {[llength $unread] || $read != $count} {
+    puts $text
+    puts "FAIL views_sdc $name: check_setup listed $count unconstrained endpoints and this script read $read"
+    set failed 1
+  } elseif {[llength $unbounded]} {
+    puts [string range [join $unbounded "\n"] 0 2000]
+    puts "FAIL views_sdc $name: [llength $unbounded] unconstrained endpoints"
+    set failed 1
+  }
 } elseif {[string trim $text] ne ""} {
   puts $text
   puts "FAIL views_sdc $name: check_setup reported a line that this script does not read"
@@ -49,6 +91,6 @@ if {$setup < 0.0 || $hold < 0.0} {
   set failed 1
 }
 if {!$failed} {
-  puts "PASS views_sdc $name: setup $setup ns, hold $hold ns, every object matched, no unconstrained endpoint"
+  puts "PASS views_sdc $name: setup $setup ns, hold $hold ns, every object matched, no unconstrained endpoint ($bounded bounded by set_max_delay alone)"
 }
 exit $failed

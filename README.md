@@ -369,7 +369,7 @@ SIGNOFF PASS signs the design off.
 | `make bench-depths` | The twelve bench runs at staging depths 2 and 3, each on a copy of the sources |
 | `make final` | Revision A from synthesis to GDS, each stage redone only when the content of its inputs changes |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, a stand-alone SDC per mode, pin list, and a manifest of their SHA-256 sums and sizes; fails when `make check-views` does |
-| `make check-views` | Each view SDC in a fresh OpenSTA session at each corner with the view netlist and SPEF; fails on an unmatched object, an unconstrained endpoint or a violation |
+| `make check-views` | Each view SDC in a fresh OpenSTA session at each corner with the view netlist and SPEF; fails on an unmatched object, an unconstrained endpoint (one that only a `set_max_delay` bound times counts as constrained) or a violation |
 | `make signoff` | The final database, its views, `signoff run` of the revision's configuration and every own check; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make check-reset-domains` | Each clock's registers, read from the RTL, must have asynchronous resets asserted only by that clock's own reset pin |
 | `make check-stages` | Each stage's input hash from this checkout against the one kept in the work area; fails on the first difference |
