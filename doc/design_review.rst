@@ -328,7 +328,8 @@ allows and comparing the outputs with the note and the plan. Rows 14, 16,
 fails on the RTL of release 1.2 and passes on release 2.0's (row 44's ran only on
 the release 2.0 RTL before its mend, where it failed); ``make
 bench-depths`` runs every bench run at staging depths 2 and 3 as well. Row
-45 is the outline that the grown RTL called for.
+45 is the outline that the grown RTL called for, and row 46 the spare grid
+that it left uncut.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +489,16 @@ bench-depths`` runs every bench run at staging depths 2 and 3 as well. Row
        2,082.78 um, B A less the south 28 rows; the limits hold the
        utilization of the requirements rather than a die area.
      - own layout check and sign-off goals on the final databases
+   * - 46
+     - The spare grid kept the rows cut from release 1.1's core height
+       (2,014.74 um) when the outline grew for row 45, so the band below
+       its southern row is 30.24 um deeper. Revision A's final database has
+       14 logic cells over the 250 um reach, the farthest at 254.4 um.
+       Revision B's has 23, the farthest at 268.6 um near its east edge
+       (2,594, 924 um), which this cause does not explain; not traced.
+     - low
+     - Cut the grid's rows from the core height of the revision A outline
+       in use, and trace B's east-edge cells before that layout. This
+       changes the placement stage, so it waits for the next layout of both
+       revisions.
+     - own spare check on both final databases (open)

@@ -334,6 +334,22 @@ release 1.1's and 1.2's until release 2.0's runs replace them.
 Sign-off status
 ---------------
 
+Release 2.0 is not signed off. Both revisions' final databases (runs
+``release_2_0_a`` and ``release_2_0_b``) passed every sign-off check but
+``rtl``, which we hold to be the command's fault (README, Open items), and
+both miss the plan's spare reach at a few cells (design review, row 46). Their views pass their own check at both corners:
+
+========== ===================== ===================== =====================
+Revision   Mode                  Slow: setup, hold     Fast: setup, hold
+========== ===================== ===================== =====================
+A          func                  +0.0590, +0.1170 ns   +2.0712, +0.0503 ns
+A          shift                 +1.1012, +0.1170 ns   +4.6910, +0.0503 ns
+B          func                  +0.0442, +0.1725 ns   +2.4999, +0.0418 ns
+B          shift                 +0.2223, +0.1758 ns   +4.5184, +0.0488 ns
+========== ===================== ===================== =====================
+
+The figures below are those of the signed-off releases 1.1 and 1.2.
+
 Release 1.1 is commit 8ae89ff. Revision A ended in SIGNOFF PASS in run
 ``release_1_1_a`` (29 checks, then 30 with ``--release``) and revision B in
 run ``release_1_1_b`` (30 checks), made from a fresh clone with an empty

@@ -475,6 +475,14 @@ logic cell of that run's final database within 240 um of a spare flop. A
 square grid at the same reach takes 99 points (0.54%), and a staggered grid
 with full 358 um rows at the edges left cells 288 um from a spare flop.
 
+The release 2.0 outline keeps this grid, whose rows were cut from release
+1.1's core height. Its core is 2,044.98 um high, so the band below the
+southern row is 30.24 um deeper, and run ``release_2_0_a`` left 14 logic
+cells at the south edge over the reach, the farthest at 254.4 um (design
+review, row 46). Run ``release_2_0_b`` left 23 cells over it, the farthest
+at 268.6 um near the east edge, not traced. The rows are to be cut from
+the new core height at the next layout.
+
 Placement. The grid is anchored at the core's north-west corner, as the
 macros are, so both revisions give a cluster the same name and the same
 offset from that corner. After global placement a flow script creates the

@@ -103,3 +103,6 @@ release_2_0_b,b,clock tree,,,,,,1774354,52.4
 release_2_0_b,b,global route,-0.020,-0.020,0.008,0,,,
 release_2_0_b,b,detailed route,-0.116,,-0.016,0,,,
 release_2_0_b,b,ECO round 2 (run stopped in round 3),0.045,,0.041,0,,,
+release_2_0_b,b,ECO (run again; round 3 kept),0.044,,0.049,0,,1784838,52.64
+release_2_0_a,a,sign-off (rtl failed),0.059,,0.050,,0,1799856,50.19
+release_2_0_b,b,sign-off (rtl failed),0.044,,0.049,,0,1784838,52.64

@@ -16,10 +16,12 @@ the south strip to the frame-sync block.
 Release 2.0 opens the RTL again (see the plan, RTL freeze): it carries the
 RATE word of release 1.2 in the sources and mends sixteen faults found by
 driving the block at its ports (design review, rows 30 to 44). Both
-revisions are being laid out again from it in an outline sized for its cells
+revisions are laid out again from it in an outline sized for its cells
 (design review, row 45): revision A is 2,707.68 x 2,082.78 um and revision
 B 2,707.68 x 1,976.94 um (runs `release_2_0_a` and `release_2_0_b`, see
-Release 2.0). From release 1.1 both revisions carry 79
+Release 2.0). Neither is signed off yet: sign-off's `rtl` check fails on
+both, which we take to be a fault of the command (see Open items), and
+both miss the plan's spare reach at a few cells. From release 1.1 both revisions carry 79
 clusters of spare cells in their base layers for a later fix in metal
 alone, and each clock pin drives a buffer of its own (see the plan, Spare
 cells and clock entry). Sign-off ran the kit's main DRC rule sets, not its
@@ -103,22 +105,37 @@ fresh clone of commit 985b290 with an empty `HOME` passed (5 passed, 0
 failed): 13 of 13 floorplan items on A's new placement, placed slack
 +0.007 ns on `clk_video` and +0.104 ns on `clk_fabric`, coverage 99.3% of
 lines and 98.6% of branches, mutants 28 of 30 and 16 of 20 with the same
-six survivors. Gate-level simulation has not been run on the mended
-sources.
+six survivors. Sign-off's gate-level simulation passed every bench run
+on the synthesized and final netlists of both revisions in the runs
+below.
 
 The outline is sized for the release 2.0 cells (plan, Area and outline)
 and both revisions were laid out again in runs `release_2_0_a` and
 `release_2_0_b` (record `runs/release_2_0.rst`). Revision A read 50.0%
 after the clock tree and B 52.4%; global route had no overflow and, after
 repair, setup -0.033 ns (A) and -0.020 ns (B) with hold met. After the
-ECO, A kept its third round at setup +0.059 ns and hold +0.050 ns with no
-net over a limit, and its final database reads 50.19% (cells 1.800 mm2
-and macros 0.938 mm2 over 5.455 mm2; `make check-floorplan FINAL=1`, 13
-of 13 items passed). Revision B read +0.045 ns and +0.041 ns after its
-second ECO round, with one net over a limit, and was stopped in its third
-round. Release 2.0 has no views or sign-off run yet, so the targets table
-below is still release 1.1's and 1.2's. The picture above is revision A's
-final database of run `release_2_0_a` (`make pictures`).
+ECO, A kept its third round at setup +0.059 ns and hold +0.050 ns and B
+its third at +0.044 ns and +0.049 ns, neither with a net over a limit.
+The final databases read 50.19% (A) and 52.64% (B).
+
+Views, `signoff run ... --record` and the own checks ran on both final
+databases in a clone of commit c59e39c (run record Release 2.0 layout runs).
+Each revision passed every sign-off check but `rtl`:
+
+| Revision | `signoff run ... --record` | Own checks |
+|---|---|---|
+| A | SIGNOFF FAIL: 27 passed, `rtl` failed; setup +0.0590 ns, hold +0.0503 ns, shift setup +1.1012 ns, clock slew 130.8 ps, power 97.04 mW, static drop 0.089% | every one passed but `check-spares` (14 logic cells over the 250 um reach, the farthest at 254.4 um) |
+| B | SIGNOFF FAIL: 28 passed (`frozen` too), `rtl` failed; setup +0.0442 ns, hold +0.0488 ns, shift setup +0.2223 ns, clock slew 134.8 ps, power 95.56 mW, static drop 0.069% | every one passed but `check-spares` (23 logic cells over the reach, the farthest at 268.6 um) |
+
+The `rtl` check lists `s_axil_wready` as an output that differs from the
+RTL, with the upper write-data inputs of banks 6 and 7 and thousands of
+registers, although synthesis only merged registers that the RTL loads
+alike, and sign-off's `equiv` proved the final netlists equal to the
+synthesized one. The same command fails release 1.1's RTL and netlist in
+the same way, which it passed at release 1.1, so both revisions carry a
+`tool:` row in `signoff/pending`. No `--release` run was made. The
+targets table below is still release 1.1's and 1.2's. The picture above
+is revision A's final database of run `release_2_0_a` (`make pictures`).
 
 The release 1.2 metal-only change is no longer part of the build or CI:
 its scripts and patches (`eco/`, `flow/scripts/eco_*`,
@@ -221,18 +238,31 @@ Open at the release: the items below.
 
 `signoff/pending` lists every open target with its figure; it is empty.
 
-- Release 2.0 is not signed off. Run `release_2_0_a` reached revision A's
-  final database (50.19% by `make check-floorplan FINAL=1`); run
-  `release_2_0_b` was stopped in its third ECO round. The views,
-  `make signoff SIGNOFF_ARGS=--record`, the own checks and
-  `signoff run ... --release` were not run for either revision
-  (`runs/release_2_0.rst`). The ECO of each revision left one far clock
-  pin after every round, not traced.
+- Release 2.0 is not signed off. Sign-off's `rtl` check fails on both
+  revisions, and on release 1.1's RTL and netlist as well, which it passed
+  at release 1.1; we take the failure to be the command's and list it as a
+  `tool:` row in `signoff/pending` (run record Release 2.0 layout runs, The
+  rtl check). No own check of the final netlist against the RTL stands
+  in for it yet.
+- Revision A's final database leaves 14 logic cells at its south edge
+  over the plan's 250 um reach to a spare flop, the farthest at 254.4 um,
+  because the spare grid's rows were cut from release 1.1's core height
+  (design review, row 46). Revision B's leaves 23, the farthest at 268.6
+  um near its east edge, for a cause not traced. `make check-spares` fails
+  on both, and the rows `own-checks:check-spares:reach-a` and `reach-b`
+  list them. Cutting the rows again
+  changes the placement stage of both revisions, so it waits for the next
+  layout.
+- The views and sign-off runs of release 2.0 ran in a clone outside the
+  project checkout's parent folder, so sign-off's `lock` check printed N/A
+  there; `signoff lock` in the checkout printed LOCK PASS.
+- Revision A's ECO left one far clock pin (over 0.17 ns of slew at the slow
+  corner) after each round, not traced; sign-off's clock slew bar passed
+  (130.8 ps at the typical corner against 150).
 - Revision A's routed setup (-0.753 ns before the ECO) was far under its
   global-route figure (-0.033 ns), from a few long nets of the jitter
   buffer's read data and bank address; the ECO's first round mended it,
   and the cause was not traced.
-- Gate-level simulation was not run on the sources with the stop mend.
 
 - Several new bench phases aim at a one-cycle window through searches or
   fixed leads measured on the present RTL (the disables and map writes on
