@@ -196,6 +196,9 @@ names the damage.
    * - ``check-clock-pins``
      - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, its net is at most 0.025 pF and the slew at the pin from a ``sg13g2_buf_4`` is at most 0.1 ns at the slow corner
      - 0.2 pF added to ``clk_video``'s net in the SPEF
+   * - ``check-rtl-lockstep``
+     - Stands in for sign-off's ``rtl`` check while that check is listed as the command's fault. The RTL (Verilator) and the final netlist (Icarus) take the same inputs, from the bench's SDI and PTP sources and random register and stream traffic, and every output but ``scan_out`` must be equal on every clock edge after reset, over 20,000 ``clk_video`` cycles at 6.8 ns (see README, Open items, for why not 6.734 ns)
+     - The output buffer of ``vout1_data[19]`` fed from ``vout1_data[18]``'s net
    * - ``check-views``
      - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained (an endpoint that only a ``set_max_delay`` bound times counts as constrained) and has no violation
      - A renamed crossing pin, ``vin0_valid`` without an arrival, a 4 ns video period

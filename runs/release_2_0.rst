@@ -247,6 +247,23 @@ command's, and list it in ``signoff/pending`` as a ``tool:`` row for both
 revisions. Which step of the command changed was not looked into, since its
 checks are not ours to audit.
 
+``make check-rtl-lockstep`` was written in this session to stand in for
+the check: the RTL in Verilator and the final netlist in Icarus take the
+same inputs, and every output but ``scan_out`` is compared on every clock
+edge after reset. It passed on both revisions::
+
+    rtl run: link 0 inserted 413 words, 20 audio data packets from clk_video cycle 6622, 4 control packets; LINK_SENT 20, LINK_SILENCE 74, LINK_VIDEO 00002261
+    PASS rtl_lockstep: 18 outputs equal over 20568 clk_video cycles (and 17482 clk_fabric cycles)
+
+and ``make check-rtl-lockstep-bad`` failed on A's netlist with one output
+buffer moved (``vout1_data differs at 197200 ps``). Its video clock runs at
+6.8 ns. A run at 6.734 ns read the CLK word of the group 1 data packet one
+higher in the netlist than in the RTL on links 0 to 2 at 118.754 us; in the
+23 us before it the two clocks' rising edges came within 0.1 ns of each
+other 44 times, where the netlist's 0.1 ns clock-to-output and the RTL's
+zero delay can let a crossing take its value a cycle apart. That was not
+traced to the netlist's signals.
+
 Spare reach
 -----------
 

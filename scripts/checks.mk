@@ -20,9 +20,11 @@ SIM_MODELS = $(CHECKS_WORK)/cells.v $(KIT_CELLS)/sg13g2_udp.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
 OWN_CHECKS = check-scan-shift check-reset-state check-reset-domains check-video-latency check-layout \
-  check-topmetal2 check-clock-tree check-antenna check-outline check-spares check-clock-pins
+  check-topmetal2 check-clock-tree check-antenna check-outline check-spares check-clock-pins \
+  check-rtl-lockstep
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-views-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-views-bad \
+  check-rtl-lockstep check-rtl-lockstep-bad
 
 own-checks:
 	@failed=""; \
@@ -95,6 +97,43 @@ check-reset-domains:
 # VIDEO LATENCY
 check-video-latency: $(CHECKS_WORK)/cells.v $(CHECK_NETLIST)
 	$(call simulate,video_latency,600)
+
+# RTL LOCKSTEP
+# Icarus cannot read the RTL and Verilator cannot clock the kit's cell models, so Verilator runs
+# the RTL with the bench's SDI and PTP sources and writes every input and sampled output, and
+# Icarus plays those inputs into the netlist and compares its outputs at every clock.
+LOCKSTEP_WORK = $(CHECKS_WORK)/lockstep
+LOCKSTEP_DIR = $(LOCKSTEP_WORK)/$(CHECKS_RUN)
+LOCKSTEP_CYCLES ?= 20000
+LOCKSTEP_RECORD = $(LOCKSTEP_WORK)/rtl/record
+LOCKSTEP_SOURCES = tb/margam_tb_pkg.sv tb/margam_sdi_source.sv tb/margam_ptp_source.sv $(RTL) \
+  $(filter $(KIT_SRAMS)/%,$(SIM_MODELS)) scripts/checks/rtl_lockstep_tb.sv
+
+$(LOCKSTEP_RECORD): $(LOCKSTEP_SOURCES)
+	@mkdir -p $(@D)
+	@timeout 900 verilator --binary --timing -DRECORD -DFUNCTIONAL --timescale 1ns/1ps --x-assign 0 \
+	  --x-initial 0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -j 4 \
+	  --Mdir $(@D)/obj --top-module margam_rtl_lockstep_tb -o record $(LOCKSTEP_SOURCES) \
+	  > $(@D)/build.log 2>&1 || { grep -m 20 %Error $(@D)/build.log; echo "FAIL rtl_lockstep: the RTL does not build"; exit 1; }
+	cp $(@D)/obj/record $@
+
+check-rtl-lockstep: $(CHECKS_WORK)/cells.v $(CHECK_NETLIST) $(LOCKSTEP_RECORD)
+	@mkdir -p $(LOCKSTEP_DIR)
+	@echo "rtl_lockstep: RTL against $(CHECK_NETLIST), $(LOCKSTEP_CYCLES) clk_video cycles"
+	@rm -f $(LOCKSTEP_DIR)/vectors.txt
+	@timeout 600 $(LOCKSTEP_RECORD) +vectors=$(LOCKSTEP_DIR)/vectors.txt +cycles=$(LOCKSTEP_CYCLES) \
+	  > $(LOCKSTEP_DIR)/record.log 2>&1; \
+	status=$$?; grep "^rtl run:" $(LOCKSTEP_DIR)/record.log; \
+	[ $$status -eq 0 ] && grep -q "^rtl run: link 3" $(LOCKSTEP_DIR)/record.log || \
+	  { tail -20 $(LOCKSTEP_DIR)/record.log; echo "FAIL rtl_lockstep: the RTL run did not finish"; exit 1; }
+	@timeout 600 iverilog -g2012 -DFUNCTIONAL -s margam_rtl_lockstep_tb -o $(LOCKSTEP_DIR)/sim.vvp \
+	  scripts/checks/rtl_lockstep_tb.sv $(CHECK_NETLIST) $(SIM_MODELS) > $(LOCKSTEP_DIR)/compile.log 2>&1; \
+	status=$$?; grep -v "sorry: ifnone with an edge-sensitive path" $(LOCKSTEP_DIR)/compile.log | head -20; \
+	[ $$status -eq 0 ] || { echo "FAIL rtl_lockstep: $(CHECK_NETLIST) does not compile"; exit 1; }
+	@timeout 1200 vvp -n $(LOCKSTEP_DIR)/sim.vvp +vectors=$(LOCKSTEP_DIR)/vectors.txt > $(LOCKSTEP_DIR)/run.log 2>&1; \
+	status=$$?; cat $(LOCKSTEP_DIR)/run.log; \
+	[ $$status -eq 0 ] && grep -q "^PASS rtl_lockstep:" $(LOCKSTEP_DIR)/run.log || \
+	  { grep -q "^FAIL rtl_lockstep:" $(LOCKSTEP_DIR)/run.log || echo "FAIL rtl_lockstep: the netlist run did not finish"; exit 1; }
 
 # LAYOUT
 # Revision B is held to revision A's final pins, and each revision to its own floorplan.
@@ -186,16 +225,16 @@ check-antenna: $(CHECKS_WORK)/antenna_strict.drc
 # DAMAGED INPUTS
 comma := ,
 # A damaged input must fail its check with the message that names the damage, not for another
-# reason such as a missing file.
+# reason such as a missing file. The log goes to the fourth argument's folder when one is given.
 define expect_failure
-	@if $(CHECKS_MAKE) $(1) CHECKS_RUN=bad $(2) > $(CHECKS_WORK)/bad/$(1).log 2>&1; then \
-	  cat $(CHECKS_WORK)/bad/$(1).log; echo "$(1) passed a damaged input"; exit 1; \
+	@if $(CHECKS_MAKE) $(1) CHECKS_RUN=bad $(2) > $(or $(4),$(CHECKS_WORK)/bad)/$(1).log 2>&1; then \
+	  cat $(or $(4),$(CHECKS_WORK)/bad)/$(1).log; echo "$(1) passed a damaged input"; exit 1; \
 	fi; \
-	grep -E "^(FAIL|unknown:)" $(CHECKS_WORK)/bad/$(1).log; \
-	if grep -q -E "$(3)" $(CHECKS_WORK)/bad/$(1).log; then \
+	grep -E "^(FAIL|unknown:)" $(or $(4),$(CHECKS_WORK)/bad)/$(1).log; \
+	if grep -q -E "$(3)" $(or $(4),$(CHECKS_WORK)/bad)/$(1).log; then \
 	  echo "$(1) failed on the damaged input, as it must"; \
 	else \
-	  cat $(CHECKS_WORK)/bad/$(1).log; echo "$(1) failed without reporting $(3)"; exit 1; \
+	  cat $(or $(4),$(CHECKS_WORK)/bad)/$(1).log; echo "$(1) failed without reporting $(3)"; exit 1; \
 	fi
 endef
 
@@ -238,6 +277,13 @@ check-reset-domains-bad: $(CHECKS_WORK)/bad/margam_aemb.sv
 
 check-video-latency-bad: $(CHECKS_WORK)/bad/video_latency.v
 	$(call expect_failure,check-video-latency,CHECK_NETLIST=$<,^FAIL video_latency: latencies)
+
+$(LOCKSTEP_WORK)/bad/netlist.v: $(CHECK_NETLIST) tests/cases/bad_rtl_lockstep.tcl
+	@mkdir -p $(@D)
+	tclsh tests/cases/bad_rtl_lockstep.tcl $< $@
+
+check-rtl-lockstep-bad: $(LOCKSTEP_WORK)/bad/netlist.v
+	$(call expect_failure,check-rtl-lockstep,CHECK_NETLIST=$<,^FAIL rtl_lockstep: vout1_data differs at [0-9]+ ps,$(LOCKSTEP_WORK)/bad)
 
 $(CHECKS_WORK)/bad/utilization.odb: $(CHECK_ODB)
 	@mkdir -p $(@D)

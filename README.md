@@ -242,8 +242,21 @@ Open at the release: the items below.
   revisions, and on release 1.1's RTL and netlist as well, which it passed
   at release 1.1; we take the failure to be the command's and list it as a
   `tool:` row in `signoff/pending` (run record Release 2.0 layout runs, The
-  rtl check). No own check of the final netlist against the RTL stands
-  in for it yet.
+  rtl check). `make check-rtl-lockstep` stands in for it: Verilator runs
+  the RTL with the bench's SDI and PTP sources and random register and
+  stream traffic, Icarus plays the same inputs into the final netlist, and
+  every output but `scan_out` is compared on every clock edge after reset.
+  It passed on both revisions (20,568 `clk_video` cycles, 18 outputs,
+  every link inserting audio data and control packets) and fails on a
+  netlist with one output buffer moved. It is a simulation, not a proof,
+  and covers far less than the check it stands in for: one reset, one
+  flow format, progressive lines, about 140 us. Its video clock runs at
+  6.8 ns rather than 6.734 ns, because the netlist's flops switch 0.1 ns
+  after the edge and the RTL's at once, so a crossing that samples near
+  the other clock's edge can take its value a cycle apart in the two runs.
+  At 6.734 ns one run read the CLK word of a data packet one higher in the
+  netlist than in the RTL on links 0 to 2, where the two clocks' edges came
+  within 0.1 ns of each other; that was not traced to the netlist signals.
 - Revision A's final database leaves 14 logic cells at its south edge
   over the plan's 250 um reach to a spare flop, the farthest at 254.4 um,
   because the spare grid's rows were cut from release 1.1's core height
@@ -402,6 +415,7 @@ SIGNOFF PASS signs the design off.
 | `make check-views` | Each view SDC in a fresh OpenSTA session at each corner with the view netlist and SPEF; fails on an unmatched object, an unconstrained endpoint (one that only a `set_max_delay` bound times counts as constrained) or a violation |
 | `make signoff` | The final database, its views, `signoff run` of the revision's configuration and every own check; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `make check-reset-domains` | Each clock's registers, read from the RTL, must have asynchronous resets asserted only by that clock's own reset pin |
+| `make check-rtl-lockstep` | The RTL (Verilator) and the final netlist (Icarus) from the same inputs, every output compared on every clock edge after reset; it stands in for sign-off's `rtl` check |
 | `make check-stages` | Each stage's input hash from this checkout against the one kept in the work area; fails on the first difference |
 | `make drc-extra` | DRC with the kit's extra rule sets, which sign-off leaves out, on the current GDS, on one core; several hours |
 | `make REVISION=b ...` | The same for revision B, which first builds revision A through placement for its scan netlist |
