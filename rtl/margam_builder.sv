@@ -144,8 +144,10 @@ module margam_builder (
   // for three cycles (a stop: words come every cycle at 3G and every other at 1.5G), has no line
   // to place it. It is queued as expired, so that the timestamps stay consecutive and it counts
   // once in missed, and every set still due expires with it, so that nothing waits for a line
-  // across a stop and the queue drains while the input sends nothing. Before the first lock
-  // after a reset the instants queue as before and the restart at lock discards them.
+  // across a stop and the queue drains while the input sends nothing. A stop is judged whatever
+  // the lock, from the video reset on. Before the first lock after the reset, an input whose
+  // word count has saturated (8,191 valid words with no EAV, longer than any line) has no TRS;
+  // an input that is still locking queues its instants, and the restart at lock discards them.
   logic [1:0] idle_cycles;         // cycles since the last valid word, up to 3
   logic       lock_seen;
   logic       tick_dropped;
@@ -167,7 +169,8 @@ module margam_builder (
   end
 
   assign tick = media_tick && media_valid && enable_sampled;
-  assign tick_dropped = tick && (line_locked ? idle_cycles == 2'd3 : lock_seen);
+  assign tick_dropped = tick && (idle_cycles == 2'd3
+                               || (!line_locked && (lock_seen || word_count == 13'h1FFF)));
   assign tick_after_eav = line_length_valid && !line_eav && word_count >= line_length;
   assign tick_phase = (line_eav || tick_after_eav) ? word_count - line_length : word_count;
 

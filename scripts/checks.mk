@@ -165,8 +165,8 @@ check-clock-tree:
 
 # SPARE CELLS
 # The clusters of the plan ("Spare cells and clock entry") on the final database: one on each of
-# the 79 grid points, and every functional logic cell within 250 um (Manhattan) of a spare flop.
-SPARE_CLUSTERS = 79
+# the 84 grid points, and every functional logic cell within 250 um (Manhattan) of a spare flop.
+SPARE_CLUSTERS = 84
 SPARE_REACH = 250
 
 # On an ECO database, CHECK_USED_SPARES names the file whose spare_* words are the spares in use

@@ -17,15 +17,16 @@ set ::margam_spare_rows {
 }
 # A tie cell drives at most 8 inputs, the kit's fanout limit.
 set ::margam_spare_tie_fanout 8
-# Grid rows from the north-west corner of the core, 223.86 um apart (revision A's core height in
-# 9 rows). Inside, the rows are staggered with points 358.18 um apart; the north and south rows
-# face the core edge and have points 238.91 um apart. Each row is {pitch offset count}, the
-# offset in pitches from the west core edge, and a point past the east edge sits on it.
-# Revision B uses the same points.
-set ::margam_spare_row_pitch 223.86
+# Grid rows from the north-west corner of the core, 227.22 um apart (revision A's core height,
+# 2,044.98 um, in 9 rows). Inside, the rows are staggered with points 333.42 um apart (the core
+# width, 2,667.36 um, in 8 pitches), so that the rows of 9 points end on both core edges and the
+# rows of 8 leave half a pitch at each edge. The north and south rows face the core edge and have
+# 12 points 222.28 um apart. Each row is {pitch offset count}, the offset in pitches from the
+# west core edge, and a point past the east edge sits on it. Revision B uses the same points.
+set ::margam_spare_row_pitch 227.22
 set ::margam_spare_grid {
-  {238.91 0.5 11} {358.18 0 9} {358.18 0.5 7} {358.18 0 9} {358.18 0.5 7} {358.18 0 9}
-  {358.18 0.5 7} {358.18 0 9} {238.91 0.5 11}
+  {222.28 0.5 12} {333.42 0 9} {333.42 0.5 8} {333.42 0 9} {333.42 0.5 8} {333.42 0 9}
+  {333.42 0.5 8} {333.42 0 9} {222.28 0.5 12}
 }
 
 proc margam_spare_insts {} {
