@@ -516,6 +516,23 @@ for {set round 1} {$round <= 3} {incr round} {
       ![llength $early_sram_pins] && ![llength $::late_sram_pins]} {
     break
   }
+
+  # A round that leaves only the far clock pins of the round before stops the ECO: the buffer at
+  # their centre did not bring them under the bar, and another round would only add one more (run
+  # release_2_0_a kept one far pin through rounds 2 and 3).
+  set far_names {}
+  dict for {net_name pins} $far_pins {
+    foreach pin $pins {
+      lappend far_names [get_full_name $pin]
+    }
+  }
+  set far_names [lsort $far_names]
+  if {$round > 1 && $setup_slack >= 0.0 && $hold_slack >= $hold_floor && ![llength $overloaded] && \
+      ![llength $early_sram_pins] && ![llength $::late_sram_pins] && $far_names eq $previous_far_names} {
+    utl::info FLW 973 "Far clock pins left as in the round before: $far_names."
+    break
+  }
+  set previous_far_names $far_names
 }
 
 # RESULT
