@@ -527,7 +527,7 @@ as seen by the builder. The EAV and the tick are both taken at the inserter's
 decision stage, which holds the word that was at ``vinN`` five ``clk_video``
 cycles earlier. The tick reaches the builder up to 10 ``clk_video``
 cycles after the PTP time at the ports passes the instant, and up to 16 when
-the tick before it passed less than 48 ns earlier. The testbench allows 13.
+the tick before it passed less than 48 ns earlier.
 mpf is 0 when the packet is on the line whose EAV first
 follows the instant and 1 when it is on the line after that.
 

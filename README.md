@@ -236,7 +236,7 @@ Open at the release: the items below.
 
 ## Open items
 
-`signoff/pending` lists every open target with its figure; it is empty.
+`signoff/pending` lists every open target with its figure.
 
 - Release 2.0 is not signed off. Sign-off's `rtl` check fails on both
   revisions, and on release 1.1's RTL and netlist as well, which it passed
