@@ -325,11 +325,12 @@ Release 2.0 changes the RTL and the outline. Rows 30 to 44 are faults of the RTL
 driving ``margam_aemb`` at its ports with inputs that the interface note
 allows and comparing the outputs with the note and the plan. Rows 14, 16,
 17 and 18 above had fixes that left these cases open. Each row's test
-fails on the RTL of release 1.2 and passes on release 2.0's (row 44's ran only on
-the release 2.0 RTL before its mend, where it failed); ``make
-bench-depths`` runs every bench run at staging depths 2 and 3 as well. Row
-45 is the outline that the grown RTL called for, and row 46 the spare grid
-that it left uncut.
+fails on the RTL of release 1.2 and passes on release 2.0's (rows 44's and
+47's ran only on the release 2.0 RTL before their mends, where they
+failed); ``make bench-depths`` runs every bench run at staging depths 2 and
+3 as well. Row 45 is the outline that the grown RTL called for, row 46 the
+spare grid cut again for it, and row 47 a case that row 44's fix left
+open.
 
 .. list-table::
    :header-rows: 1
@@ -490,15 +491,29 @@ that it left uncut.
        utilization of the requirements rather than a die area.
      - own layout check and sign-off goals on the final databases
    * - 46
-     - The spare grid kept the rows cut from release 1.1's core height
-       (2,014.74 um) when the outline grew for row 45, so the band below
-       its southern row is 30.24 um deeper. Revision A's final database has
-       14 logic cells over the 250 um reach, the farthest at 254.4 um.
-       Revision B's has 23, the farthest at 268.6 um near its east edge
-       (2,594, 924 um), which this cause does not explain; not traced.
+     - The spare grid kept the rows cut from release 1.1's core (2,014.74 um
+       high, 2,628.00 um wide) when the outline grew for row 45. The band
+       below its southern row was 30.24 um deeper, and its inner rows of 7
+       points ended 340 um short of the wider core's east edge. Revision
+       A's final database had 14 logic cells over the 250 um reach (254.4 um
+       at the south edge), B's 23 (268.6 um near the east edge).
      - low
-     - Cut the grid's rows from the core height of the revision A outline
-       in use, and trace B's east-edge cells before that layout. This
-       changes the placement stage, so it waits for the next layout of both
-       revisions.
-     - own spare check on both final databases (open)
+     - The rows are cut from revision A's release 2.0 core: 9 rows 227.22
+       um apart, inner points 333.42 um apart in rows of 9 and 8 that reach
+       within half a pitch of both core edges, and 12 points on the north
+       and south rows; 84 clusters.
+     - own spare check on both final databases (runs
+       ``release_2_0_regrid_a`` and ``release_2_0_regrid_b``)
+   * - 47
+     - An enabled link whose input sent no word, or only words without TRS,
+       from the video reset on queued its instants as waiting, because row
+       44's judgement applied only after a first lock. With no EAV nothing
+       aged, and each overflow of the six-entry queue restarted the link and
+       counted one set in seven in LINK_MISSED.
+     - minor
+     - A stop (no valid word in three cycles) is judged at any lock, and
+       before the first lock an input with 8,191 valid words since the last
+       EAV or the reset has no TRS. Each such set expires and counts once.
+     - test=reset_video (links 3 and 1 stopped and without TRS across a
+       video reset: LINK_MISSED equal to the instants, no lock, no data
+       packet)

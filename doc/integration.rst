@@ -228,10 +228,10 @@ scan shift simulation of all eight chains).
 Spare cells for metal-only changes
 ----------------------------------
 
-From release 1.1 both revisions carry 79 spare clusters in their base
-layers, named ``spare_<row>_<column>_*``, and a fix after the masks of the
-base layers are made can use only these cells and new wiring on Metal1 to
-Metal5. Each cluster holds:
+Both revisions carry 84 spare clusters in their base layers, on the
+grid of the plan (Spare cells and clock entry), named
+``spare_<row>_<column>_*``, and a fix after the masks of the base layers
+are made can use only these cells and new wiring on Metal1 to Metal5. Each cluster holds:
 
 - logic: 2 ``sg13g2_inv_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``,
   ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and
@@ -303,9 +303,9 @@ Release 2.0: RTL mends
 ----------------------
 
 Release 2.0 carries the RATE word of release 1.2 in its RTL and mends the
-faults in rows 30 to 44 of the design review. Both revisions are laid out
-again in a larger outline (row 45), so every view changes. The ports, the pin list and the register map
-stay as they are. What software and the chip can see:
+faults in rows 30 to 44 and 47 of the design review. Both revisions are
+laid out again in a larger outline (row 45), so every view changes. The
+ports, the pin list and the register map stay as they are. What software and the chip can see:
 
 - IRQ_STATUS bit 0 rises only with FRAMES_MALFORMED, FRAMES_ERRORED and
   SSRC_MISMATCH. Unmatched, duplicate and overflowing frames no longer set
@@ -322,9 +322,10 @@ stay as they are. What software and the chip can see:
   each crossing reset follows its own domain's reset pin only.
 - The media count no longer steps in the last 42 us of PTP second
   2^48 - 1.
-- A set whose instant falls while a link's input sends no word, or after it
-  has lost its lock, is dropped and counted in LINK_MISSED together with
-  the sets still due; the link no longer restarts on the queue's overflow.
+- A set whose instant falls while a link's input sends no word or has no
+  TRS, from the video reset on, is dropped and counted in LINK_MISSED
+  together with the sets still due; the link no longer restarts on the
+  queue's overflow.
 - Revision A grows to 2,707.68 x 2,082.78 um and revision B to 2,707.68 x
   1,976.94 um; the strip that B leaves stays 105.84 um high.
 

@@ -588,11 +588,12 @@ before SAV.
   position since the last TRS loss or change. LINK_VIDEO[0] shows it, and
   LINK_VIDEO[13:2] gives the words per line. Lock and LINK_VIDEO keep their
   values while ``vinN_valid`` stays 0. A set whose instant falls while
-  ``vinN_valid`` stays 0, or while the input has no TRS, is dropped and
-  counted in LINK_MISSED. The builder judges this when the tick reaches it
-  (no valid word in the last three ``clk_video`` cycles, or lock lost since
-  the first lock after the video reset), and every set still due then is
-  dropped and counted with it.
+  ``vinN_valid`` stays 0, or while the input has no TRS, from the video
+  reset on, is dropped and counted in LINK_MISSED. The builder judges this
+  when the tick reaches it (no valid word in the last three ``clk_video``
+  cycles, lock lost since the first lock after the video reset, or, before
+  that first lock, 8,191 valid words since the last EAV or the reset), and
+  every set still due then is dropped and counted with it.
 - A packet opens at the first HANC word of its stream that follows every
   existing ancillary packet, when the words left before the SAV predicted
   from the previous line are at least the packet length.

@@ -712,6 +712,7 @@ module margam_tb;
   // clk_video edge, so that the sinks count the edges after it from a known point.
   bit release_after_video_edge = 1'b0;
   int video_releases = 0;
+  int releases_unchecked [4] = '{0, 0, 0, 0};   // input stopped across the release
 
   // Either reset also holds every crossing, the packet FIFO and the video-side counters
   function automatic void assert_resets(bit video, bit fabric);
@@ -1227,6 +1228,78 @@ module margam_tb;
     end
   endtask
 
+  // Link 3's input stops at the end of a line and link 1's sends words with no TRS, both from
+  // before a video reset, so neither link locks after it. Each of their sets must count once in
+  // LINK_MISSED, with no restart that drops sets uncounted. Before its first lock a builder takes
+  // an input for one without TRS only once 8,191 valid words have passed with no EAV, so the
+  // count starts at the first instant after that.
+  task automatic reset_with_inputs_down();
+    localparam int STOPPED = 3;
+    localparam int NO_TRS = 1;
+    localparam int INSTANTS = 14;     // over twice the builder's due queue of six
+    int links [2] = '{STOPPED, NO_TRS};
+    string inputs [2] = '{"stopped", "without TRS"};
+    sink_results_t earlier [2];
+    logic [31:0] missed;
+    logic [31:0] video;
+    logic [31:0] count;
+    int released_word;
+    int stop_line;
+    int loss_line;
+
+    // inputs down
+    stop_line = source_line(STOPPED) + 1;
+    loss_line = source_line(NO_TRS) + 1;
+    source_pause(STOPPED, stop_line, 1'b1);
+    source_change(NO_TRS, -1, 2200, loss_line, 1 << 30);
+    foreach (links[i])
+      u_scoreboard.relax(links[i], $time + 100us);
+    while (source_line(STOPPED) < stop_line || source_line(NO_TRS) < loss_line)
+      @(posedge clk_fabric);
+
+    // video reset
+    pulse_reset(1'b1, 1'b0, 8 + $urandom % 53);
+    released_word = source_word(NO_TRS);
+    releases_unchecked[STOPPED]++;
+    wait_video_ready();
+
+    // counted window
+    while (source_word(NO_TRS) < released_word + 8191 + 100)
+      @(posedge clk_fabric);
+    count = u_ptp.count;
+    while (u_ptp.count == count)
+      @(posedge clk_fabric);
+    #2us;
+    foreach (links[i]) begin
+      u_axil.write_ok(link_register(links[i], LINK_MISSED), 32'd0);
+      earlier[i] = sink_results(links[i]);
+    end
+    count = u_ptp.count;
+    while (u_ptp.count != count + 32'(INSTANTS))
+      @(posedge clk_fabric);
+    #2us;
+    foreach (links[i]) begin
+      read_value(link_register(links[i], LINK_MISSED), missed);
+      read_value(link_register(links[i], LINK_VIDEO), video);
+      if (missed != 32'(INSTANTS))
+        report_error($sformatf("link %0d %s since the video reset: LINK_MISSED %0d after %0d instants, expected %0d",
+                               links[i], inputs[i], missed, INSTANTS, INSTANTS));
+      if (video[0])
+        report_error($sformatf("link %0d locked with its input %s", links[i], inputs[i]));
+      if (sink_results(links[i]).data_packets != earlier[i].data_packets)
+        report_error($sformatf("link %0d sent %0d data packets with its input down", links[i],
+                               sink_results(links[i]).data_packets - earlier[i].data_packets));
+    end
+
+    // inputs back
+    source_pause(STOPPED, -1, 1'b0);
+    source_change(NO_TRS, -1, 2200, -1, -1);
+    foreach (links[i]) begin
+      u_scoreboard.relax(links[i], $time + 100us);
+      wait_locked(links[i]);
+    end
+  endtask
+
   // TEST: ONE RESET ALONE
   // The video run starts in boot order, with the video side released after the fabric side has
   // been configured. Each run then resets its domain in full traffic, where the held beat and a
@@ -1353,6 +1426,9 @@ module margam_tb;
       expect_audio_resumes(16, {"after the ", name});
     end
 
+    if (video)
+      reset_with_inputs_down();
+
     // a read and a write of one register in one cycle: the read is served first
     if (!video) begin
       logic [1:0] write_response;
@@ -1376,9 +1452,9 @@ module margam_tb;
     // release checks on every link
     if (video)
       for (int link = 0; link < 4; link++)
-        if (sink_releases_checked(link) != video_releases)
+        if (sink_releases_checked(link) != video_releases - releases_unchecked[link])
           report_error($sformatf("link %0d: %0d of %0d video reset releases checked from edge 1 to 9", link,
-                                 sink_releases_checked(link), video_releases));
+                                 sink_releases_checked(link), video_releases - releases_unchecked[link]));
   endtask
 
   // TEST: BOTH RESETS, AND SWEEPS OVER CROSSINGS
