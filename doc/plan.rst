@@ -453,35 +453,29 @@ cluster moves off its point, and clusters must move where a point falls on a
 macro or keep-out. A staggered grid serves the reach with fewer points: with
 rows b apart and points a apart in a row, every other row shifted by a/2,
 the farthest place lies a/4 + b/2 from a point. We cut revision A's core
-height (2,014.74 um) into 9 rows, b = 223.86 um, and take a = 358.18 um, so
-the farthest place lies 201.5 um from a point and 48.5 um are left for the
-moves. The north and south rows have no row beyond them, so they take a
-square pitch of 238.91 um (11 points across the core's 2,628.00 um), whose
-farthest place lies 231.4 um away. The inner rows hold 9 and 7 points in
-turn, the 9-point rows ending on both core edges.
+(2,667.36 x 2,044.98 um) into 9 rows, b = 227.22 um, and 8 pitches across,
+a = 333.42 um, so the farthest place inside lies 197.0 um from a point and
+53 um are left for the moves. The inner rows hold 9 and 8 points in turn:
+the 9-point rows end on both core edges and the 8-point rows half a pitch
+from them, so the edges are served as the inside is. The north and south
+rows have no row beyond them and lie b/2 from the core edge, so they take a
+square pitch of 222.28 um (12 points across), whose farthest place lies
+224.8 um away, at the core's corners.
 
 ===== ================== ======
 Rows  Points a row       Pitch
 ===== ================== ======
-0, 8  11                 238.91
-odd   9 (on both edges)  358.18
-2-6   7                  358.18
+0, 8  12                 222.28
+odd   9 (on both edges)  333.42
+2-6   8                  333.42
 ===== ================== ======
 
-Every one of the 79 points has a legal place within 111.9 um of it, so there
-are 79 clusters: 1,580 cells and 0.0229 mm2, 0.43% of revision A's core.
-Placed on run ``release_1_0_a``'s global placement, the clusters leave every
-logic cell of that run's final database within 240 um of a spare flop. A
-square grid at the same reach takes 99 points (0.54%), and a staggered grid
-with full 358 um rows at the edges left cells 288 um from a spare flop.
-
-The release 2.0 outline keeps this grid, whose rows were cut from release
-1.1's core height. Its core is 2,044.98 um high, so the band below the
-southern row is 30.24 um deeper, and run ``release_2_0_a`` left 14 logic
-cells at the south edge over the reach, the farthest at 254.4 um (design
-review, row 46). Run ``release_2_0_b`` left 23 cells over it, the farthest
-at 268.6 um near the east edge, not traced. The rows are to be cut from
-the new core height at the next layout.
+That gives 84 clusters: 1,680 cells and 0.0244 mm2, 0.45% of revision A's
+core. On the nominal points, a 0.6 um sampling of both cores puts no place
+farther than 224.8 um from a point. The grid that release 1.1 cut from its
+own core (rows 223.86 um apart, 7-point rows of 358.18 um) left 301.0 um in
+revision A's release 2.0 core and 281.4 um in B's, at the south-east corner
+and at the east end of the 7-point rows.
 
 Placement. The grid is anchored at the core's north-west corner, as the
 macros are, so both revisions give a cluster the same name and the same
@@ -489,7 +483,7 @@ offset from that corner. After global placement a flow script creates the
 clusters (revision A) and places each one FIRM on the legal sites nearest
 its point, clear of macros, keep-outs and other clusters. Revision B
 inherits them with revision A's scan netlist and places them the same way
-on its own outline. Its lowest grid row lies 6.1 um above its core edge, so
+on its own outline. Its lowest grid row lies 7.8 um above its core edge, so
 those clusters take its lowest three rows.
 
 Pruning. The floorplan's ``eliminate_dead_logic`` and ``remove_buffers``
@@ -499,7 +493,7 @@ revision B and from creation in revision A. The tree builder cannot move a
 ``dont_touch`` sink (ODB-0370), so the spare flops are freed just before the
 tree is built and made ``dont_touch`` again after it.
 
-Utilization. Release 1.0 ended revision A at 49.82%. The spares add 0.43%,
+Utilization. Release 1.0 ended revision A at 49.82%. The spares add 0.45%,
 so A should end near 50.3%, inside its band of 49.5 to 50.5%. If it does
 not, the cluster is trimmed, drive strengths first and flops last.
 

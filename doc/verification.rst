@@ -191,7 +191,7 @@ names the damage.
      - Every shape on every layer inside the die
      - A TopMetal1 strap below the south edge
    * - ``check-spares``
-     - 79 spare clusters, each with the plan's 20 cells; every spare output open, every input held by a tie cell of its cluster (at most 8 a tie), the diode's pin open; each spare flop clocked through buffers alone from its own clock pin and below the entry buffer; every functional logic cell within 250 um (Manhattan) of a spare flop. On an ECO database the spares that the ECO script names are counted as used and the rest are held as before
+     - 84 spare clusters, each with the plan's 20 cells; every spare output open, every input held by a tie cell of its cluster (at most 8 a tie), the diode's pin open; each spare flop clocked through buffers alone from its own clock pin and below the entry buffer; every functional logic cell within 250 um (Manhattan) of a spare flop. On an ECO database the spares that the ECO script names are counted as used and the rest are held as before
      - The first cluster removed; the first cluster's inverter driving its nand gate's input; a connected inverter that the list of used spares leaves out
    * - ``check-clock-pins``
      - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, its net is at most 0.025 pF and the slew at the pin from a ``sg13g2_buf_4`` is at most 0.1 ns at the slow corner
