@@ -106,3 +106,9 @@ release_2_0_b,b,ECO round 2 (run stopped in round 3),0.045,,0.041,0,,,
 release_2_0_b,b,ECO (run again; round 3 kept),0.044,,0.049,0,,1784838,52.64
 release_2_0_a,a,sign-off (rtl failed),0.059,,0.050,,0,1799856,50.19
 release_2_0_b,b,sign-off (rtl failed),0.044,,0.049,,0,1784838,52.64
+release_2_0_regrid_a,a,global route after repair,0.035,0.000,0.049,0,,,
+release_2_0_regrid_b,b,global route after repair,0.012,0.000,0.045,0,,,
+release_2_0_regrid_a,a,ECO round 1,-0.045,,0.020,,,,
+release_2_0_regrid_b,b,ECO round 1,-0.023,,-0.124,,,,
+release_2_0_regrid_a,a,ECO round 2,-0.140,,-0.075,,,,
+release_2_0_regrid_b,b,ECO round 2,-0.021,,0.047,,,,

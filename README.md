@@ -21,9 +21,12 @@ revisions are laid out again from it in an outline sized for its cells
 B 2,707.68 x 1,976.94 um (runs `release_2_0_a` and `release_2_0_b`, see
 Release 2.0). Neither is signed off yet: sign-off's `rtl` check fails on
 both, which we take to be a fault of the command (see Open items), and
-both miss the plan's spare reach at a few cells. From release 1.1 both revisions carry 79
-clusters of spare cells in their base layers for a later fix in metal
-alone, and each clock pin drives a buffer of its own (see the plan, Spare
+both miss the plan's spare reach at a few cells. The builder mend of
+design review row 47 and a spare grid cut from the release 2.0 core (row
+46, 84 clusters) came after those runs; their new layout, runs
+`release_2_0_regrid_a` and `_b`, had not finished its ECO at this commit
+(see Open items). Both revisions carry clusters of spare cells in their
+base layers for a later fix in metal alone, and each clock pin drives a buffer of its own (see the plan, Spare
 cells and clock entry). Sign-off ran the kit's main DRC rule sets, not its
 extra ones, which the sign-off configurations leave out, as the command's
 release bars do above 10,000 cells.
@@ -257,15 +260,18 @@ Open at the release: the items below.
   At 6.734 ns one run read the CLK word of a data packet one higher in the
   netlist than in the RTL on links 0 to 2, where the two clocks' edges came
   within 0.1 ns of each other; that was not traced to the netlist signals.
-- Revision A's final database leaves 14 logic cells at its south edge
-  over the plan's 250 um reach to a spare flop, the farthest at 254.4 um,
-  because the spare grid's rows were cut from release 1.1's core height
-  (design review, row 46). Revision B's leaves 23, the farthest at 268.6
-  um near its east edge, for a cause not traced. `make check-spares` fails
-  on both, and the rows `own-checks:check-spares:reach-a` and `reach-b`
-  list them. Cutting the rows again
-  changes the placement stage of both revisions, so it waits for the next
-  layout.
+- The final databases of runs `release_2_0_a` and `release_2_0_b` miss
+  the plan's 250 um spare reach at 14 cells (A, 254.4 um) and 23 cells (B,
+  268.6 um), because their spare grid was cut for release 1.1's core.
+  `make check-spares` fails on both, and the rows
+  `own-checks:check-spares:reach-a` and `reach-b` list them. The grid is
+  now cut from the release 2.0 core (design review, row 46), and the
+  routed databases of runs `release_2_0_regrid_a` and `_b` read 223.6 and
+  222.6 um at the farthest cell. Those runs' ECO stages were still in
+  their third round at this commit, after round 2 read setup -0.140 ns and
+  hold -0.075 ns (A) and setup -0.021 ns (B) (record
+  `runs/release_2_0_regrid.rst`), so neither revision of the present RTL
+  and grid has a final database, views or sign-off run.
 - The views and sign-off runs of release 2.0 ran in a clone outside the
   project checkout's parent folder, so sign-off's `lock` check printed N/A
   there; `signoff lock` in the checkout printed LOCK PASS.
