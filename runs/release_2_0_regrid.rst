@@ -98,8 +98,10 @@ Figures
        limit, no far clock pin
      - 37 cells, 80 nets; -0.021 ns, +0.047 ns, 0 nets, no far clock pin
    * - ECO round 3
-     - 76 cells, 159 nets; running when this record was written
-     - 1 cell, 2 nets; running when this record was written
+     - 76 cells, 159 nets; setup -0.026 ns, hold +0.041 ns, 1 net over a
+       limit, no far clock pin; kept
+     - 1 cell, 2 nets; -0.023 ns, +0.050 ns, 0 nets; round 2 kept
+       (-0.021 ns, +0.047 ns)
 
 The ECO now ends once a round leaves only the far clock pins of the round
 before (commit b0bbb44), since run ``release_2_0_a`` spent its third round,
@@ -113,36 +115,10 @@ read.
 Not finished
 ------------
 
-Both ECO stages were in their third round when the work had to land, so
-neither revision has a final database, views, sign-off run or own-check
-run from these stages. The work area keeps every stage up to detailed
-routing of both revisions; a later session can reuse them only where
-``make check-stages`` prints them equal. If round 3 misses setup too, the
-ECO keeps its best round, which would still miss setup, and the cause of
-the round-to-round swing needs reading before another run.
-
-The rtl check
--------------
-
-Sign-off 1.6d read the rtl check again on A's synthesized database of
-this run (``signoff run signoff/margam_a.toml --only rtl -D stage=1_synth``,
-2 cores, 1,737 s)::
-
-    OPEN  rtl          3 of 6 items passed, 1737 s
-            fail outputs: 1 of 127 outputs differ from the RTL: s_axil_wready
-            fail registers: 12330 of 14100 registers' next states differ from the RTL: u_builder0.block_digits[0], ...
-            fail macros: 256 of 2872 macro inputs differ from the RTL: u_jitter_buffer.u_bank7.u_macro/A_DIN[32], ...
-
-That is the failure of the earlier runs (12,275 of 14,106 registers on the
-first release 2.0 synthesis), so the ``tool:`` rows stay.
-
-CI
---
-
-``make ci`` in a fresh clone of commit 5235011 beside the checkout, with
-an empty ``HOME`` and at the lowest scheduling priority beside the two
-detailed routes, passed in 123 min 25 s (5 passed, 0 failed): lock 2 of 2,
-design 14 of 14, bench 16 of 16, coverage 3 of 3, mutants 2 of 2; 13 of
-13 floorplan items (chains of 1,956 to 1,957 and 1,572 flops, 168 spare
-flops apart); placed slack -0.052 ns on ``clk_video`` (bar -0.337 ns) and
-+0.092 ns on ``clk_fabric`` (bar -0.400 ns).
+Both ECO stages ended with setup missed: A kept round 3 (-0.026 ns, one
+net over a limit) and B round 2 (-0.021 ns). Both final stages then ran
+(B's ended at 02:28), but their databases miss setup, so no views,
+sign-off or own-check run was made on them, and nothing from them is
+committed. The paths and the round-to-round swing were not read. The work
+area keeps every stage of both revisions; a later session can reuse them
+only where ``make check-stages`` prints them equal.

@@ -112,3 +112,5 @@ release_2_0_regrid_a,a,ECO round 1,-0.045,,0.020,,,,
 release_2_0_regrid_b,b,ECO round 1,-0.023,,-0.124,,,,
 release_2_0_regrid_a,a,ECO round 2,-0.140,,-0.075,,,,
 release_2_0_regrid_b,b,ECO round 2,-0.021,,0.047,,,,
+release_2_0_regrid_a,a,ECO (round 3 kept),-0.026,,0.041,,,,
+release_2_0_regrid_b,b,ECO (round 2 kept),-0.021,,0.047,,,,

@@ -24,8 +24,8 @@ both, which we take to be a fault of the command (see Open items), and
 both miss the plan's spare reach at a few cells. The builder mend of
 design review row 47 and a spare grid cut from the release 2.0 core (row
 46, 84 clusters) came after those runs; their new layout, runs
-`release_2_0_regrid_a` and `_b`, had not finished its ECO at this commit
-(see Open items). Both revisions carry clusters of spare cells in their
+`release_2_0_regrid_a` and `_b`, ended its ECO with setup missed by
+0.026 ns (A) and 0.021 ns (B) (see Open items). Both revisions carry clusters of spare cells in their
 base layers for a later fix in metal alone, and each clock pin drives a buffer of its own (see the plan, Spare
 cells and clock entry). Sign-off ran the kit's main DRC rule sets, not its
 extra ones, which the sign-off configurations leave out, as the command's
@@ -267,11 +267,11 @@ Open at the release: the items below.
   `own-checks:check-spares:reach-a` and `reach-b` list them. The grid is
   now cut from the release 2.0 core (design review, row 46), and the
   routed databases of runs `release_2_0_regrid_a` and `_b` read 223.6 and
-  222.6 um at the farthest cell. Those runs' ECO stages were still in
-  their third round at this commit, after round 2 read setup -0.140 ns and
-  hold -0.075 ns (A) and setup -0.021 ns (B) (record
+  222.6 um at the farthest cell. Their ECO stages kept setup -0.026 ns
+  with one net over a limit (A) and -0.021 ns (B) (record
   `runs/release_2_0_regrid.rst`), so neither revision of the present RTL
-  and grid has a final database, views or sign-off run.
+  and grid has a final database that meets timing, and no views or
+  sign-off run were made.
 - The views and sign-off runs of release 2.0 ran in a clone outside the
   project checkout's parent folder, so sign-off's `lock` check printed N/A
   there; `signoff lock` in the checkout printed LOCK PASS.
