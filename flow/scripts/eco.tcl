@@ -119,7 +119,7 @@ proc margam_weak_nets {} {
 # SRAM clock pins that lead the mean register clock arrival by more than 1.15 ns at the slow
 # corner. The tree script sets the lead to 1.0 ns by placement estimates, and the packet FIFO's
 # pins came out at 1.216 to 1.272 ns once routed (run revision_a_signoff), against the plan's
-# window of 0.8 to 1.2 ns. Pins that lead by less than 0.85 ns go to ::late_sram_pins: bank 5's
+# window of 0.8 to 1.2 ns. Pins that lead by less than ::late_lead go to ::late_sram_pins: bank 5's
 # tap missed its wanted arrival by 0.227 ns in release_1_1_a's tree and read 0.758 ns routed.
 proc margam_early_sram_pins {} {
   set pins {}
@@ -145,7 +145,7 @@ proc margam_early_sram_pins {} {
       utl::info FLW 971 [format "%s leads %s by %.3f ns." [get_full_name $pin] $clock $lead]
       if {$lead > 1.15} {
         lappend pins $pin
-      } elseif {$lead < 0.85} {
+      } elseif {$lead < $::late_lead} {
         lappend ::late_sram_pins $pin
       }
     }
@@ -185,6 +185,12 @@ proc margam_measure {odb name} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -path_delay max -group_path_count 1 -digits 3
+  # The 20 worst setup endpoints and the 5 worst hold ones, with their clock paths, for reading
+  # after the run; the log keeps only the worst.
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/5_4_eco_${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/5_4_eco_${name}_hold.rpt
   set ::overloaded [margam_overloaded_nets]
   set ::far_macro_pins [margam_far_macro_pins]
   set ::setup_slack [sta::format_time [sta::worst_slack_cmd max] 3]
@@ -202,7 +208,14 @@ proc margam_measure {odb name} {
   }
 }
 
+# A late SRAM pin is moved up the tree onto a trunk net, whose whole subtree then arrives later
+# (0.078 ns at the launch of a failing path in run release_2_0_close_a), which the repair of the
+# same round cannot see. Pins are therefore moved up at 0.85 ns on the routed database only, and
+# in later rounds only when they leave the plan's window: run release_2_0_regrid_a moved two
+# pins that read 0.807 and 0.828 ns up again in round 2, and setup fell from -0.045 to -0.140 ns.
+set ::late_lead 0.85
 margam_measure $routed 5_4_eco_before
+set ::late_lead 0.80
 utl::info FLW 960 [format "Routed: setup %.3f ns, hold %.3f ns, %d nets over a slew or capacitance limit." \
   $setup_slack $hold_slack [llength $overloaded]]
 utl::info FLW 967 "Clock nets with register pins over $::far_clock_slew ns of slew: [dict size $far_pins]."
@@ -345,7 +358,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   utl::info FLW 972 "SRAM clock pins delayed: $index."
 
-  # An SRAM clock pin that leads by less than 0.85 ns is clocked earlier: the first buffer of the
+  # An SRAM clock pin that leads by less than ::late_lead is clocked earlier: the first buffer of the
   # chain that the tree script hung it from moves from its tap to the net that drives the tap's
   # buffer, one level up the tree (0.12 to 0.15 ns at the slow corner). Its nets are rerouted
   # with the new cells' nets.
@@ -421,6 +434,12 @@ for {set round 1} {$round <= 3} {incr round} {
 
   repair_timing -setup -setup_margin 0.03 -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+  # The repair's own estimate, with the extracted parasitics on unchanged nets and placement
+  # estimates on new ones, before the changed nets are routed again.
+  utl::info FLW 978 [format "ECO round %d before routing (estimate): setup %.3f ns, hold %.3f ns." $round \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3]]
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/5_4_eco_round${round}_estimate_setup.rpt
   foreach net $diode_nets {
     $net setDoNotTouch 0
   }
