@@ -8,9 +8,7 @@ first review and rows 14 to 19 from the second reading. Rows 20 to 24 come
 from a reading of the release 1.1 change (spare cells and clock entry), and
 are covered by the release 1.1 runs ``release_1_1_a`` and ``release_1_1_b``. Bench runs are
 named by their ``test=`` argument. Every bench run named below is part of
-sign-off's bench check, which passed in the release runs
-``release_1_0_a`` and ``release_1_0_b`` (release 1.0, commit d40b855), as
-did the checks and scripts named for the other rows.
+sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +58,7 @@ did the checks and scripts named for the other rows.
      - high
      - Every crossing is bounded by 6.734 ns, the shorter period.
      - Sign-off timing check, a maximum delay of 6.734 ns on every crossing
-       in both modes (runs ``release_1_0_a`` and ``release_1_0_b``)
+       in both modes
    * - 5
      - Samples were not tied to the line after their instant. A tick early in
        a line was staged in time for the same line, so about one sample in
@@ -120,10 +118,9 @@ did the checks and scripts named for the other rows.
        54.5% and B at 56.2 to 57.4%, over its limit.
      - high
      - Both revisions are measured on the final routed database, and A is
-       sized at 50% there (core about 3.7 mm2), fixed again at RTL freeze.
-     - Own utilization check on the final databases: A 49.82% (held to 49.5
-       to 50.5%), B 52.21% (at most 56%), runs ``release_1_0_a`` and
-       ``release_1_0_b``
+       sized at 50% there (row 45 gives the present outline).
+     - Own utilization check on the final databases (A held to 49.5 to
+       50.5%, B at most 56%)
    * - 11
      - A 0.7 ns SRAM clock lead left data and mask hold at -0.10 to -0.15 ns
        slow and -0.04 ns fast on 1,152 pins, about 1,150 hold buffers in the
@@ -131,10 +128,9 @@ did the checks and scripts named for the other rows.
      - medium
      - Lead of about 1.0 ns slow and 0.45 ns fast. Remaining hold is fixed
        with delay cells inside the area budget.
-     - Own clock-tree check (SRAM clock arrival against the register mean):
-       leads of 0.840 to 1.136 ns in A and 0.917 to 1.137 ns in B at the
-       slow corner; hold at the macro pins in the sign-off timing check at
-       both corners (runs ``release_1_0_a`` and ``release_1_0_b``)
+     - Own clock-tree check (SRAM clock arrival against the register mean,
+       0.8 to 1.2 ns at the slow corner), and hold at the macro pins in the
+       sign-off timing check at both corners
    * - 12
      - The block would use the whole 3% IR budget, while the chip's own grid
        drop adds to it.
@@ -142,9 +138,7 @@ did the checks and scripts named for the other rows.
      - The limit stays 3%. The block aims at about 1% with feed points at the
        chip's expected TopMetal2 crossings, and the integration notes give
        the chip its share.
-     - Sign-off IR-drop check with the supply sources at those points: A
-       0.068% on VDD and 0.098% on VSS, B 0.053% and 0.062% (runs
-       ``release_1_0_a`` and ``release_1_0_b``)
+     - Sign-off IR-drop check with the supply sources at those points
    * - 13
      - The flow table (about 700 bits) and channel status (about 768 bits)
        as flat wires from the south register file need more tracks than the
@@ -152,8 +146,8 @@ did the checks and scripts named for the other rows.
      - low
      - Configuration is stored beside its users and written over a narrow
        pipelined register bus.
-     - Global-route congestion report: no overflow on any layer in runs
-       ``release_1_0_a`` and ``release_1_0_b``, spine included
+     - Global-route congestion report, no overflow on any layer, spine
+       included
    * - 14
      - A reset of the video side alone left the unpacker in reset while the
        parser kept writing, or the parser mid-frame while the FIFO restarted,
@@ -230,8 +224,8 @@ did the checks and scripts named for the other rows.
        revision A out of its utilization band.
      - medium
      - A 290 um2 cluster of drive-1 gates with its ties on a staggered grid
-       (79 clusters, rows 223.86 um apart), every logic cell within 250 um
-       of a spare flop, trimmed if A leaves its band.
+       (row 46 gives the present grid), every logic cell within 250 um of
+       a spare flop, trimmed if A leaves its band.
      - Own layout check (utilization 49.5 to 50.5%) and own spare check
        (distance), each seen failing on a damaged input.
    * - 23
@@ -252,7 +246,8 @@ did the checks and scripts named for the other rows.
 The release 1.2 change was reviewed in the same way. Row 25 is the fault
 that the change fixes, found by reading the interface note's audio control
 packet against SMPTE ST 299-1 section 7. Rows 26 to 29 are faults found in
-the plan of the change.
+the plan of the change. The make targets and checks that these rows name
+belong to the release 1.2 build, which runs at commit 326a7ba.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +497,9 @@ open.
        um apart, inner points 333.42 um apart in rows of 9 and 8 that reach
        within half a pitch of both core edges, and 12 points on the north
        and south rows; 84 clusters.
-     - own spare check on both final databases (runs
-       ``release_2_0_regrid_a`` and ``release_2_0_regrid_b``)
+     - own spare check (``make check-spares``), passed on the routed
+       databases of runs ``release_2_0_regrid_a`` and
+       ``release_2_0_regrid_b`` (223.6 and 222.6 um at the farthest cell)
    * - 47
      - An enabled link whose input sent no word, or only words without TRS,
        from the video reset on queued its instants as waiting, because row

@@ -113,7 +113,8 @@ North-west  (0, 2,082.78)           (0, 2,082.78)
 .. figure:: images/routed_b.png
    :width: 60%
 
-   Revision B as routed in run ``release_1_1_b``, with the north edge up.
+   Revision B's final database in run ``release_2_0_b``, with the north edge
+   up.
 
 Clocks, resets and budgets
 --------------------------
@@ -124,9 +125,7 @@ the block builds its own clock trees. Each clock pin drives one
 the clock pins included, is timed as driven by an ``sg13g2_buf_4``, which
 gives the loads and slews below at the pin at the slow corner with maximum
 RC (runs ``release_1_1_a`` and ``release_1_1_b``, own clock pin check on the
-views). The chip must deliver each clock with no more slew. In release 1.0
-the pins drove the tree's first wire directly, 0.19 and 0.18 pF in revision A
-with 0.32 and 0.30 ns of slew.
+views). The chip must deliver each clock with no more slew.
 
 ============== ============================ ============================
 Clock pin      Revision A                   Revision B
@@ -218,12 +217,13 @@ Chains Inputs                  Outputs                   Clock       Flops a cha
 5 to 7 ``scan_in[5]`` to [7]   ``scan_out[5]`` to [7]    clk_fabric  1,572
 ====== ======================= ========================= =========== ==============
 
-A load takes 1,957 shift cycles. The 158 spare flops (see below) are on no
-chain. Each scan input and output is timed in shift mode
-against the clock of its chain, with 8 ns of budget on either side of the 20
-ns cycle. Revision B has exactly the chains of revision A, in the same order
-(runs ``release_1_1_a`` and ``release_1_1_b``, own scan chain count and
-scan shift simulation of all eight chains).
+A load takes 1,957 shift cycles. Chains 0 to 4 hold 1,956 or 1,957 flops
+and chains 5 to 7 hold 1,572 each (run ``release_2_0_regrid_a``, scan
+stitch at placement). The 168 spare flops (see below) are on no chain.
+Each scan input and output is timed in shift mode against the clock of its
+chain, with 8 ns of budget on either side of the 20 ns cycle. Revision B
+has exactly the chains of revision A, in the same order, since it is laid
+out from A's scan netlist.
 
 Spare cells for metal-only changes
 ----------------------------------
@@ -256,48 +256,17 @@ databases, and a metal-only change clears that only on the cells it uses.
 Release 1.2: the RATE word in metal
 -----------------------------------
 
-Release 1.2 changes one word of the audio control packets: RATE is 0x211
-and the checksum word of groups 1 to 4 is 0x10E, 0x20D, 0x20C and 0x10B.
-Releases 1.0 and 1.1 send RATE 0x101 (checksums 0x1FE, 0x2FD, 0x2FC,
-0x1FB), which flags channels 3 and 4 of every group as synchronous. Software
-or a de-embedder that reads the flags per channel pair sees both pairs
-asynchronous from release 1.2 on; nothing else on any port changes, and no
-register was added. From release 2.0 the RTL sends these words.
-
-The change is made in metal on release 1.1's databases. Every cell keeps its
-master and place, so the base layers are release 1.1's and only metal and
-via masks are made again. The release runs (``release_1_2_a`` and
-``release_1_2_b``, record Release 1.2) compared each revision's release 1.2
-GDS with its release 1.1 GDS (``make check-masks``): every layer below
-Metal1 and every marker layer is equal by XOR, every cell placement is
-equal (793,866 in A, 718,945 in B), and every net outside the patch keeps
-its wiring, clock nets included. The masks that change are the same in
-both revisions:
-
-- Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5
-  (drawing layers; 43 to 2,991 polygons of XOR each in B).
-- Not changed: every layer below Metal1, TopVia1, TopMetal1, TopVia2 and
-  TopMetal2, and the pin, text and marker layers.
-
-The chip takes again, for each revision, from that release's view
-manifest (record Release 1.2, Views): the GDS, the netlist, both SPEF
-files, both Liberty views (timing values move by picoseconds) and both
-SDCs (only the reference register of some port delays changes). The LEF
-and the pin list are equal to release 1.1's to the byte, so the chip's
-floorplan, pins and blockages stay as they are. Revision B's outline and
-its strip for the frame-sync block do not change.
-
-Software note: a driver or de-embedder that decodes the RATE word per
-channel pair reads channels 1 and 2 and channels 3 and 4 of every group as
-asynchronous (asx set, rate code 0, 48 kHz) from release 1.2 on; releases
-1.0 and 1.1 flag channels 3 and 4 as synchronous. No register or port
-changes, and software that ignores the flags sees no difference.
-
-Revision A's release 1.2 signs off (run ``release_1_2_a``: SIGNOFF PASS
-with 30 checks, and with 31 in its ``--release`` run); revision B's
-too (run ``release_1_2_b``: SIGNOFF PASS with 30 checks, and with 31 in
-its ``--release`` run). Every own check of the project passed on both ECO
-databases.
+Release 1.2 changed one word of the audio control packets in metal on
+release 1.1's databases. RATE is 0x211, so both channel pairs of every
+group are flagged asynchronous (asx set, rate code 0, 48 kHz), and the
+checksum word of groups 1 to 4 is 0x10E, 0x20D, 0x20C and 0x10B. Releases
+1.0 and 1.1 send RATE 0x101 (checksums 0x1FE, 0x2FD, 0x2FC and 0x1FB), which
+flags channels 3 and 4 of every group as synchronous. Software that decodes
+the flags per channel pair sees the difference, and software that ignores
+them sees none. Release 1.2 changed only the masks of Metal1 to Metal5 and
+Via1 to Via4, and its LEF and pin list are release 1.1's. The mask
+comparison and the views that the chip takes again are in the run record
+Release 1.2.
 
 Release 2.0: RTL mends
 ----------------------
@@ -305,11 +274,11 @@ Release 2.0: RTL mends
 Release 2.0 carries the RATE word of release 1.2 in its RTL and mends the
 faults in rows 30 to 44 and 47 of the design review. Both revisions are
 laid out again in a larger outline (row 45), so every view changes. The
-ports, the pin list and the register map stay as they are. What software and the chip can see:
+ports, the pin list and the register map are release 1.2's. What software
+and the chip can see:
 
 - IRQ_STATUS bit 0 rises only with FRAMES_MALFORMED, FRAMES_ERRORED and
-  SSRC_MISMATCH. Unmatched, duplicate and overflowing frames no longer set
-  it.
+  SSRC_MISMATCH.
 - Frames whose payload is not a whole number of sample sets, whose channel
   base plus count is over 64, or whose flow is set to format 3 are counted
   in FRAMES_MALFORMED and written nowhere.
@@ -318,62 +287,29 @@ ports, the pin list and the register map stay as they are. What software and the
 - A reset of one side is taken into the other side on that side's clock, so
   the other side enters reset two or three of its own cycles later. An
   answer from the video side (configuration sent, video-side register read
-  or written) takes one ``clk_fabric`` cycle more than before. In shift mode
-  each crossing reset follows its own domain's reset pin only.
-- The media count no longer steps in the last 42 us of PTP second
-  2^48 - 1.
+  or written) takes one ``clk_fabric`` cycle more than in release 1.2. In
+  shift mode each crossing reset follows its own domain's reset pin only.
+- The media count does not step in the last 42 us of PTP second 2^48 - 1.
 - A set whose instant falls while a link's input sends no word or has no
   TRS, from the video reset on, is dropped and counted in LINK_MISSED
-  together with the sets still due; the link no longer restarts on the
-  queue's overflow.
-- Revision A grows to 2,707.68 x 2,082.78 um and revision B to 2,707.68 x
-  1,976.94 um; the strip that B leaves stays 105.84 um high.
-
-The chain lengths, utilization and timing figures in these notes are
-release 1.1's and 1.2's until release 2.0's runs replace them.
+  together with the sets still due, so such an input never fills the due
+  queue.
+- Revision A is 2,707.68 x 2,082.78 um and revision B 2,707.68 x 1,976.94
+  um. The strip that B leaves is 105.84 um high.
 
 Sign-off status
 ---------------
 
-Release 2.0 is not signed off. Both revisions' final databases (runs
-``release_2_0_a`` and ``release_2_0_b``) passed every sign-off check but
-``rtl``, which we hold to be the command's fault (README, Open items), and
-both miss the plan's spare reach at a few cells (design review, row 46). Their views pass their own check at both corners:
-
-========== ===================== ===================== =====================
-Revision   Mode                  Slow: setup, hold     Fast: setup, hold
-========== ===================== ===================== =====================
-A          func                  +0.0590, +0.1170 ns   +2.0712, +0.0503 ns
-A          shift                 +1.1012, +0.1170 ns   +4.6910, +0.0503 ns
-B          func                  +0.0442, +0.1725 ns   +2.4999, +0.0418 ns
-B          shift                 +0.2223, +0.1758 ns   +4.5184, +0.0488 ns
-========== ===================== ===================== =====================
-
-The figures below are those of the signed-off releases 1.1 and 1.2.
-
-Release 1.1 is commit 8ae89ff. Revision A ended in SIGNOFF PASS in run
-``release_1_1_a`` (29 checks, then 30 with ``--release``) and revision B in
-run ``release_1_1_b`` (30 checks), made from a fresh clone with an empty
-work area, and every own check of ``make signoff`` passed (see the run
-record Release 1.1). ``signoff run ... --release`` then printed, for
-revision B, SIGNOFF PASS with 31 checks. The views of both runs pass their
-own check at both corners:
-
-========== ===================== ===================== =====================
-Revision   Mode                  Slow: setup, hold     Fast: setup, hold
-========== ===================== ===================== =====================
-A          func                  +0.0787, +0.0826 ns   +2.3832, +0.0499 ns
-A          shift                 +0.1564, +0.0826 ns   +4.5211, +0.0499 ns
-B          func                  +0.0146, +0.1394 ns   +2.4439, +0.0500 ns
-B          shift                 +1.6908, +0.1394 ns   +4.7808, +0.0501 ns
-========== ===================== ===================== =====================
-
-Every object in each SDC matched and no endpoint was unconstrained.
+Release 2.0 is not signed off in either revision. The README gives the
+state of each revision and the runs behind it (Sign-off status). The last
+release signed off in both revisions is release 1.2, whose RTL is release
+1.1's with the RATE word changed in metal, in the 2,668.32 x 2,052.54 um
+outline of release 1.1. The clock pin, mean arrival and power figures above
+are release 1.1's and 1.2's, measured in that outline (runs
+``release_1_1_a`` and ``release_1_1_b``).
 
 Not run: the kit's extra DRC rule sets and its density rules. The sign-off
 configurations leave the extra sets out, as the command's release bars do
 above 10,000 cells, because one flat run of them takes many hours at this
-size. They run on their own by ``make drc-extra``. On revision A's release 1.1
-GDS sets 1, 2, 3 and 5 ended with no error, set 0 was killed for lack of
-memory and set 4 had not ended when the release was recorded; revision B's
-were not run. LVS treats the SRAMs as black boxes.
+size. ``make drc-extra`` runs them on their own. LVS treats the SRAMs as
+black boxes.

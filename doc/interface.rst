@@ -11,8 +11,8 @@ block structure, clocking and floorplan are in the plan.
 Ports
 -----
 
-The module header lists the ports in exactly this order. Input and output
-budgets are in the plan. ``vinN`` and ``voutN`` stand for each of ``vin0`` to
+The module header lists the ports in this order. Input and output budgets
+are in the integration notes (Clocks, resets and budgets). ``vinN`` and ``voutN`` stand for each of ``vin0`` to
 ``vin3`` and ``vout0`` to ``vout3``.
 
 =========================  =====  =====  ==========  =====  ==============================================
@@ -60,9 +60,9 @@ Port                       Dir    Width  Clock       Edge   Function
 ``scan_out``               out    8      \-          south  Scan chain outputs
 =========================  =====  =====  ==========  =====  ==============================================
 
-Each link row expands in link order, so the header reads ``vin0_data`` to
-``vin3_data``, then ``vin0_valid`` to ``vin3_valid``, and likewise for
-``vout``.
+Each link row expands in link order with a link's data and valid side by
+side, so the header reads ``vin0_data``, ``vin0_valid``, ``vin1_data`` and
+so on, and likewise for ``vout``.
 
 Resets
 ------
@@ -537,8 +537,8 @@ Audio control packet
 One audio control packet per group carries fixed contents, laid out as in
 SMPTE ST 299-1 section 7 and ITU-R BT.1365 Annex 1 section 5. It is 18 words
 of the Y stream. Words 3 to 16 carry parity in b8 and b9 as above, and CS is
-the checksum over words 3 to 16 as for the data packet. The table gives the
-words that release 1.2 sends.
+the checksum over words 3 to 16 as for the data packet. The block sends these
+words.
 
 =====  ========  =========================================================
 Word   Name      Contents
@@ -564,11 +564,6 @@ group, X and asx for channels 1 and 2 in b3 to b0, and Y and asy for channels
 flags are set because the block cannot know whether the SDI input is locked
 to PTP, and without a lock the 48 kHz media clock has no fixed relation to
 the video frame. Frame numbering is not used for the same reason.
-
-Releases 1.0 and 1.1 send RATE 0x101, with asy clear, so they declare
-channels 3 and 4 of every group synchronous. Their CS words are 0x1FE, 0x2FD,
-0x2FC and 0x1FB for groups 1 to 4. No other word on the ports differs
-between the releases.
 
 Placement
 ---------
@@ -619,7 +614,9 @@ before SAV.
 - DBN counts complete packets. A cut packet's DBN is used again by its
   resend. After a video reset or a link enable every group starts at 1.
 - A link restarts on a link enable, a change of its offset, lock gained
-  after a TRS loss, a media step and the rise of ``media_valid``. Its
+  (the first after a video reset, or after a TRS loss), a media step, the
+  rise of ``media_valid`` and an instant that finds its due queue of six
+  sets full. The last counts one set in LINK_MISSED. Its
   staging is emptied, and the first set it sends is that of the first
   instant that ticks after the restart, because the phase of an earlier
   instant is no longer known. A restart discards its due sets without

@@ -5,7 +5,7 @@ Margam-AEMB takes up to eight ST 2110-30 (level C) and ST 2110-31 audio flows
 from the gateway's 64-bit AXI4-Stream, buffers them against PTP time, and
 embeds 64 channels as SMPTE ST 299-1 audio packets into the C-stream HANC of
 four 3G-SDI links. It is one flat block, ``margam_aemb``, on IHP SG13G2, with
-ten kit SRAMs and about 58,000 standard cells. Revision A has the full
+ten kit SRAMs and about 60,600 standard cells. Revision A has the full
 outline. Revision B is the same frozen scan netlist placed and routed again in
 an outline 5% shorter, giving its south strip to the frame-sync block.
 
@@ -124,12 +124,12 @@ or 3 cycles after the sending side, which brings two more rules:
   reset clears the acknowledge toggle, and ``rst_xf_n`` must hold the fabric
   side before that can read as a return and answer an access with OKAY.
 
-The minimum reset length is 8 cycles of ``clk_fabric``, 64 ns. A crossing
-reset follows the pin 2 or 3 cycles late at both ends, so with 64 ns (9.5
-``clk_video`` cycles) both sides of every crossing are held together for at
-least 53 ns, over 6 cycles of either clock. That covers the release
-synchronizers and the toggle and request handshakes, which restart from their
-reset state.
+The minimum reset length is set in the interface note (Resets). A crossing
+reset follows the pin 2 or 3 cycles late at both ends, so a reset of 8
+``clk_fabric`` cycles (64 ns, 9.5 ``clk_video`` cycles) holds both sides of
+every crossing together for at least 53 ns, over 6 cycles of either clock.
+That covers the release synchronizers and the toggle and request handshakes,
+which restart from their reset state.
 
 Modes and scan
 --------------
@@ -143,24 +143,26 @@ global placement, in order of location.
 
 Each chain stays in one clock domain, so no chain needs a lock-up latch, and
 the chains of one domain are equal in length to one flop. Five chains are on
-``clk_video`` and three on ``clk_fabric``. The synthesized netlist has 9,785
-scan flops on ``clk_video`` and 4,716 on ``clk_fabric``, 14,501 in all. With
-``k`` chains on ``clk_video`` and ``8 - k`` on ``clk_fabric`` the longest
-chain over the shortest is:
+``clk_video`` and three on ``clk_fabric``. The synthesized netlist of run
+``release_2_0_regrid_a`` has 9,782 scan flops on ``clk_video`` and 4,716 on
+``clk_fabric``, 14,498 in all. With ``k`` chains on ``clk_video`` and
+``8 - k`` on ``clk_fabric`` the longest chain over the shortest is:
 
 === ======================== ========================= ================
 k   ``clk_video`` chains     ``clk_fabric`` chains     Longest/shortest
 === ======================== ========================= ================
-4   2,446 to 2,447           1,179                     2.08
-5   1,957                    1,572                     1.24
-6   1,630 to 1,631           2,358                     1.45
+4   2,445 to 2,446           1,179                     2.075
+5   1,956 to 1,957           1,572                     1.245
+6   1,630 to 1,631           2,358                     1.447
 === ======================== ========================= ================
 
-Five and three is the closest split. An even split would be 1,812 to 1,813
-flops a chain, so a load takes 1,957 shift cycles, about 8% more. Mixing the
-domains in one chain would balance it, but needs lock-up latches, so we
-accept the 8%. The own floorplan check holds the chains to five and three,
-equal within a domain.
+Five and three is the closest split. In that run the ``clk_video`` chains
+held 1,956, 1,956, 1,957, 1,956 and 1,957 flops and the ``clk_fabric``
+chains 1,572 each. An even split would be 1,812 to 1,813 flops a chain, so a
+load takes 1,957 shift cycles, about 8% more. Mixing the domains in one
+chain would balance it, but needs lock-up latches, so we accept the 8%. The
+own floorplan check holds the chains to five and three, equal within a
+domain.
 
 SRAMs sit behind ``margam_sram_sp256x64`` and ``margam_sram_dp256x32`` with the
 BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied to 1. Synchronizers sit
@@ -169,14 +171,11 @@ behind ``margam_sync``.
 Size
 ----
 
-The first estimate was about 32,000 cells. Synthesis of the release 2.0 RTL
-at ``STAGING_DEPTH`` 1 gives 61,158 logic cells, 14,501 flops and 385 clock
-gates, 1.139 mm2 of cells, without the buffers that ABC inserts (run
-``release_2_0``), and the plan's size is corrected to that count. The RTL
-at freeze gave 58,190 cells, 13,939 flops and 366 clock gates, 1.093 mm2
-(run ``revision_a_full``). The mends of release 2.0 added 4.3% of cell
-area, 85% of it in the four builders.
-Nothing was padded or cut to meet either figure. Flat synthesis keeps a
+The first estimate was about 32,000 cells. Synthesis at ``STAGING_DEPTH`` 1
+gives 60,580 logic cells, 14,498 flops and 385 clock gates, 1.135 mm2 of
+cells besides the ten macros, without the buffers that ABC inserts (run
+``release_2_0_regrid_a``). The planned size is corrected to that count, and
+nothing is padded or cut to meet the estimate. Flat synthesis keeps a
 unit's name only on its registers, clock gates and macros, so the table
 gives every other cell to the unit whose registers, macros or output ports
 it feeds. Cells that feed more than one unit have a row of their own.
@@ -197,7 +196,7 @@ The estimate fell short in four places:
   sequence number of eight flows) in flops beside its compare logic.
 
 On this kit the flop that synthesis maps to (``sg13g2_dfrbpq_1``) is 49 um2
-and its scan twin 64 um2, so the 14,501 flops alone take 0.71 mm2, 62% of
+and its scan twin 64 um2, so the 14,498 flops alone take 0.71 mm2, 63% of
 the cell area before scan.
 
 Area and outline
@@ -214,21 +213,30 @@ Total                                                       937,978
 =================================== ================== ==== ============
 
 Utilization counts cells (no fill, decap or tap) plus macros over the core,
-on the final routed database. The first estimate took the cell area of the
-placed scan netlist and added 15 to 20% for the clock tree, hold fixing and
-repair. The tree and repair cells grew far more than that, so the outline
-is sized from the cells of the RTL that is laid out, measured after the
-clock tree of a layout run (below):
+on the final routed database. The outline is sized from the cells after the
+clock tree of a layout run, grown by what repair and the ECO add. After
+the clock tree of run ``rtl_mends_trial_2`` on the release 2.0 RTL, revision
+A read 51.4% of a 5.295 mm2 core, so 1.784 mm2 of cells, spares included.
+Repair at global route and the ECO added 0.5% from the clock tree to the
+final database in run ``revision_b_outline``, which gives 1.792 mm2. At 50%::
 
-- The die is 2,707.68 x 2,082.78 um (1.300 to 1, 551 rows). The core edge
-  is 20.16 um (42 sites) in from the west and east and 18.90 um (5 rows) in
-  from the north and south, so the core is 2,667.36 x 2,044.98 um = 5.455
-  mm2.
+    core = (1.792 + 0.938) / 0.50 = 5.461 mm2
+
+Die and core are rounded to the 0.48 um track pitch across and the 3.78 um
+row height, with the die at 1.3 to 1:
+
+- Revision A's die is 2,707.68 x 2,082.78 um (1.300 to 1, 551 rows, 5.640
+  mm2). The core edge is 20.16 um (42 sites) in from the west and east and
+  18.90 um (5 rows) in from the north and south, so the core is 2,667.36 x
+  2,044.98 um = 5.455 mm2, and A is expected at 50.1%.
 - Revision B gives up 28 rows (105.84 um, 5.1%) at the south. Its die is
   2,707.68 x 1,976.94 um and its core 2,667.36 x 1,939.14 um = 5.172 mm2.
 
-The own layout check holds revision A to 49.5 to 50.5% and revision B to at
-most 56% on the final database.
+The own layout check and the sign-off goals hold revision A to 49.5 to 50.5%
+and revision B to at most 56% on the final database. Revision A's final
+database in this outline read 50.19% (run ``release_2_0_a``, with the spare
+grid cut for the earlier core). The macro rows, channels, spine and pins
+follow from the floorplan script's queries at the core.
 
 Floorplan
 ---------
@@ -340,7 +348,8 @@ Setup, enables             0.46      0.46      0.21      0.21
 Setup, data and address    < 0       < 0       < 0       < 0
 ========================== ========= ========= ========= =========
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -55 C.
+The slow corner is 1.08 V and 125 C. The fast corner is the standard cells'
+1.32 V and -40 C Liberty, with the SRAM Liberty at 1.32 V and -55 C.
 
 Read capture at the slow corner, with the capture register at the pins, a
 clock slew of 0.19 ns, a 34 fF load and 5% OCV on the data path::
@@ -395,13 +404,10 @@ own driven from the ungated tree net that gives it the wanted arrival:
   tool does not balance them with the registers, and are hung back on it with
   the lead derived above.
 
-The lead is set with placement estimates of the clock wires, and routing
-moves it: the packet FIFO's pins read 1.216 to 1.272 ns once extracted in
-run ``revision_a_signoff``, against 1.0 to 1.05 ns by the estimates. The ECO
-on the routed database therefore measures the lead again with extracted
-parasitics, and an SRAM clock pin that leads by more than 1.15 ns gets a
-small buffer (``sg13g2_buf_1``) in front of it, measured again in the next
-round.
+The lead is set with placement estimates of the clock wires. Routing moves
+the lead by up to about 0.25 ns, so the ECO measures it again with extracted
+parasitics. An SRAM clock pin that leads by more than 1.15 ns gets a small
+buffer (``sg13g2_buf_1``) in front of it, measured again in the next round.
 
 The tool in this release does not balance gated branches against ungated
 ones, so the ungated registers arrive about 0.6 ns (slow) before the gated
@@ -411,9 +417,9 @@ Spare cells and clock entry
 ---------------------------
 
 The base layers go to the mask shop with the chip, so a functional fix after
-that must be made in metal alone. From release 1.1 both revisions carry
-clusters of unused cells for such a fix, and each clock pin drives a buffer
-of its own. Neither changes the RTL or the function.
+that must be made in metal alone. Both revisions carry clusters of unused
+cells for such a fix, and each clock pin drives a buffer of its own. Neither
+changes the RTL or the function.
 
 Each cluster holds the cells below, in three rows of at most 26.88 um. The
 cells are named ``spare_<row>_<column>_<role>`` after the cluster's grid
@@ -455,27 +461,31 @@ rows b apart and points a apart in a row, every other row shifted by a/2,
 the farthest place lies a/4 + b/2 from a point. We cut revision A's core
 (2,667.36 x 2,044.98 um) into 9 rows, b = 227.22 um, and 8 pitches across,
 a = 333.42 um, so the farthest place inside lies 197.0 um from a point and
-53 um are left for the moves. The inner rows hold 9 and 8 points in turn:
-the 9-point rows end on both core edges and the 8-point rows half a pitch
-from them, so the edges are served as the inside is. The north and south
+a cluster can move 53 um in any direction before that place leaves the
+reach. The inner rows hold 9 and 8 points in turn: the 9-point rows end on
+both core edges and the 8-point rows half a pitch from them, so the edges
+are served as the inside is. The north and south
 rows have no row beyond them and lie b/2 from the core edge, so they take a
 square pitch of 222.28 um (12 points across), whose farthest place lies
 224.8 um away, at the core's corners.
 
-===== ================== ======
-Rows  Points a row       Pitch
-===== ================== ======
-0, 8  12                 222.28
-odd   9 (on both edges)  333.42
-2-6   8                  333.42
-===== ================== ======
+========== ================== ======
+Rows       Points a row       Pitch
+========== ================== ======
+0, 8       12                 222.28
+1, 3, 5, 7 9 (on both edges)  333.42
+2, 4, 6    8                  333.42
+========== ================== ======
 
-That gives 84 clusters: 1,680 cells and 0.0244 mm2, 0.45% of revision A's
-core. On the nominal points, a 0.6 um sampling of both cores puts no place
-farther than 224.8 um from a point. The grid that release 1.1 cut from its
-own core (rows 223.86 um apart, 7-point rows of 358.18 um) left 301.0 um in
-revision A's release 2.0 core and 281.4 um in B's, at the south-east corner
-and at the east end of the 7-point rows.
+That gives 84 clusters: 1,680 cells, 168 spare flops and 0.0244 mm2, 0.45%
+of revision A's core. On the nominal points, a 0.6 um sampling of both cores
+puts no place farther than 224.8 um from a point.
+
+The reach is held on the placed cells by the own spare check, not on the
+grid. In runs ``release_2_0_regrid_a`` and ``release_2_0_regrid_b``
+placement moved a cluster up to 63.6 um from its point, more than the 53 um
+above, and on the routed databases the farthest logic cell still lay
+223.6 um (A) and 222.6 um (B) from a spare flop.
 
 Placement. The grid is anchored at the core's north-west corner, as the
 macros are, so both revisions give a cluster the same name and the same
@@ -493,180 +503,36 @@ revision B and from creation in revision A. The tree builder cannot move a
 ``dont_touch`` sink (ODB-0370), so the spare flops are freed just before the
 tree is built and made ``dont_touch`` again after it.
 
-Utilization. Release 1.0 ended revision A at 49.82%. The spares add 0.45%,
-so A should end near 50.3%, inside its band of 49.5 to 50.5%. If it does
-not, the cluster is trimmed, drive strengths first and flops last.
+Utilization. The spares are part of the cell area from which the outline
+is sized (Area and outline). If revision A leaves its band, the cluster is
+trimmed, drive strengths first and flops last.
 
 Clock entry. Each clock pin (``clk_video`` west, ``clk_fabric`` south)
 drives one ``sg13g2_buf_8`` placed on the free site nearest the pin, and the
 whole tree hangs from the buffer's output. The buffer and the pin's net are
 ``dont_touch``, so no repair or buffer removal takes them. The buffer is
 inserted as soon as the tool has built the tree, before the early clock
-pins are moved. With the buffer in place before the tree was built, the
-tool put the first buffer of each gated branch beside the branch's
-registers instead of beside its gate (132 um from the gate on average,
-against 13 um), and hold repair after the tree needed 2,561 delay cells
-instead of 1,705 (run ``clock_entry_trial``). The entry buffer's net is no tap for the early clock pins,
-because a buffer hung on it would start at the pin. The pin's net is
-then the pin, a wire of about 20 um and 0.008 pF of buffer input, within its
-budget of 0.025 pF at maximum RC. Release 1.0 had 0.19 and 0.18 pF of wire on
-these nets, and 0.32 and 0.30 ns of slew at the pins from the
-``sg13g2_buf_4`` that the constraints assume, against 0.1 ns now allowed.
+pins are moved. A buffer in place before the tree leads the tool to put the
+first buffer of each gated branch beside the branch's registers instead of
+beside its gate, and hold repair then needs far more delay cells. The entry
+buffer's net is no tap for the early clock pins, because a buffer hung on it
+would start at the pin.
+
+The pin's net is then the pin, a wire of about 20 um and 0.008 pF of buffer
+input. At maximum RC it must stay within 0.025 pF, and the slew at the pin
+from the ``sg13g2_buf_4`` that the constraints assume within 0.1 ns at the
+slow corner.
 
 Metal-only change (release 1.2)
 -------------------------------
 
-Release 1.2 sends RATE 0x211 in word 7 of every audio control packet, so
-that both channel pairs of a group are flagged asynchronous, and moves the
-checksum word 17 of each group by +0x110 (the interface note gives the
-words). The change is made on release 1.1's final databases of both
-revisions in metal alone: every cell keeps its master and place, fill
-included, and the base layers are those of release 1.1. From release 2.0
-the RTL carries the new words, and the scripts of this section run at
-commit 326a7ba only, where ``eco/eco.mk`` is part of the build.
-
-Function. The word register of ``margam_builder_control`` loads
-``packet_word(group, next_index)`` when ``step`` is high and ``next_index``
-is not 18, and ``step`` is never high together with ``prime``. Against
-release 1.1 the loaded value changes at two indices only, the same for every
-group:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Index
-     - Bits that change
-     - Patch at the register's D input
-   * - 7
-     - b4 0 to 1, b8 1 to 0, b9 0 to 1
-     - b4 and b9 flip, b8 clears
-   * - 17
-     - b4 1 to 0, b5 to b7 1 to 0
-     - b4 flips, b5 to b7 clear
-
-Synthesis merged b5, b6 and b7 into one register (``word[7]``), so four
-registers a builder change. Each gets a gate at its D input that passes the
-old next state on, except when ``step`` is high at index 7 or 17. The next
-state then equals the patched RTL's from every start state, which the
-equivalence check needs.
-
-Decode. A decode of ``step`` and the index from the registers takes about
-20 gates a builder, more than a cluster holds, and the trial below showed
-that every hop between clusters costs about 1 ns on a drive-1 gate. Release
-1.1 already has the terms in each builder, found by simulating its netlist
-for every index value with random values elsewhere (160 runs an index) and
-named by the cell that drives them:
-
-========== ================================== ========= ========= ========= =========
-Net        Function                           Builder 0 Builder 1 Builder 2 Builder 3
-========== ================================== ========= ========= ========= =========
-prime_n    !(y_cut | !y_streaming & !y_open)  _116622_  _114084_  _109025_  _111562_
-index_a    next_index 5 or 7 (builder 0: 4-7) _132740_  _129673_  _126541_  _171285_
-index_b    next_index[2:0] is 7               _131368_  _128234_  _125190_  _169840_
-index_17   next_index is 17                   _132727_  _129659_  _126530_  _171273_
-========== ================================== ========= ========= ========= =========
-
-With ``step = word_step & prime_n`` the patch is ten gates a builder:
-
-============ ========== ==============================================
-Net          Cell       Function
-============ ========== ==============================================
-step_n       nand2      !(word_step & prime_n)
-index_7_n    nand2      !(index_a & index_b), next_index is not 7
-index_17_n   inv        !index_17
-change       a21oi      step at index 7 or 17
-rate         nor2       step at index 7
-word4        xor2       old D of ``word[4]`` xor change
-word7        mux2       change ? step_n (0 there) : old D of ``word[7]``
-word8_n      inv        !old D of ``word[8]``
-word8        nor2       !word8_n & !rate
-word9        xor2       old D of ``word[9]`` xor rate
-============ ========== ==============================================
-
-The spares are named in ``eco/rate_word.tcl``, the same for both revisions,
-chosen by the worse of the two revisions' wire length along each new path
-among the gates whose pins the release 1.1 wiring leaves reachable. Release
-1.1 ran Metal2 over the pins of many unused spares, where no via can land
-now: 28 pins in A and 25 in B by our count, and six more that the router
-could not reach. A builder uses two clusters.
-
-Wiring. The router moves neighbouring wires and clock trunks of a routed
-block whatever their wire type, and release 1.1's detailed routing moved
-setup by 0.1 to 0.5 ns, which no sizing may now repair. So the patch is
-routed in a scratch database read from the patched DEF, in which every other
-net is made special with its wiring as fixed shapes. Every net is routed
-globally first, while all are ordinary, so that the patch nets get guides
-that avoid the full channels. Three kinds of patch net are routed
-differently, so that no pin that keeps its net is reached again:
-
-- New nets between spares are routed in full.
-- A net that only gains spare inputs (the decode inputs) keeps its wiring.
-  Its spares move to a branch net that ends on a pin, 1.6 um long, drawn
-  on a segment of the net's own wiring, away from cell pins where it can,
-  and the branch is added to the net's wiring. Among the places within
-  200 um of the nearest (a longer branch loads the driver: 603 um of it
-  took a flop's Q pin over its 300 fF limit), the pin goes on a segment
-  that reaches the net's driver through its own layer and those below, so
-  the held wiring adds nothing to the spare gate's antenna ratio; a branch
-  longer than 100 um ends as low as it can (Metal2 first), so that each of
-  its runs joins the held wiring through its own layer or lower, and a
-  shorter one ends as high as it can (Metal4 first), where the held
-  neighbours leave the most room.
-- A register's D pin keeps its release 1.1 via stack, which goes to the
-  gate's output net, and the gate's output joins the top of the stack by a
-  branch. The old next-state net and the tie nets of the used inputs are
-  routed again from their drivers.
-
-In the scratch database, the held segment under each tap's pin is cut for
-0.23 um beyond each end of the pin, and a stack is held without its top
-via, so that the router sees no short between a branch and its own net
-(with the shorts, every pass ran to its last iteration). The splice puts
-the held wiring back whole.
-
-Antennas. A patch net that reaches a small gate over a long Metal3 run, and
-its driver only through Metal4, leaves the gate alone with that run when
-Metal3 is etched; the first trial broke the antenna rule so on six nets in
-A and two in B, at flop D pins and spare inputs far from the driving
-cluster. The first pass's guides are on Metal2 to Metal4, and the router's
-range is Metal2 to Metal5 in every pass. After each pass, the wiring of
-every pass so far is spliced into the patched database and every net's
-antenna ratios are checked there, as the stage's last check does (a
-register's gate sits on its held via stack, and a tap's gates on the held
-net, which the scratch database does not join). A patch net over the limit
-on Metal2 or Metal3 is routed again (its branch, where it has one) with its
-guides on that layer kept only in the global-routing cells at and beside
-its pins and where it comes up from the layer below, and moved two layers
-up (same direction) elsewhere, with the layer between for the vias: the run
-leaves the gate's piece at once and joins the driver on the upper layer.
-A patch net over the limit on Metal4 is routed again with Metal5 taken
-over its guides by a special net that lives for that pass alone (the
-router ignores a blockage added after its first run), and with Metal3
-added to its guides wherever they have Metal4, so that its jogs go below
-the run. A patch net in a violation that the router left is routed again
-in the same later pass, with every other net held; a tap's branch then
-also moves its pin to the next place in its ranking, on another held
-segment. At most three such passes follow the first.
-
-A router violation between a branch and its own net is one that the splice
-joins. Every other violation fails the stage, and so does a patch net that
-breaks an antenna rule once spliced. The patch
-nets' wiring is then encoded into the patched database, and the flow's final
-report and GDS steps run on it as a flow variant of its own.
-
-Base. At commit 326a7ba the flow's scripts are release 1.1's, so make
-rebuilds release 1.1's databases there, and ``make check-stages`` shows every stage input hash equal
-to those kept in a work area. Before the patch, the rebuilt base's views are
-compared with release 1.1's (``check-base``), and the run stops if they
-differ. The views write fixed dates into the GDS header and the SPEF, so two
-builds of one database give equal sums.
-
-Sign-off. Each revision's ECO configuration (``margam_a_eco``,
-``margam_b_eco``) includes that revision's locked limits, runs bench,
-mutants, coverage and gate simulation on the patched copy of the sources,
-compares the final netlist with the patched RTL resynthesized by the frozen
-script, and holds base layers, clock tree, pins, outline and ports against
-the rebuilt release 1.1 database. Our own checks add the mask comparison
-and, for revision B, the comparison of its patch with A's.
+Release 1.2 changed the RATE word of every audio control packet to 0x211,
+with the checksum words that follow from it, in metal alone on release
+1.1's final databases of both revisions, using the spare cells. The RTL now
+carries these words. The procedure, its checks and its runs are in the run
+record Release 1.2. Its scripts (``eco/``, ``flow/scripts/eco_*``,
+``scripts/eco_paths.tcl`` and ``scripts/eco_picture.tcl``) stay in the tree
+but run only at commit 326a7ba, where ``eco/eco.mk`` is part of the build.
 
 Placement rule and HANC
 -----------------------
@@ -768,12 +634,14 @@ check (newest timestamp 0 to 63 frames ahead of the played one) rejects
 anything older, so a stopped flow goes silent 64 frames after its last
 packet and never replays.
 
-A slot is marked empty at the tick of ``t + W + 5``, five frames after the
-instant of a link whose offset is ``W``. The write window therefore trails
-the oldest due timestamp by a guard of four frames, which covers a set moved
-by one line at 1080i50 (3.4 frames after its instant). A set fetched later
-than that plays silence. The guard costs four frames of the 64, so a sample
-is accepted up to 59 frames ahead of the largest offset.
+The write window of the interface note (Samples and slots) trails the
+oldest due timestamp by a guard of four frames. Slot ``t`` is marked empty
+at the tick of ``t + W + 5``, five frames after the instant of a link whose
+offset is ``W``, so a set moved by one line at 1080i50, fetched up to 3.4
+frames after its instant (see Placement rule and HANC), still finds its
+samples. A set fetched later than that plays silence. The guard costs four
+frames of the 64, so a sample is accepted up to 59 frames ahead of the
+largest offset.
 
 Power grid
 ----------
@@ -786,9 +654,9 @@ the rows. The macros' Metal4 supply pins are crossed by Metal5 straps, and
 The limit is 3% static drop per rail. The chip's own grid drop adds to ours,
 so we aim at about 1% (12 mV at 1.2 V) inside the block and give the rest to
 the chip, with feed points where the chip's TopMetal2 straps are expected to
-cross our TopMetal1 straps. The current is an estimate until power analysis
-of the workload run: about 30 mW, mostly flops and clock on ``clk_video``,
-so we size for 50 mW, 42 mA, 11 mA/mm2 on average and about three times that
+cross our TopMetal1 straps. The rails were sized before any power analysis,
+from an estimate of about 30 mW, mostly flops and clock on ``clk_video``.
+We size for 50 mW, 42 mA, 11 mA/mm2 on average and about three times that
 in the central band. A Metal1 rail (0.44 um, 0.135 ohm/sq, 3.78 um rows) fed
 from both ends at a strap pitch ``P`` drops at its middle::
 
@@ -797,11 +665,9 @@ from both ends at a strap pitch ``P`` drops at its middle::
     drop = i x r x P^2 / 8 = 4.9e-9 x P^2 V, so P = 75.6 um gives 28 uV
 
 The rails are therefore not the limit, and the TopMetal1 pitch is set by
-the macros and the chip's feed points. The workload run then drew 87.8 mW at
-the typical corner, 50.8 mW of it in the clock network, which is more than
-the estimate, and the static drop at the feed points described in the
-integration notes was 0.081% on VDD and 0.069% on VSS (run
-``frozen_rtl_run``).
+the macros and the chip's feed points. The measured power is nearly twice
+the 50 mW (integration notes, Power), which still leaves the rail drop near
+0.05 mV.
 
 Metal5 runs parallel to the rails, so the rails take their via stacks from
 TopMetal1 (4 um straps at 50.4 um per net pair). The Metal5 straps (2.4 um,
@@ -813,82 +679,26 @@ supply sources at those points.
 Timing plan
 -----------
 
-- Each crossing has its maximum delay of 6.734 ns and no hold check. There
-  is no blanket false path and no multicycle exception, since multi-cycle
-  arithmetic in the media clock is sequential logic.
-- Port budgets count from the mean clock arrival at the port registers. The
-  minimum input and output delays are 0 ns. Every port has a buffer.
 - Inserter decision, crossbar, staging word select and ECC are each one
-  registered stage, about 12 to 14 gate levels at the slow corner.
-- SRAM clock pins lead the register leaves by about 1.0 ns slow and 0.45 ns
-  fast, checked in the clock-tree report.
+  registered stage, about 12 to 14 gate levels at the slow corner. The
+  media clock's arithmetic is sequential logic, so no path needs a
+  multicycle exception.
 - Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
   uncertainty, must be within 5% of the period (0.34 ns) before routing.
-- Sign-off covers both modes at the slow and fast corners with extracted
-  parasitics.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that adds this section. Changes to a
-released design are made in metal on its routed databases where spare
-cells allow, as release 1.2 was. Release 2.0 opens the RTL again for the
-faults in rows 30 to 43 of the design review, most of which need new
-registers, and both revisions are laid out again from it.
+A change after the base layers have gone to the masks is made in metal on
+the routed databases of both revisions, where the spare cells allow. A
+change that needs new registers reopens the RTL, and both revisions are
+then laid out again from it. Release 2.0 reopened the RTL for the faults in
+rows 30 to 44 and 47 of the design review, most of which need new
+registers.
 
-``STAGING_DEPTH`` is 1. The first synthesis with clock gates counted 41,347
-cells at depth 1, 48,471 at depth 2 and 52,163 at depth 3, without the
-buffers that ABC inserts, so depth 1 is nearest the estimate of 32,000.
-None of the three comes near it, because the jitter-buffer crossbar, the
-flow table and the per-link channel status are larger in gates than the
-estimate assumed. The frozen RTL (with per-bank write registers and the
-one-sample-per-cycle unpacker) synthesizes to 56,356 cells, 13,907 flops
-and 366 clock gates, 1.074 mm2 of cells (run ``frozen_rtl_run``).
-
-Synthesis maps each unpacked array to flops without widening its words, so
-that every register keeps the RTL's name for sign-off's rtl check. With that
-change the frozen RTL synthesizes to 58,867 cells, 13,939 flops and 366
-clock gates, 1.098 mm2 of cells (run ``revision_a_clean``).
-
-One RTL change was made after the freeze, on a report of sign-off's rtl
-check in run ``revision_a_clean``: the final netlist's registers
-``u_parser.fifo_data[56]`` to ``[63]`` had no partner in the RTL. The
-parser kept a mask bit for each byte of a packet's last word, and the bit of
-the first byte always loaded 1, since a last word holds 1 to 8 bytes.
-Synthesis folded that register to the constant, while the RTL starts it from
-any value, so from some start states the two differ in the first byte of a
-last word until the first packet has been checked. The parser now has mask
-bits for bytes 1 to 7 only and always keeps the first byte. The rtl check of
-that run's final netlist against the changed RTL then passed, and the bench
-passed on it. Synthesis of the changed RTL gives 58,190 cells, 13,939 flops
-and 366 clock gates, 1.093 mm2 of cells (run ``revision_a_full``).
-
-The final routed database of run ``revision_a_full``, made by
-``make signoff`` from a fresh clone on the changed RTL, holds 1.701 mm2 of
-cells without fill, decap or tap, and the ten macros (0.938 mm2). Clock
-trees, hold buffers, repair and antenna diodes added 56% to the synthesized
-cell area, far more than the 15 to 20% planned. The run was made on a die of
-2,688.00 x 2,067.66 um (core 5.374 mm2), where it reads 49.1%. Run
-``revision_a_clean`` before the change read 1.708 mm2 and 49.2%.
-
-The outline of release 2.0 is sized from revision A's cells after the clock
-tree of run ``rtl_mends_trial_2`` on the release 2.0 RTL (51.4% of a 5.295
-mm2 core, so 1.784 mm2 of cells), grown by the 0.5% that repair at global
-route and the ECO added from the clock tree to the final database in run
-``revision_b_outline``:
-
-- Core: (1.792 + 0.938) / 0.50 = 5.461 mm2, with margins of 20.16 um on the
-  sides and 18.90 um at the top and bottom, on the 0.48 um track pitch
-  across and the 3.78 um row height, at 1.3 to 1.
-- Revision A: die 2,707.68 x 2,082.78 um (1.300 to 1, 5.640 mm2), core
-  2,667.36 x 2,044.98 um (5.455 mm2), 50.1% expected.
-- Revision B: 28 rows (105.84 um) shorter, die 2,707.68 x 1,976.94 um, core
-  2,667.36 x 1,939.14 um (5.172 mm2), inside its limit of 56%.
-
-Sign-off's goals and the own layout check hold revision A's final
-utilization, the cells and the ten macros over the core, to 49.5 to 50.5%,
-and revision B's to at most 56%. The macro rows, channels, spine and pins
-follow from the floorplan script's queries at the core, as tabled above.
+``STAGING_DEPTH`` is 1, the depth whose first synthesis came nearest the
+estimate. Synthesis maps each unpacked array to flops without widening its
+words, so that every register keeps its RTL name.
 
 Revision B
 ----------

@@ -27,10 +27,16 @@ reset_video       Boot order with configuration written before the video
                   release. Video reset alone in traffic, swept over 40 cycles
                   of a packet crossing, and an access in the first cycle after.
                   The output of every link is checked on each edge from 1 to 9
-                  after each of the 55 video releases.
+                  after each of the 56 video releases, except link 3 at the
+                  release that finds its input stopped.
                   A video-side access started in each of 12 fabric cycles
                   around a video reset is always answered, with SLVERR where
                   the port takes it during the reset.
+                  Link 3's input stopped at a line end and link 1's sending
+                  words without TRS, both across a video reset. LINK_MISSED
+                  of each, cleared once link 1 has sent over 8,191 words
+                  since the release, must then equal the 14 instants that
+                  follow, with no lock and no data packet on either link.
 reset_fabric      The same for the fabric reset. After it, with the media count
                   valid again and the links not yet configured, no link sends a
                   data packet for two media periods and every LINK_SENT reads 0.
@@ -99,16 +105,14 @@ and fails if any run at either depth fails.
 Mutants and coverage
 --------------------
 
-On the release 2.0 sources, with the builder's stop mend, the mutants check
-(``signoff run --only lock,design,bench,mutants,coverage`` inside ``make
-ci``, in a fresh clone of commit 985b290 with an empty ``HOME``) caught 28 of
-30 mutants of the main draw and 16 of 20 in control logic, with the six
-survivors below. Coverage reached 99.3% of lines (2,004 of 2,018) and 98.6%
-of branches (816 of 828). Run ``rtl_mends_coverage``, before the stop mend,
-gave the same survivors. The
-same six, with a seventh in the fourth staging entry of builder 3 that the
-six-entry queue has removed, survived in the earlier sign-off runs
-``revision_a_signoff`` and ``revision_a_full``. The survivors were each worked through against the specification:
+The figures here are those of the sources at commit 985b290, measured by
+``make ci`` (``signoff run --only lock,design,bench,mutants,coverage``) in a
+fresh clone with an empty ``HOME``. That commit has the builder's stop mend,
+but not the mend of design review row 47 or the ``reset_video`` step that
+covers it. The mutants check caught 28 of 30 mutants of the main draw and
+16 of 20 in control logic, with the six survivors below. Coverage reached
+99.3% of lines (2,004 of 2,018) and 98.6% of branches (816 of 828). Each
+survivor was worked through against the specification:
 
 - ``u_packet_fifo.u_commit_pointer_sync.stage_last`` and
   ``u_unpacker.decided_valid`` without reset. Both take the value of a stage
@@ -129,23 +133,13 @@ six-entry queue has removed, survived in the earlier sign-off runs
 These are weaknesses of the bench against the specification as written, not
 faults of the design.
 
-An earlier survivor, ``u_video_reset_sync.stage_first`` without reset, made
-the video side leave reset one cycle early. The interface note now states the
-exact release cycle (see Resets), and ``reset_video`` checks it on every
-link. A build of the bench on RTL with that mutant fails the run at edge 7
-(``vout valid 0 data 0x3d2ed at edge 7 after the video reset release,
-expected 0 up to edge 7``), the bench passes on the frozen RTL, and the
-mutants check now catches it.
-
 Window and PTP-loss figures
 ---------------------------
 
 After a change of the largest link offset the bench accepts either write
-window for 2 us, and it fails a data packet that starts 256 ns or more after
-``ptp_valid`` falls, both as the interface note gives them. Earlier versions
-allowed 10 us and 250 ns. Every run passed at the note's figures
-(``signoff run --only design,bench``: 16 of 16 items, 754 s), so no RTL
-change followed.
+window for as long as the interface note allows (Samples and slots). It
+fails a data packet that starts later after ``ptp_valid`` falls than the
+note allows (Media count).
 
 Own checks
 ----------
@@ -194,7 +188,7 @@ names the damage.
      - 84 spare clusters, each with the plan's 20 cells; every spare output open, every input held by a tie cell of its cluster (at most 8 a tie), the diode's pin open; each spare flop clocked through buffers alone from its own clock pin and below the entry buffer; every functional logic cell within 250 um (Manhattan) of a spare flop. On an ECO database the spares that the ECO script names are counted as used and the rest are held as before
      - The first cluster removed; the first cluster's inverter driving its nand gate's input; a connected inverter that the list of used spares leaves out
    * - ``check-clock-pins``
-     - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, its net is at most 0.025 pF and the slew at the pin from a ``sg13g2_buf_4`` is at most 0.1 ns at the slow corner
+     - On the hand-off netlist and SPEF at maximum RC, each clock pin drives one buffer, and the pin's net and slew stay within the limits of the plan (Spare cells and clock entry)
      - 0.2 pF added to ``clk_video``'s net in the SPEF
    * - ``check-rtl-lockstep``
      - Stands in for sign-off's ``rtl`` check while that check is listed as the command's fault. The RTL (Verilator) and the final netlist (Icarus) take the same inputs, from the bench's SDI and PTP sources and random register and stream traffic, and every output but ``scan_out`` must be equal on every clock edge after reset, over 20,000 ``clk_video`` cycles at 6.8 ns (see README, Open items, for why not 6.734 ns)
@@ -203,8 +197,10 @@ names the damage.
      - Each view SDC, read in a fresh OpenSTA session at each corner, matches every object, leaves no endpoint unconstrained (an endpoint that only a ``set_max_delay`` bound times counts as constrained) and has no violation
      - A renamed crossing pin, ``vin0_valid`` without an arrival, a 4 ns video period
 
-Release 1.2 adds checks on the metal-only change. ``make signoff`` runs the
-base comparison before the ECO and the other two after it.
+Release 1.2's metal-only change has three checks of its own. They run only
+at commit 326a7ba, where ``eco/eco.mk`` is part of the build and ``make
+signoff`` runs the base comparison before the ECO and the other two after
+it.
 
 .. list-table::
    :header-rows: 1
@@ -223,11 +219,13 @@ base comparison before the ECO and the other two after it.
      - Revision B's final netlist carries revision A's patch: the same spares, each pin on the same functional net (traced through buffers and delay cells)
      - One spare of B's patch swapped for another of the same cell
 
-The patched copy of the sources has two checks of its own in ``eco/eco.mk``.
-``make eco-copy`` requires the patched model to write exactly the vectors
-that the patches carry (``make eco-copy-bad`` gives it release 1.1's control
-packet vectors), and ``make eco-bench-bad`` runs the patched bench on release
-1.1's RTL, which must fail on the RATE word.
+At the same commit the patched copy of the sources has two more checks in
+``eco/eco.mk``. ``make eco-copy`` requires the patched model to write
+exactly the vectors that the patches carry (``make eco-copy-bad`` gives it
+release 1.1's control packet vectors), and ``make eco-bench-bad`` runs the
+patched bench on release 1.1's RTL, which must fail on the RATE word.
 
 CI runs the floorplan check on the placed database and the placed-timing
-check, each with a damaged input of its own as well.
+check. Their damaged inputs are separate targets (``make
+check-floorplan-bad`` and ``make placed-timing-bad``), which CI does not
+run.
