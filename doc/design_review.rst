@@ -497,9 +497,9 @@ open.
        um apart, inner points 333.42 um apart in rows of 9 and 8 that reach
        within half a pitch of both core edges, and 12 points on the north
        and south rows; 84 clusters.
-     - own spare check (``make check-spares``), passed on the routed
-       databases of runs ``release_2_0_regrid_a`` and
-       ``release_2_0_regrid_b`` (223.6 and 222.6 um at the farthest cell)
+     - own spare check (``make check-spares``), passed on the final
+       databases of runs ``release_2_0_close_a`` and ``release_2_0_close_b``
+       (223.6 and 222.6 um at the farthest cell)
    * - 47
      - An enabled link whose input sent no word, or only words without TRS,
        from the video reset on queued its instants as waiting, because row

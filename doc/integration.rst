@@ -113,7 +113,7 @@ North-west  (0, 2,082.78)           (0, 2,082.78)
 .. figure:: images/routed_b.png
    :width: 60%
 
-   Revision B's final database in run ``release_2_0_b``, with the north edge
+   Revision B's final database in run ``release_2_0_close_b``, with the north edge
    up.
 
 Clocks, resets and budgets
@@ -124,26 +124,26 @@ the block builds its own clock trees. Each clock pin drives one
 ``sg13g2_buf_8`` beside it, and the tree hangs from that buffer. Every input,
 the clock pins included, is timed as driven by an ``sg13g2_buf_4``, which
 gives the loads and slews below at the pin at the slow corner with maximum
-RC (runs ``release_1_1_a`` and ``release_1_1_b``, own clock pin check on the
-views). The chip must deliver each clock with no more slew.
+RC (runs ``release_2_0_close_a`` and ``release_2_0_close_b``, own clock pin
+check on the views). The chip must deliver each clock with no more slew.
 
 ============== ============================ ============================
 Clock pin      Revision A                   Revision B
 ============== ============================ ============================
 ``clk_video``  0.043 ns, 0.0101 pF on pin   0.042 ns, 0.0100 pF on pin
-``clk_fabric`` 0.043 ns, 0.0104 pF on pin   0.043 ns, 0.0103 pF on pin
+``clk_fabric`` 0.043 ns, 0.0103 pF on pin   0.045 ns, 0.0117 pF on pin
 ============== ============================ ============================
 
 Port budgets count from the mean clock arrival at the block's registers,
 which the view SDCs name as a register clock pin near that mean. The mean
-arrivals were, in ns at the slow, typical and fast corners (sign-off's
-clocks check):
+arrivals are, in ns at the slow, typical and fast corners (sign-off's
+clocks check, runs ``release_2_0_close_a`` and ``release_2_0_close_b``):
 
 ============== ==================== ====================
 Clock          Revision A           Revision B
 ============== ==================== ====================
-``clk_video``  2.463, 1.591, 1.100  2.547, 1.645, 1.139
-``clk_fabric`` 2.423, 1.564, 1.087  2.372, 1.541, 1.077
+``clk_video``  2.764, 1.810, 1.265  2.545, 1.649, 1.145
+``clk_fabric`` 2.478, 1.604, 1.118  2.365, 1.534, 1.067
 ============== ==================== ====================
 
 ================= ============ =========== ============================
@@ -185,13 +185,12 @@ configuration), so its figure is the block's share. The block aims at about
 chip's straps land elsewhere, the feed points in the sign-off configuration
 are moved to match and the check is run again.
 
-================= =============================== ===============================
-Figure            Revision A (release_1_1_a)      Revision B (release_1_1_b)
-================= =============================== ===============================
-Power, workload   94.4 mW                         92.8 mW
-Drop on VDD       0.075% (0.90 mV)                0.083% (1.00 mV)
-Drop on VSS       0.084% (1.01 mV)                0.077% (0.93 mV)
-================= =============================== ===============================
+================= ================================== ==================================
+Figure            Revision A (release_2_0_close_a)   Revision B (release_2_0_close_b)
+================= ================================== ==================================
+Power, workload   98.0 mW                            95.6 mW
+Worse rail drop   0.136% (1.63 mV)                   0.085% (1.02 mV)
+================= ================================== ==================================
 
 Power is the sign-off command's figure at the typical corner with the
 activity of the bench's sustained workload, and the drop is static, fed at
@@ -300,13 +299,20 @@ and the chip can see:
 Sign-off status
 ---------------
 
-Release 2.0 is not signed off in either revision. The README gives the
-state of each revision and the runs behind it (Sign-off status). The last
-release signed off in both revisions is release 1.2, whose RTL is release
-1.1's with the RATE word changed in metal, in the 2,668.32 x 2,052.54 um
-outline of release 1.1. The clock pin, mean arrival and power figures above
-are release 1.1's and 1.2's, measured in that outline (runs
-``release_1_1_a`` and ``release_1_1_b``).
+Release 2.0 is signed off in revision B (run ``release_2_0_close_b``,
+SIGNOFF PASS) and not in revision A (run ``release_2_0_close_a``), where
+every check passed but the command's ``rtl`` check, which is listed as a
+fault of the command (README, Open items). The views of both runs pass
+their own check at both corners:
+
+========== ===================== ===================== =====================
+Revision   Mode                  Slow: setup, hold     Fast: setup, hold
+========== ===================== ===================== =====================
+A          func                  +0.0449, +0.0976 ns   +2.4968, +0.0506 ns
+A          shift                 +0.5338, +0.0976 ns   +4.2680, +0.0506 ns
+B          func                  +0.0216, +0.1860 ns   +2.4487, +0.0483 ns
+B          shift                 +0.7153, +0.1882 ns   +4.6667, +0.0495 ns
+========== ===================== ===================== =====================
 
 Not run: the kit's extra DRC rule sets and its density rules. The sign-off
 configurations leave the extra sets out, as the command's release bars do

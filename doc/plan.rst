@@ -234,8 +234,8 @@ row height, with the die at 1.3 to 1:
 
 The own layout check and the sign-off goals hold revision A to 49.5 to 50.5%
 and revision B to at most 56% on the final database. Revision A's final
-database in this outline read 50.19% (run ``release_2_0_a``, with the spare
-grid cut for the earlier core). The macro rows, channels, spine and pins
+database reads 50.13% and B's 52.59% (runs ``release_2_0_close_a`` and
+``release_2_0_close_b``). The macro rows, channels, spine and pins
 follow from the floorplan script's queries at the core.
 
 Floorplan

@@ -114,3 +114,16 @@ release_2_0_regrid_a,a,ECO round 2,-0.140,,-0.075,,,,
 release_2_0_regrid_b,b,ECO round 2,-0.021,,0.047,,,,
 release_2_0_regrid_a,a,ECO (round 3 kept),-0.026,,0.041,,,,
 release_2_0_regrid_b,b,ECO (round 2 kept),-0.021,,0.047,,,,
+release_2_0_close_a,a,clock tree,,,,,,,49.8
+release_2_0_close_a,a,global route after repair,0.035,0.000,0.049,0,,,
+release_2_0_close_a,a,detailed route,-0.554,,-0.016,0,,,
+release_2_0_close_a,a,ECO round 1,-0.045,,0.020,,,,
+release_2_0_close_a,a,ECO round 2,0.045,,0.051,,,,
+release_2_0_close_a,a,ECO (round 3 kept),0.045,,0.051,,,,
+release_2_0_close_a,a,sign-off (rtl open),0.045,,0.051,,0,1796608,50.13
+release_2_0_close_b,b,clock tree,,,,,,,52.4
+release_2_0_close_b,b,global route after repair,0.012,0.000,0.045,0,,,
+release_2_0_close_b,b,detailed route,-0.439,,-0.060,0,,,
+release_2_0_close_b,b,ECO round 1,-0.023,,-0.124,,,,
+release_2_0_close_b,b,ECO (round 2 kept),0.022,,0.049,,,,
+release_2_0_close_b,b,sign-off,0.022,,0.044,,0,1782338,52.59

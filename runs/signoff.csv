@@ -6,20 +6,20 @@ margam_a,bench_ingress_accept_permille,1000
 margam_a,bench_rtp_flows,8
 margam_a,bench_video_latency_cycles,6
 margam_a,bench_video_pass_permille,1000
-margam_a,cell_area_um2,1.79986e+06
+margam_a,cell_area_um2,1.79661e+06
 margam_a,core_area_um2,5.4547e+06
 margam_a,die_area_um2,5.6395e+06
-margam_a,excepted_endpoints,6438
+margam_a,excepted_endpoints,6440
 margam_a,exceptions,19
-margam_a,hold_slack_ns,0.050301
+margam_a,hold_slack_ns,0.050596
 margam_a,max_delays_ns,6.734
 margam_a,period_ns,6.734
-margam_a,power_mw,97.0391
-margam_a,setup_slack_ns,0.059014
-margam_a,synth_cells,126885
-margam_a,timed_endpoints,69518
-margam_a,utilization,0.501922
-margam_a,wire_length_um,6.25417e+06
+margam_a,power_mw,98.0469
+margam_a,setup_slack_ns,0.044912
+margam_a,synth_cells,125733
+margam_a,timed_endpoints,69506
+margam_a,utilization,0.501327
+margam_a,wire_length_um,6.1729e+06
 margam_a_eco,bench_control_checked_least,1
 margam_a_eco,bench_control_packets_checked,16
 margam_a_eco,bench_embedded_channels,64
@@ -48,20 +48,20 @@ margam_b,bench_ingress_accept_permille,1000
 margam_b,bench_rtp_flows,8
 margam_b,bench_video_latency_cycles,6
 margam_b,bench_video_pass_permille,1000
-margam_b,cell_area_um2,1.78484e+06
+margam_b,cell_area_um2,1.78234e+06
 margam_b,core_area_um2,5.17238e+06
 margam_b,die_area_um2,5.35292e+06
-margam_b,excepted_endpoints,6440
+margam_b,excepted_endpoints,6444
 margam_b,exceptions,19
-margam_b,hold_slack_ns,0.048786
+margam_b,hold_slack_ns,0.043704
 margam_b,max_delays_ns,6.734
 margam_b,period_ns,6.734
-margam_b,power_mw,95.5631
-margam_b,setup_slack_ns,0.044214
-margam_b,synth_cells,126885
-margam_b,timed_endpoints,69519
-margam_b,utilization,0.526414
-margam_b,wire_length_um,6.06637e+06
+margam_b,power_mw,95.6378
+margam_b,setup_slack_ns,0.021568
+margam_b,synth_cells,125733
+margam_b,timed_endpoints,69508
+margam_b,utilization,0.525931
+margam_b,wire_length_um,6.07344e+06
 margam_b_eco,bench_control_checked_least,1
 margam_b_eco,bench_control_packets_checked,16
 margam_b_eco,bench_embedded_channels,64
