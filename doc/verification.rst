@@ -46,9 +46,14 @@ packet_faults     ``tuser``, truncation, overflow, SSRC and sequence errors,
                   late and reordered frames, with every counter read back.
                   Then one frame at a time, with IRQ_STATUS cleared before
                   each and compared after it: the unmatched kinds, each
-                  error, the sequence faults, and the three malformed entries
-                  of classification rule 3 (a payload that is not whole sets,
-                  channels past 64, format 3).
+                  error, the sequence faults, frames whose RTP header has
+                  version 0, 1 or 3 or the padding bit set (with and without
+                  a header extension), and the three malformed entries of
+                  classification rule 3 (a payload that is not whole sets,
+                  channels past 64, format 3). Last, single-channel L24
+                  frames across each edge of the write window, whose sets
+                  the unpacker takes in consecutive cycles, with
+                  WINDOW_DROPPED compared after each frame.
 flow_stop         Flows stopped and restarted, 171 lost packets, old slots and
                   stale channels played as silence with V set.
 hanc              1080i60 at 1.5G with two sets per line, lines 9 and 571,
@@ -105,11 +110,13 @@ and fails if any run at either depth fails.
 Mutants and coverage
 --------------------
 
-In the sign-off runs ``release_2_0_close_a`` and ``release_2_0_close_b``
-on the present sources, the mutants check caught 28 of 30 mutants of the
-main draw and 16 of 20 in control logic, with the six survivors below, and
-coverage reached 99.3% of lines and 98.6% of branches. Each survivor was
-worked through against the specification:
+In the sign-off runs ``release_2_0_close_a`` and ``release_2_0_close_b``,
+the mutants check caught 28 of 30 mutants of the main draw and 16 of 20 in
+control logic, with the six survivors below, and coverage reached 99.3% of
+lines and 98.6% of branches. On the present sources, whose
+``packet_faults`` run adds the RTP header and write-window edge frames
+above, the same two checks as ``make ci`` runs them gave the same figures
+and survivors. Each survivor was worked through against the specification:
 
 - ``u_packet_fifo.u_commit_pointer_sync.stage_last`` and
   ``u_unpacker.decided_valid`` without reset. Both take the value of a stage

@@ -1640,6 +1640,40 @@ module margam_tb;
 
     frames_one_by_one();
     check_parser_counters("single frames");
+    frames_at_window_edges();
+    check_parser_counters("frames at the window edges");
+  endtask
+
+  // Single-channel L24 frames across each edge of the write window, read after every frame.
+  // Three FIFO words hold eight of their sets, which the unpacker takes in consecutive cycles
+  // while its writes are granted, so the edge falls between two sets taken back to back.
+  // A sample rewritten near its instant may already have been fetched, and channels 56 to 58
+  // still hold L16 and AM824 samples of the frames above, so the frames go to channel 60, where
+  // every earlier write carried the same L24 data.
+  task automatic frames_at_window_edges();
+    margam_frame frame;
+    logic [31:0] lowest;
+    int first [2][3] = '{'{-3, -2, -1}, '{49, 50, 51}};   // first timestamp past the window base
+
+    u_flows.format[7] = FORMAT_L24;
+    u_flows.base[7] = 60;
+    u_flows.channels[7] = 1;
+    u_flows.samples[7] = 16;
+    configure_flow(7, 1'b1);
+    foreach (first[side]) begin
+      wait_instants(1);
+      #1us;
+      lowest = u_ptp.count - 32'(u_scoreboard.window_offset()) - 32'd4;
+      foreach (first[side][j]) begin
+        frame = u_flows.make_frame(7, lowest + 32'(first[side][j]), u_flows.sequence_number[7], u_flows.ssrc[7]);
+        u_flows.sequence_number[7]++;
+        u_axis.send(frame);
+        while (!frame.done)
+          @(posedge clk_fabric);
+        fabric_cycles(100);
+        expect_window_dropped($sformatf("a frame from %0d past the window base", first[side][j]));
+      end
+    end
   endtask
 
   // One frame alone on the stream, then the IRQ_STATUS bits that its counter sets
@@ -1681,6 +1715,8 @@ module margam_tb;
     int extra [4] = '{1, 3, 24, 47};
     int small_sets [6][2] = '{'{FORMAT_L16, 1}, '{FORMAT_L24, 1}, '{FORMAT_L16, 2}, '{FORMAT_L16, 3},
                               '{FORMAT_L24, 2}, '{FORMAT_AM824, 2}};
+    byte unsigned rtp_faults [4] = '{8'h80, 8'hC0, 8'h40, 8'h20};   // versions 0, 1 and 3, padding
+    int rtp_flows [2] = '{1, 3};
 
     // unmatched kinds raise nothing
     u_flows.payload(1, u_ptp.count, payload);
@@ -1726,6 +1762,17 @@ module margam_tb;
     frame = u_flows.make_frame(1, u_ptp.count - 32'd6, u_flows.sequence_number[1], u_flows.ssrc[1] ^ 32'h1);
     frame.verdict = COUNT_SSRC;
     expect_frame_irq(frame, 5'h01, "an SSRC mismatch");
+
+    // RTP first byte with a bad version or the padding bit, without and with a header extension
+    foreach (rtp_faults[i])
+      foreach (rtp_flows[j]) begin
+        frame = u_flows.make_frame(rtp_flows[j], u_ptp.count - 32'd6, u_flows.sequence_number[rtp_flows[j]],
+                                   u_flows.ssrc[rtp_flows[j]]);
+        frame.data[u_flows.vlan[rtp_flows[j]] ? 46 : 42] ^= rtp_faults[i];
+        frame.verdict = COUNT_MALFORMED;
+        expect_frame_irq(frame, 5'h01, $sformatf("an RTP first byte of 0x%02h on flow %0d",
+                                                 frame.data[u_flows.vlan[rtp_flows[j]] ? 46 : 42], rtp_flows[j]));
+      end
 
     // payload of 6 sets of 16 L24 channels and a few bytes more
     u_flows.format[7] = FORMAT_L24;

@@ -195,6 +195,9 @@ and `routed_eco_b.png` (`make eco-picture` at commit 326a7ba).
   print hold at the fast corner only.
 - Six mutants survive on the release 2.0 sources, each explained in the
   verification note.
+- The twelve bench runs take 54 to 57 s together, over the 40 s that the
+  sign-off command advises, so its gate simulation and mutant checks run
+  longer than they would.
 - Release 1.2's patch was routed among held wiring that the router treats as
   special nets, and a router violation between a branch and its own net is
   not counted, since the splice joins them. A real same-net fault at such a
