@@ -198,6 +198,11 @@ and `routed_eco_b.png` (`make eco-picture` at commit 326a7ba).
 - The twelve bench runs take 54 to 57 s together, over the 40 s that the
   sign-off command advises, so its gate simulation and mutant checks run
   longer than they would.
+- The scoreboard keeps one sample for each buffer channel and timestamp. A
+  frame that rewrites a sample with other data close to its instant may find
+  the old one already fetched and played, which the scoreboard reports as an
+  error, so no run does that. The window-edge frames of `packet_faults` go to
+  a channel whose earlier writes carried the same data.
 - Release 1.2's patch was routed among held wiring that the router treats as
   special nets, and a router violation between a branch and its own net is
   not counted, since the splice joins them. A real same-net fault at such a
